@@ -149,7 +149,7 @@ Bits       Field        Meaning
 Completion records
 ------------------
 
-Bits 63:62 of ``cplk_data`` are the status. Bit 61 is reserved and ignored.
+Bits 63:62 of ``cplk_data`` are the status.
 
 =========  ============  ==============================================================
 Bits       Field         Meaning
@@ -159,7 +159,7 @@ Bits       Field         Meaning
 29:26      ``tid``       echoed TID
 34:30      ``client``    echoed client
 48:35      ``bytes``     bytes sent
-60:49      ``airtime``   airtime used, 32 ns units
+61:49      ``airtime``   airtime used, 32 ns units, saturating at 8191
 63:62      ``status``    00 delivered, 01 failed, 10 moved, 11 move-end
 =========  ============  ==============================================================
 
@@ -181,6 +181,8 @@ The engine relies on these rules, and the testbench's MAC models keep them.
   started to send, which are always the last ones of the range in sequence order. The MSDUs it gives up are
   completed as moved in sequence order.
 - While ``rst_n`` is asserted, each MAC discards every outstanding record and never completes it.
+- A MAC takes records on its assignment stream whether or not its completions are being taken, so that
+  ``asgk_ready`` never waits on ``cplk_ready``. Airtime above 8191 units is reported as 8191.
 
 Configuration registers
 -----------------------
@@ -195,7 +197,7 @@ Address                       Access  Reset               Contents
 0x0100 ``DELAY_THRESHOLD``    RW      3125                [17:0] link delay average above which a link degrades
 0x0101 ``LOSS_THRESHOLD``     RW      64                  [7:0] link loss average above which a link degrades
 0x0102 ``AVG_WEIGHTS``        RW      0x444               [3:0] delay, [7:4] airtime per byte, [11:8] loss
-0x0103 ``HIGH_WATER``         RW      6                   [3:0] queue high-water mark
+0x0103 ``HIGH_WATER``         RW      8                   [3:0] queue high-water mark
 0x0104 ``HYST_MARGIN``        —       —                   reserved for the hysteresis margin; reads 0
 0x0105 ``REBALANCE_CTRL``     RW      0x2001              [0] enable, [13:8] moves per pass (limit)
 0x0200 + k ``BACKLOG``        RO      0                   [17:0] backlog B[k] of link k
@@ -245,7 +247,8 @@ Host packets enter a two-entry ingress buffer. ``host_tready`` is high when the 
 initialized and the buffer holds fewer than two packets at the start of the cycle. Every cycle, one slot can enter the
 pipeline at the table stage T. The slot is taken, in this order of priority, by a move-in request, a bubble
 requested by the rebalancer, a move-out of the rebalancer, or the oldest host packet in the buffer. No slot enters
-T while S1 holds a slot that is not admitted.
+T while S1 holds a slot that is not admitted. A move-in or move-out takes T only when occupancy + pending of its
+link (see Admission) is below 8 at the start of the cycle, so that it is always admitted at S1 in the next cycle.
 
 =====  ===============================================================================================
 Stage  Work
@@ -407,12 +410,15 @@ earlier pass of s has loaded), or at the oldest live tag when the mark is not li
 stops before the open range's tag, at the first tag that is not allocated, or when it holds as many entries as the
 moves-per-pass limit. In each cycle of this phase it reads the next tag's record unless S6 writes a range record
 into that memory in the same cycle, and the record loads an entry at the end of the next cycle. After four refused
-reads in a row it requests one bubble slot, which reaches S6 with no write. When loading stops, the load mark
-moves past the last tag loaded.
+reads in a row it requests one bubble slot, which reaches S6 with no write. The count of refusals restarts when a
+read is granted or a bubble is requested, and at most one requested bubble waits for T. When loading stops, the
+load mark moves past the last tag loaded. A pass that loads no entry ends at the end of the cycle in which loading
+stops.
 
 In the cycle after the last entry loads (or at once when none loaded), the pass requests a move-out slot for the
 first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T,
-and ends at the end of the cycle in which its last move-out enters T.
+and ends at the end of the cycle in which its last move-out enters T. Clearing the enable bit lets an active pass
+finish; passes still become pending while it is clear, and none becomes active until it is set again.
 
 A move-out whose destination exists is written to the source's queue. The source MAC then completes the range's
 unsent MSDUs as moved and sends the move-end. A move-end that reports at least one moved MSDU makes a move-in
@@ -441,10 +447,10 @@ statistics memories and the reset value into all 64 client-table words, which ta
 is a register set while its synchronized reset is asserted. The count is cleared one ``tsf_clk`` cycle after the
 state is set and counts again from the edge after the state clears. The state crosses to the core through a
 synchronizer of its own (two flops, so the core sees in cycle *n* the state at edge *n* − 2). A completion whose
-cycle t + 1 finds the seen state set folds no delay sample. At the end of the first cycle in which the seen state is
-clear after being set, the core sets a fence on each link equal to IN_FLIGHT[k] of that cycle. Each later delivered,
-failed or moved completion counts the fence down by one in its cycle t + 1, and one that finds the fence above zero
-folds no delay sample. A TSF reset alone stops no port.
+cycle t + 1 finds the seen state set folds no delay sample. At the end of every cycle in which the seen state is
+set, the fence of each link is loaded with the value that IN_FLIGHT[k] takes at the end of that cycle. In other
+cycles each delivered, failed or moved completion counts the fence down by one at the end of its cycle t + 1, and
+one whose cycle t + 1 finds the fence above zero folds no delay sample. A TSF reset alone stops no port.
 
 Where requests meet
 -------------------

@@ -1,0 +1,202 @@
+Design review of the traffic steering engine
+============================================
+
+Each finding below was shown with a concrete failing case against the specification and the interface document
+(*Interface of the traffic steering engine*). DR-1 to DR-10 come from the review of the first plan, SR-1 to SR-6
+from the second review of the plan, and SP-1 to SP-9 from working cases through the specification as written. Bench
+runs are named by their ``test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1 Backlog charged with the delay term
+     - Completions drain only airtime. Under steady traffic each MSDU left its delay term in the backlog, every
+       backlog reached the 18-bit clamp within about a millisecond, and the loop then chose by cost alone.
+     - high
+     - S4 registers a charge A (airtime) and a prediction C (charge plus delay). The loop compares base + C and
+       writes back base + A − D.
+     - bench run test=sustained
+   * - DR-2 One stalled stream stops the host
+     - A MAC holding its stream not ready filled its queue. Admission counted every record against every queue and
+       stopped the host for all three links.
+     - medium
+     - A link above the high-water mark leaves a descriptor's mask while another allowed link remains, and the
+       record counts only against its reduced mask.
+     - bench run test=stall
+   * - DR-3 Moved load missing from the destination
+     - Moved MSDUs were drained from the destination by its completions but never charged to it. Its backlog fell
+       short by the whole moved load, and new MSDUs were sent to it predicted milliseconds early.
+     - high
+     - The drain is signed. A moved completion shifts its charge from the source to the destination, and the MSDU
+       counts as in flight on the destination.
+     - bench run test=rebalance
+   * - DR-4 Unbounded wait for a move
+     - A move bound for a link that takes an assignment every cycle never found a free queue entry.
+     - medium
+     - Each move travels in a slot of its own, and host packets leave one entry of every queue for moves.
+     - bench run test=move_order
+   * - DR-5 Stale masks in range records
+     - Range records kept the mask from when the range opened. After a table write narrowed a TID's mask, a pass
+       moved ranges onto a link that the mapping now forbade.
+     - high
+     - A move-out reads the client's current mask at T. Range records hold no masks.
+     - bench run test=mask_narrow
+   * - DR-6 Moves onto degraded links, moved ranges lost
+     - An idle degraded link had the least backlog and drew every move. Moved ranges had no record on their new
+       link, so they could never be moved again.
+     - medium
+     - The destination must not be degraded, or the range stays. The move-in opens a range with a new tag on the
+       destination and carries its own stamp.
+     - bench run test=rebalance
+   * - DR-7 TSF reset tears the count
+     - A TSF reset cleared the count at once, so many Gray bits changed together and the core could sample a torn
+       value. Samples of MSDUs stamped before the reset were folded as short delays.
+     - medium
+     - The reset state crosses on its own synchronizer, the count clears one ``tsf_clk`` cycle later, and a fence
+       per link skips samples of MSDUs stamped before the reset ended.
+     - bench runs test=tsf_reset, test=resets
+   * - DR-8 Unequal column density
+     - Equal-width columns put the rebalancer and range column at about 83% before scan and repair (98% at 40
+       entries), the update column at 65% and the west column at 14%.
+     - high
+     - Columns are divided by cell area at near-equal density, the rebalancer column is sized for 40 entries, and
+       the columns are redrawn from the first synthesis.
+     - density map and global-route congestion of the first placement, recorded in runs/
+   * - DR-9 Too little loop slack for hysteresis
+     - 40 ps were kept, but one carry-save level costs 65 to 100 ps at SS, and a margin gated by a last-used read
+       inside the loop cycle adds 30 to 150 ps more.
+     - medium
+     - The base loop closes with at least 150 ps at SS. The last-used link is read at S4 with a forward from the
+       loop's choice.
+     - the project's loop-slack script, at placement and at sign-off
+   * - DR-10 Compare nets lost in synthesis
+     - The patch fits in 150 cells only if the compare's sum and carry vectors survive as named nets. A flat,
+       remapped compare needs about 330 cells.
+     - medium
+     - The three compares form a module that synthesis keeps, and the patch is counted against its nets.
+     - the kept ``tse_loop_compare`` module in the base netlist, and the ECO's cell count in its sign-off run
+   * - SR-1 One-phase move
+     - Range 100 to 131 on link 0, of which MAC 0 has sent 100 to 110 when the move record reaches link 1. MAC 1
+       sends 100 to 110 a second time, and it can complete 100 before MAC 0 reports it moved, so link 1's in-flight
+       count goes below zero and its backlog drains before it is charged.
+     - high
+     - Two-phase move. The move-out goes to the source, which completes its unsent MSDUs as moved and sends a
+       move-end, and only then does the move-in go to the destination. Host packets leave one queue entry for
+       moves.
+     - bench runs test=rebalance, test=move_order
+   * - SR-2 Range tags wrap
+     - 32 clients interleaved on one link open a range for every MSDU. With 256 tags the 257th range reuses tag 0
+       while range 0 is in flight, overwrites its record, and "older than" no longer orders the live tags, so a
+       completion retires live ranges.
+     - medium
+     - Tags 0 to 254 are used in turn and at most 255 are live. While all are live, a new range gets tag 255 and is
+       not tracked.
+     - bench run test=ranges_full
+   * - SR-3 Stamp held the delay term
+     - A MAC adds a steady 200 us (6,250 units) beyond the airtime. With the delay average x in the stamp, samples
+       are 6,250 − x, so x settles at 3,125, predictions stay 100 us early, and the link degrades only at twice
+       the threshold.
+     - medium
+     - The stamp is now + base + A, so the delay average measures the whole error of the prediction.
+     - bench run test=workload (link delay averages against the MAC models' own latency)
+   * - SR-4 Admission before the mask
+     - The mask was chosen at S2, after admission, so admission counted each descriptor against all three queues.
+       With ``asg2_ready`` low and queue 2 full, a descriptor allowed only on link 0 could not enter, which undid
+       DR-2.
+     - medium
+     - A table stage T reads the client table one cycle before admission. The latency becomes 8 cycles, the
+       required maximum.
+     - bench runs test=stall, test=mask_narrow
+   * - SR-5 Move-in beside the open range
+     - Link 1's open range (tag 10, client 2) stayed open while the moved range got tag 11. Later MSDUs of client 2
+       extended tag 10, so a completion of a moved MSDU retired tag 10 while its MSDUs were still queued. The slot
+       could also need two range writes.
+     - medium
+     - A move-in closes the destination's open range and becomes its open range. Tags follow record order, and a
+       slot writes at most one range record.
+     - bench runs test=rebalance, test=move_order
+   * - SR-6 Core reset with records outstanding
+     - After a core reset alone the MACs kept completing MSDUs assigned before it. Link 0's in-flight count
+       wrapped from 0 to 65535, its backlog was never cleared again, and stale tags retired new ranges.
+     - high
+     - Each MAC discards its outstanding records while ``rst_n`` is asserted, and IN_FLIGHT saturates at 0.
+     - bench run test=resets
+   * - SP-1 High-water mark trips with every stream ready
+     - One descriptor a cycle, mask {0, 1, 2}, link 2 cheapest, every stream ready. At the start of each cycle
+       link 2's output register holds one record and five slots in S2 to S6 allow link 2, so 1 + 5 = 6 reaches
+       ``HIGH_WATER`` (6) and link 2 leaves the mask. Every seventh MSDU goes to link 1 although nothing is
+       stalled.
+     - medium
+     - ``HIGH_WATER`` resets to 7, one above the full-rate value of 6.
+     - bench run test=sustained (no mask reduced while every stream is ready)
+   * - SP-2 A waiting move stops the host
+     - ``asg0_ready`` is held low while link 0 is degraded. Queue 0 holds eight records and the pass's first
+       move-out takes the ninth entry. The second move-out waits in S1, no slot enters T, and ``host_tready`` stays
+       low for every link until ``asg0_ready`` rises. A move-in to a stalled destination does the same.
+     - medium
+     - A move slot enters T only when its queue can take it, and host packets go ahead meanwhile.
+     - bench run test=stall (a pass on the stalled link)
+   * - SP-3 Move-in buffers can deadlock
+     - Links 0 and 1 move ranges to each other. Link 0's request buffer holds four move-ins for link 1 and link
+       1's holds four for link 0. Both queues are full, and each MAC holds its assignment stream until its
+       completion is taken. Neither ``cplk_ready`` rises and no move-in can be admitted.
+     - medium
+     - A link issues a move-out only while fewer than four of its move-outs are unanswered, so its buffer always
+       has room and ``cplk_ready`` no longer depends on it.
+     - bench run test=rebalance (MAC models that hold ``asgk_ready`` while a completion waits)
+   * - SP-4 TSF fence set one cycle late
+     - The core first sees the TSF reset state clear in cycle f. A completion taken in cycle f − 1 has t + 1 = f,
+       finds the state clear and the fence not yet set, and folds now − stamp against a stamp from the old count.
+       The sample can reach ±2^17 units, which moves the delay average by up to 8,192 units at weight 4 and can
+       mark the link degraded.
+     - medium
+     - The fence is loaded from IN_FLIGHT in every cycle while the state is seen set, so it already holds in
+       cycle f.
+     - bench run test=tsf_reset (a completion in each cycle around the release)
+   * - SP-5 Compare one bit too narrow
+     - A jammed link with B = A = 262,143 and delay 131,071 has P = 655,357, and an idle link with delay −131,072
+       has P = −131,072. The difference of 786,429 wraps negative in a 20-bit carry tree, so the jammed link is
+       chosen.
+     - low
+     - The compare is 21 bits. The ECO's new row is 21 full adders a compare, and the patch is about 133 cells.
+     - bench runs test=random (operands at their clamps), test=trace
+   * - SP-6 Airtime field too narrow
+     - The 12-bit airtime holds at most 4,095 units (131 us). A 1500-byte MSDU at 86 Mbps (HE-MCS 7, 20 MHz, one
+       stream, a common 2.4 GHz rate) takes 140 us, so its airtime cannot be reported, and every rate below about
+       92 Mbps looks like 92 Mbps to the statistics.
+     - medium
+     - To be settled in the completion format: a coarser airtime unit, or a stated saturation rule for the MAC
+       with the error it leaves.
+     - bench run test=workload (link 0 below 92 Mbps)
+   * - SP-7 Stamp window of 4.19 ms
+     - Lateness is read modulo 2^18 as a signed value, so it is exact only within ±2^17 units (4.19 ms). An MSDU
+       completed 5 ms after its stamp, as after an off-channel scan, gives a sample of −3.39 ms, and the link looks
+       early.
+     - low
+     - None. The assignment record has no spare bit. The limit is stated, and the backlog, which is not drained
+       while the link holds its MSDUs, still steers new MSDUs away.
+     - bench run test=stall (one hold longer than 4.19 ms, 3.8 million cycles)
+   * - SP-8 Move-in stamp is early for most moved MSDUs
+     - 32 MSDUs with a charge of 300 units each move to idle link 2. The move-in is stamped now + 9,600, the finish
+       of the last one, so they complete 9,300 to 0 units early. At weight 4 the destination's delay averages fall
+       to about −4,300 units (−137 us) and are still −2,700 after the last one, which draws more MSDUs of that
+       client to link 2.
+     - low
+     - Carry the sum of the moved charges in the move-in request and stamp the move-in at its midpoint, or fold no
+       delay sample of a move-in range.
+     - bench run test=rebalance (destination delay averages)
+   * - SP-9 Mask or state changes between move-out and move-in
+     - Client 3, TID 5 may use links 0 and 1. A pass moves a range from link 0 toward link 1, and a table write
+       then allows TID 5 only on link 0 while the move-out still waits in queue 0. The move-in later sends the
+       moved MSDUs to link 1, which the mapping now forbids. A destination that degrades in between is used too.
+     - low
+     - None. The moved completions have already charged link 1 and counted its in-flight MSDUs, just as queued
+       assignments keep their link after a table write. The specification states that a move-in follows the
+       choice made at its move-out.
+     - bench run test=mask_narrow (write between move-out and move-in)

@@ -1,0 +1,489 @@
+Specification of the traffic steering engine
+============================================
+
+The engine ``tse`` sits between the host queue manager and the three lower MACs of a tri-band Wi-Fi 7 access
+point. For every MSDU bound for a multi-link client it predicts when each allowed link would deliver it, picks the
+earliest and charges that link's backlog in the same cycle, so the next MSDU already sees the new backlog. The lower
+MACs report every MSDU back, and those completions feed the per-link statistics that price the next MSDUs and drain
+the backlogs. When a link degrades, a rebalancer moves the MSDUs that it has not yet sent to the other links.
+
+The block is one flat hard macro in ASAP7, clocked at 900 MHz at the slow corner (SS, 0.63 V, 100 C). It holds about
+50,000 placed cells and ten SRAM macros. Two revisions are delivered. The base revision has no link-switch
+hysteresis. The hysteresis revision is an ECO on the routed base and is described at the end of this document.
+
+Everything that can be seen at the ports (packet and record formats, registers, cycle timing, resets and the
+outcome where requests meet) is fixed in *Interface of the traffic steering engine*. This document explains how
+the design gets there and derives its main sizes and margins. Where the two seem to differ, the interface document
+wins.
+
+Function
+--------
+
+The host sends 128-bit packets on one AXI4-Stream: descriptors, configuration writes and configuration reads. A
+descriptor names a client (0 to 31), a TID, a sequence number and a length. The client table gives, for each client
+and TID, the mask of links that the TID-to-link mapping allows. The engine looks up the statistics of the client's
+access category on every link, turns the length into a charge and a prediction per link, and the link-choice loop
+takes the allowed link with the earliest predicted delivery. The assignment record leaves on that link's 96-bit
+assignment stream with a range tag and a time stamp, which the MAC echoes in its completion.
+
+Each lower MAC returns one 64-bit completion per MSDU (delivered, failed or moved) in the order of its link's
+records. Completions update the statistics words and the link's own delay and loss averages, drain the link's
+backlog and count down its in-flight MSDUs.
+
+Configuration reads return their data as a read-response record on link 0's assignment stream. The registers and
+their addresses are listed in the interface document, section "Configuration registers".
+
+A short example shows the normal flow. A descriptor for client 4, TID 5 (video) arrives with a length of 1500
+bytes and a mask of links 1 and 2. Suppose link 1 has a backlog of 1000 units (32 ns each) and a prediction of 300
+units for this MSDU, and link 2 has a backlog of 200 units and a prediction of 900 units. The predicted deliveries
+are 1300 and 1100 units, so link 2 is chosen. Link 2's backlog grows by the MSDU's charge (its airtime only, not
+the delay term), and the record is stamped with the current time plus 200 units plus that charge.
+
+Pipeline
+--------
+
+One slot enters the pipeline each cycle at the table stage T. Host packets wait in a two-entry ingress buffer. Moves
+and rebalancer bubbles take slots of their own, ahead of host packets. A descriptor reaches its assignment stream
+eight cycles after the host transfer when nothing is in the way, which is the required maximum.
+
+=====  ==================================================================================
+Stage  Work
+=====  ==================================================================================
+T      client-table access (the 64x28 macro)
+S1     TID-to-link mask selected, high-water reduction, admission, copy-A statistics reads
+S2     statistics words and read data captured
+S3     cost multiply, first half, one 14 by 16 bit multiplier a link
+S4     cost multiply, second half; charge A[k] and prediction C[k] registered; last-used link read
+S5     link-choice loop
+S6     record built, range tracking updated, record written to its output queue
+S7     output register drives the assignment stream
+=====  ==================================================================================
+
+Reading the table at T, one cycle before admission, is what lets admission count a descriptor only against the
+queues that its mask allows. Admission is the only place where the pipeline waits. From S2 to S6 a slot moves one
+stage a cycle, so nothing between them can stall. Each link has an output queue of nine records (the output register
+and eight entries). A descriptor is admitted only when every queue in its mask can still take every record that may
+reach it, and host packets never use the last entry of a queue, which is kept for a move. A link whose queue is
+above the high-water mark is dropped from a descriptor's mask while another allowed link remains, so one MAC that
+holds its stream stops only the descriptors that can use nothing else. The exact rules are in the interface
+document, section "Admission".
+
+The engine sustains one descriptor a cycle while every assignment stream is ready. The ingress buffer then holds
+one packet at the start of each cycle, so ``host_tready`` stays high. The testbench's sustained workload prints
+``FIGURE msdu_per_kcycle N``, the descriptors taken per 1000 cycles while the host offers one every cycle, and
+sign-off holds it to at least 1000.
+
+Memories
+--------
+
+All ten macros are from the ASAP7 kit and each sits behind its own wrapper, as does every clock gate and
+synchronizer.
+
+=======================  =====  ==============  =================================================================
+Macro                    Count  Size (um)       Contents and use
+=======================  =====  ==============  =================================================================
+``fakeregfile_128x64``   6      8.36 x 33.60    statistics of 32 clients by 4 access categories, copies A and B
+                                                for each link; copy A is read by the S1 lookup, copy B by the
+                                                update, and the update writes both
+``fakeram7_256x32``      3      8.36 x 42.00    closed ranges of one link at the address of their tag; written
+                                                at S6, read by the rebalancer
+``fakeram7_64x28``       1      14.63 x 6.00    client table, two words of TID-to-link masks a client; one access
+                                                a cycle at T
+=======================  =====  ==============  =================================================================
+
+The statistics update is a read-modify-write on copy B at up to one completion a cycle on each link. Back-to-back
+updates of one word are forwarded, and a lookup in the cycle of a write to the same address reads the old word. The
+client table serves only the slot at T, so lookups, moves and configuration accesses never meet on it. Each
+client's last-used link is held in 32 two-bit flops.
+
+Link-choice loop
+----------------
+
+The loop holds an 18-bit backlog B[k] for each link in 32 ns units, and an in-flight count. S4 hands it two values
+per link. The charge A[k] is the MSDU's airtime on that link (length times the averaged effective airtime per
+byte). The prediction C[k] is the charge plus the link's delay average for the client and access category. In one
+cycle the loop
+
+- takes base[k] = B[k], or 0 when nothing is in flight on link k, so prediction errors cannot build up,
+- forms P[k] = base[k] + C[k] for each allowed link and picks the smallest, the lowest link on a tie,
+- writes back base[k] + A[k] − D[k] on the chosen link and base[k] − D[k] elsewhere, clamped to 18 bits, where D[k]
+  is the signed drain registered from the completions of that cycle.
+
+Only airtime is charged, because airtime is all that completions drain. The assignment is stamped with now +
+base[j] + A[j], without the delay term, and a completion's delay sample is its lateness against that stamp. The
+delay average therefore measures the whole error of the prediction, and adding it to the charge in C corrects the
+next prediction. The formulas and widths are in the interface document, section "Link-choice loop".
+
+Each pairwise compare is one signed sum B[i] + C[i] − B[j] − C[j]. The four operands are reduced by a 4:2
+carry-save compressor (two full-adder levels) to one carry tree that yields only the sign. With B up to 2^18 − 1, A
+up to 2^18 − 1 and the delay average between −2^17 and 2^17 − 1, the difference of two predictions reaches
+±786,429, so the compare is 21 bits wide. The three compares form their own module, which synthesis keeps, so that
+their sum and carry vectors stay named nets for the hysteresis ECO. Both write-back values of every link are formed
+in parallel with the compare, and the choice only selects between them.
+
+Loop cycle budget
+~~~~~~~~~~~~~~~~~
+
+The loop is the one path that cannot be pipelined, so we budget it from the kit's slow-corner Liberty (SS, 0.63 V,
+100 C). Each figure is the worst arc of the cell at an input slew of 20 ps and a load of 2.88 fF, a grid point of
+the tables that stands for a fanout of about four gates. The gates are x1 cells. The flop is the scan flop
+``SDFHx1``, since every flop outside the synchronizers is a scan flop.
+
+==============================================================  ==========  ===========
+Step                                                            LVT (ps)    SLVT (ps)
+==============================================================  ==========  ===========
+B register, clock to output                                     73          59
+base gating by the registered in-flight flag, one ``AOI21x1``   26          22
+4:2 compressor, two ``FAx1`` sum levels                         188         150
+21-bit carry tree to the sign: one ``NAND2x1``, five            195         162
+``AOI21x1``/``OAI21x1`` levels, one ``XOR2x1``
+three signs and the mask to a one-hot choice, two levels        53          44
+select fan-out to about 60 loads, two ``BUFx4``                 69          57
+write-back mux, ``AOI22x1`` and ``NAND2x1``                     56          47
+setup of the B register                                         24          21
+**Sum of cells**                                                **684**     **562**
+==============================================================  ==========  ===========
+
+The period of 1111 ps less 33 ps of setup uncertainty leaves 1078 ps. The 5% late derate adds 33 ps in LVT and
+27 ps in SLVT, and we allow about 100 ps for wires, clock skew and the clock derate. That leaves roughly 260 ps of
+slack in LVT and 390 ps in SLVT. The hysteresis revision needs 150 ps at SS (see the last section), so LVT is
+enough by this estimate, with about 110 ps to spare. The two full-adder levels are a third of the path, and an
+adder built from ``XOR2x1`` pairs (70 ps a level) would gain about 50 ps. SLVT is left to timing repair. The
+project's loop-slack script measures the real figure at placement and at sign-off.
+
+Statistics and drains
+---------------------
+
+A completion taken in cycle t forms its delay sample in cycle t + 1 and retires range tags in that cycle. The link's
+own delay and loss averages are updated at the end of t + 10 and the statistics word at the end of t + 11. The drain
+acts in the loop in cycle t + 13, and the in-flight count changes with it. Every average moves by a shifted
+difference with a weight from ``AVG_WEIGHTS``. The samples, the effective airtime per byte and the drain of each
+status are tabulated in the interface document, section "Completions, statistics and drains".
+
+Stamps and ``now`` are 18 bits, so a lateness is exact only within ±2^17 units (4.19 ms). A later completion
+gives an aliased sample. The backlog is not drained while a link holds its MSDUs, so it keeps steering new MSDUs
+away from such a link meanwhile.
+
+A delivered or failed MSDU drains its reported airtime. A moved MSDU drains its charge from the source link and adds
+the same charge to the destination, because it will be sent and drained there. A link counts as degraded while its
+delay average is above ``DELAY_THRESHOLD`` or its loss average is above ``LOSS_THRESHOLD``.
+
+Range tracking, rebalancer and moves
+------------------------------------
+
+A range is a run of consecutive sequence numbers of one client and TID on one link, up to 2048 MSDUs. Each link
+keeps its open range in flops and writes a range record to its memory only when the range closes, so each slot
+writes at most one record. Tags 0 to 254 are used in turn, so at most 255 ranges of a link are live. When all 255
+are live, a new range gets tag 255, which marks it as untracked: it is never stored, moved or retired. Completions
+retire ranges in order through the tag that they echo, with no memory read.
+
+When a link degrades, the rebalancer starts a pass for it. The pass first loads up to ``REBALANCE_ENTRIES`` (32)
+closed ranges of the link into flop entries, reading the range memory only in cycles without a write. After four
+refused reads in a row it asks for a bubble slot, which guarantees a free cycle. It then sends one move-out slot down
+the pipeline for each entry. The move-out reads the client's current mask at T, and S5 picks as destination the
+allowed link with the least backlog that is neither degraded nor the source. A range with no such destination stays
+where it is.
+
+A move is two-phase, so that the destination never sends an MSDU that the source has already sent and never
+completes an MSDU before the source has handed it over:
+
+#. The move-out record goes to the source link's queue.
+#. The source MAC gives up the range's MSDUs that it has not started to send. It completes them as moved, in
+   sequence order, at the place of the move-out record, and then sends a move-end with the count.
+#. A move-end with at least one moved MSDU makes a move-in request. Each link has a four-entry request buffer, and
+   move-in slots take T ahead of everything else.
+#. The move-in record goes to the destination. The moved MSDUs close the destination's open range and become its
+   new open range with a fresh tag, so they can be moved again by a later pass. The stamp is now + base of the
+   destination.
+
+For example, range tag 17 on link 0 holds client 4, TID 6, sequence numbers 200 to 231, and link 0 degrades. The
+move-out picks link 2. By the time MAC 0 reaches the move-out, it has sent 200 to 209. It completes those as usual,
+then 210 to 231 as moved (22 completions naming link 2), then a move-end with first 210 and count 22. Each moved
+completion shifts its charge from B[0] to B[2] and one in-flight MSDU from link 0 to link 2. The move-end becomes a
+move-in for link 2 with sequence numbers 210 to 231.
+
+Moves never change a client's last-used link and are not charged again when the move-in goes out. A move-in
+goes to the destination chosen at its move-out, even if the client's mask or the destination's state has changed
+since, because the moved completions have already charged that link. The cycle rules
+and the order at the streams are in the interface document, sections "Rebalancer" and "Where requests meet".
+
+Clocks and resets
+-----------------
+
+=============  ========  ===========  ====================================================================
+Clock          Mode      Period       Notes
+=============  ========  ===========  ====================================================================
+``clk``        func      1.111 ns     core, 900 MHz at SS
+``tsf_clk``    func      10.0 ns      TSF reference, asynchronous to ``clk``
+both           shift     10.0 ns      scan shift, ``scan_en`` and ``test_mode`` at 1
+=============  ========  ===========  ====================================================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV derates. Setup is signed off at SS, hold at SS
+and at FF (0.77 V, 0 C).
+
+The TSF domain holds only a 32-bit count of 10 ns ticks, its Gray code and a reset state. The core samples the Gray
+code through a two-flop synchronizer, converts it to binary and scales it to ``now`` in 32 ns units. Only one Gray
+bit changes per ``tsf_clk`` edge, so a sample is never torn. Every crossing and every asynchronous input is bounded
+by a maximum delay of one core period (1111 ps) and has no hold check.
+
+Each domain has its own reset, asserted asynchronously and released through a two-stage reset synchronizer. Every
+other flop is reset synchronously, because the kit's scan flops have no asynchronous reset. In test mode the
+synchronized resets follow ``rst_n`` and ``tsf_rst_n`` directly, so the tester controls them. The minimum lengths of
+both resets are given in the interface document, section "Resets and initialization".
+
+A core reset alone stops all three kinds of port (``host_tready``, ``cplk_ready`` and ``asgk_valid`` low) and
+empties the pipeline, queues, range tracking and rebalancer. The MACs discard every record that is outstanding at
+that time, and the in-flight counts saturate at zero, so a stray completion cannot wrap them. After release the core
+writes the reset word into all six statistics memories and the client table (128 cycles), then opens its ports. The
+TSF count keeps running through a core reset.
+
+A TSF reset alone stops no port. Its reset state crosses to the core on a synchronizer of its own, and the count is
+cleared one ``tsf_clk`` cycle (10 ns) after the state is set. The core sees the state two ``clk`` cycles after it
+changes and the count four cycles after, so it always sees the state at least 10 ns before the count jumps. No delay
+sample is folded while the core sees the state, and afterwards a fence per link, loaded from the in-flight count,
+skips the samples of MSDUs stamped before the reset ended. The stamps restart from the new count.
+
+Timing budgets
+--------------
+
+SRAM paths
+~~~~~~~~~~
+
+The macros come with a single typical view (0.7 V, 25 C) that is used at every corner. Each gives 218 ps from
+clock to output and 50 ps of setup and of hold on every input, whatever the slew and load. Sign-off derates
+instances that have only a typical view by 10%, so we count 240 ps from clock to output. The figures below are
+therefore estimates, built from the cell delays of the loop budget.
+
+===============================================================  ==========  ========
+Path                                                             Estimate    Slack
+===============================================================  ==========  ========
+client table read at T, mask select, high-water and admission,   about 610   470
+next-slot select, table enable and address setup
+client table read, admission, statistics read enable setup       about 555   520
+statistics copy A read to the S2 register                        about 300   780
+copy B read through the forward mux into the update              about 300   780
+range memory read to a rebalancer entry (fan-out to 32 entries)  about 400   680
+flop to any macro input (address, enable, write data)            about 170   900
+===============================================================  ==========  ========
+
+Slack is against 1078 ps. The longest path runs from the client table through admission back to the table's
+enable, because the table must not be read again while S1 holds a slot. Hold is the harder side at the macros. Each
+input needs 50 ps against a flop that switches in about 38 ps at FF, plus the skew between the macro's clock pin and
+its flops, so we expect one to five hold buffers on each of the 642 macro inputs that toggle and leave room for them
+beside the macro pins.
+
+Port paths
+~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so clock insertion delay does not take from them.
+Each interface keeps the period less its external delay and 33 ps of uncertainty. The external driver is
+``BUFx2_ASAP7_75t_R`` and the load is 5 fF.
+
+=================================  ========  ========  =========================================  ========
+Interface                          External  Internal  Worst path inside                          Estimate
+=================================  ========  ========  =========================================  ========
+host stream inputs                 445 ps    633 ps    ``host_tvalid`` to the load enable of the  about 190
+                                                       ingress buffer (256 flops)
+``host_tready``                    445 ps    633 ps    register to pin                            about 115
+completion inputs                  555 ps    523 ps    ``cplk_valid`` to the capture enable       about 200
+``cplk_ready``                     555 ps    523 ps    request-buffer state to pin                about 195
+``asgk_ready``                     555 ps    523 ps    transfer to the output register reload     about 220
+                                                       and the queue pointer
+``asgk_valid``, ``asgk_data``      555 ps    523 ps    output register to pin                     about 115
+every port in shift                3.0 ns    6.97 ns   scan in and out                            small
+=================================  ========  ========  =========================================  ========
+
+Every ready output comes from registers, and every port register sits in the column next to its pins, so the
+margins stay near 300 ps. The registers on port paths must also stay close to the mean clock arrival, which
+sign-off checks as port skew.
+
+Floorplan
+---------
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell counts are estimates until the first synthesis. The number of rebalancer entries moves them most: 32 are
+planned, and 16 to 40 are accepted, chosen after the first synthesis and placement to bring the placed cells nearest
+50,000.
+
+==================================================  =================
+Unit                                                Synthesized cells
+==================================================  =================
+ingress, configuration, client-table port           3,000
+TSF domain and its synchronizers                    600
+lookup and cost, three multipliers                  5,000
+link-choice loop and last-used links                1,500
+statistics, three links                             12,000
+range tracking, three links                         3,000
+rebalancer, 32 entries of about 300 cells           10,000
+output queues and arbitration, three links          6,000
+pipeline registers                                  2,000
+**Total, before buffering, scan and clock tree**    **43,000**
+==================================================  =================
+
+These become about 50,000 placed cells once buffering, hold repair, scan and the clock tree are in. We estimate the
+area as follows.
+
+- About 9,000 flops (the three queues alone hold 3 x 9 x 96 bits), each an ``SDFHx1`` of 0.3645 um², give
+  3,281 um².
+- The other 41,000 cells, at a mean of 0.08 um² (``NAND2xp5`` is 0.058, ``AOI22xp5`` 0.087, ``BUFx2`` 0.073 and
+  ``FAx1`` 0.204), give 3,280 um².
+- The macros, from their LEFs, give 6 x 280.9 + 3 x 351.1 + 87.8 = 2,827 um².
+
+At 52% utilization the core is (6,560 + 2,827) / 0.52 = 18,050 um². At 1.3:1 with the long side east-west this is
+153 um by 118 um, or 436 rows of 0.27 um. We expect taps, repair and the clock tree to add 7 to 10 points of
+utilization, which leaves the routed block near 60%. The outline is redrawn from the first synthesis's area and then
+frozen with the limits, so these figures are estimates.
+
+Columns
+~~~~~~~
+
+Data flows from west to east, so the block is laid out in columns in that order. Each link has a lane, link 0 in the
+north. The columns are divided by estimated cell area so that each runs near the average density, except the west
+column, whose width is set by the client-table macro. The rebalancer's column is sized for 40 entries, so at 32 it
+runs slightly below average.
+
+===================  ===============================================================  ===============
+x (um)               Contents                                                         Cells
+===================  ===============================================================  ===============
+0 to 16              ingress buffer, T stage, configuration registers, TSF domain,    3,600
+                     client-table macro
+16 to 35             cost units in three lanes, the loop in the middle lane           8,500
+35 to 66             statistics macros, one back-to-back pair a lane, lookup side     2,000
+66 to 89             statistics update, one lane a link                               10,000
+89 to 139            rebalancer and range tracking, range macros on the core edges    15,400 (40
+                                                                                      entries)
+139 to 153           output queues, output registers and completion inputs            6,000
+===================  ===============================================================  ===============
+
+The macros are placed by script.
+
+- The client-table macro is flush with the west core edge, in the middle of the host pins, in orientation MY so
+  that its pins face east toward the T stage.
+- In each statistics pair, copy A is in R0 with its pins facing west toward the cost lane, and copy B is mirrored
+  (MY) with its pins facing east toward the update. Their backs touch, so no narrow rows form between them. Copy A's
+  write port crosses the pair on M5 and M6, since the macros block only M1 to M4. The pairs stand in the middle of
+  their column, link 0's flush with the north edge, link 2's flush with the south edge and link 1's centred.
+- Link 0's and link 1's range macros stand back to back on the north edge, with their pins facing away from each
+  other, and link 2's is on the south edge.
+
+Macros use only R0 and MY, so their M4 pins stay horizontal. A macro is flush with a core edge or at least 14 um from
+the next macro or edge in its rows, because shorter rows get no tap. Soft blockages keep the placer out of the
+channels between macros.
+
+The loop's region, about 23 by 23 um in the middle lane of the cost column, is held to 45% density. The ECO's
+cells need about 20 um² beside the compare module, and the region then keeps about 200 um² free.
+
+Pins
+~~~~
+
+======  =====  =================================================================  =========
+Edge    Pins   Ports                                                              Layers
+======  =====  =================================================================  =========
+west    130    ``host_tvalid``, ``host_tready``, ``host_tdata[127:0]``            M4
+east    492    three links of 164, ``cplk_*`` (66) beside ``asgk_*`` (98)         M4, M6
+north   4      ``clk`` and ``rst_n`` in the middle, ``tsf_clk`` and               M5
+               ``tsf_rst_n`` west of them
+south   20     ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``    M5
+======  =====  =================================================================  =========
+
+On the east edge each link takes a band of about 39 um, link 0 northmost, with its completion pins beside its
+assignment pins. The 164 pins of a band alternate between M4 and M6, 82 on each, about 0.48 um apart, which is 10 M4
+tracks (48 nm) or 7 M6 tracks (64 nm). The minimum is four tracks, so the edge has room to spare. The 130 host
+pins spread over the west edge on M4, about 0.9 um or 18 tracks apart.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, vertical M5 straps, horizontal M8 straps and vertical M9 straps. M9
+carries the block's supply pins. M6 and M7 carry only the via stacks between M5 and M8, and these land only on
+unreserved M7 tracks. We feed the grid over its M9 pins because the top routes its own buses on M7 above the block,
+so the supply cannot come in below M8, and because M8 and M9 are power layers in the top as well. The pins cover the
+whole block, so the drop inside the block does not depend on where the top's bumps are.
+
+==========  =======================================================================
+Layer       Use
+==========  =======================================================================
+M1, M2      rails along the rows, 0.018 um, both layers stacked
+M5          VDD and VSS straps, 0.12 um, 5.376 um apart for each net, and about
+            2.2 um apart over the macros, where they cross the M4 supply pins
+M6, M7      via stacks only, on unreserved M7 tracks, about 20 cuts a level
+M8          straps, 1.6 um, 21.6 um apart for each net
+M9          straps, 1.6 um, 21.504 um apart for each net, which are the supply pins
+==========  =======================================================================
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% on each rail. Sign-off judges it at the typical corner (TT, 0.7 V, 25 C), where 3% is 21 mV. We size
+the grid for 3% of the slow corner's 0.63 V, 18.9 mV, so that it holds at either. The macros count at the
+specification's figures: 1.8 mW for each 128x64, 1.2 mW for each 256x32 and 0.4 mW for the 64x28, 14.8 mW in all.
+For the logic we estimate about 20 mW at TT (9,000 flops at about 1 fJ a clock, a clock tree of about 10 pF and
+41,000 gates at 10% activity), and we size for 50 mW in total. That is 70 mA, or 3.9 uA/um² over the core.
+
+================================================================  =========
+Contributor (estimate, per rail)                                  Drop (mV)
+================================================================  =========
+M1 and M2 rails between M5 straps 5.376 um apart (27.9 ohm/um)    0.1
+M5 straps between M8 straps 21.6 um apart (3.9 ohm/um)            4.7
+via stack from M5 to M8, 0.45 mA through about 1.4 ohm            0.6
+M8 straps between M9 pins 21.5 um apart (0.21 ohm/um)             1.0
+M8 to M9 vias                                                     under 0.1
+**Sum at average density**                                        **6.4**
+================================================================  =========
+
+At 6.4 mV (0.9%), a region at twice the average density stays under 13 mV. A regfile draws 2.6 mA. With the M5
+straps over it 2.2 um apart, four of each net cross it, and between two M8 straps the drop on them is about 5 mV. At the regular 5.376 um only one or two would cross it, and the drop would reach 17 mV, which
+is why the grid is denser over the macros. The drop is measured from the M9 pins, and the top's own drop to those
+pins comes on top of it.
+
+Routing layers and the M7 reservation
+-------------------------------------
+
+Signals use M1 to M7. Every third M7 track over the whole block is reserved for the top's host-to-radio buses, which
+run north-south across the block, and carries a routing blockage. M7 has a pitch of 64 nm, so over the 153 um width
+about 800 of 2,390 tracks are reserved. The block's own wide streams run west to east on the horizontal layers, so
+they do not compete with the buses. M8 and M9 carry only supply.
+
+Test
+----
+
+Every flop except the synchronizer stages is a mux-D scan flop. There are eight chains on ``clk`` and one on
+``tsf_clk``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The chains are stitched by location after global placement.
+With about 9,000 core flops, each ``clk`` chain holds about 1,100 flops and takes 11 us to load at 100 MHz. The
+``tsf_clk`` chain holds the TSF count, its Gray code and the reset state, about 65 flops. Synchronizer stages are
+not scan flops, so no chain can end on one. The kit's scan flop has only an inverted output, so the data alternates
+polarity along a chain.
+
+Clock gates are ``ICGx1`` cells behind the clock-gate wrapper, with their test enable on ``scan_en`` so that every
+gated flop shifts. Wide register banks that load on an enable, such as the queue and rebalancer entries, are gated.
+
+Two modes are signed off. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1, both clocks
+run at 100 MHz and the resets are held released.
+
+Threshold voltages
+------------------
+
+LVT is the default. RVT may be used anywhere, and SLVT is limited to 25% of the cells. Synthesis maps to LVT and
+RVT with LVT named first, so the flops and clock buffers are LVT. SLVT is left to timing repair, which keeps it
+within the limit, and the budgets above need it nowhere.
+
+Hysteresis revision
+-------------------
+
+With hysteresis, an MSDU leaves its client's last-used link only for a link whose predicted delivery is earlier by
+at least a margin. The margin is an 8-bit value in 32 ns units in ``HYST_MARGIN`` at address 0x0104. The base
+decodes that address as reserved.
+
+The change sits inside the loop's compare. Each pairwise compare gains a fifth operand, the margin gated by whether
+one side of the pair is the client's last-used link. That gating comes from registers (the last-used link is read
+at S4 and forwarded from the loop's previous choice), so it runs beside the base gating and adds no level. Five
+operands need one more carry-save level than four, which costs 94 ps in LVT or 75 ps in SLVT by the budget above,
+and the base loop keeps 150 ps at SS for it.
+
+The ECO is a script on the routed base. SRAM placement, pins and the clock tree stay frozen. It adds at most 150
+cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. Counted against
+the kept compare module, the patch is about 133 cells: a row of 21 full adders for each of the three compares (63),
+the margin gating, the 8-bit margin register with its decode and read-back. About 17 cells remain for hold
+buffers. The result is proved equivalent to the patched RTL and signed off to the same targets.
