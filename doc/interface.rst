@@ -183,6 +183,8 @@ The engine relies on these rules, and the testbench's MAC models keep them.
 - While ``rst_n`` is asserted, each MAC discards every outstanding record and never completes it.
 - A MAC takes records on its assignment stream whether or not its completions are being taken, so that
   ``asgk_ready`` never waits on ``cplk_ready``. Airtime above 8191 units is reported as 8191.
+- A moved completion names a destination other than its own link and other than 3. The engine's response to one
+  that breaks this rule is not specified.
 
 Configuration registers
 -----------------------
@@ -330,8 +332,8 @@ first assignment of each client has ``changed`` set. Moves do not change the las
 Completions, statistics and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cplk_ready`` is high when the engine is out of reset and initialized, and the move-in request buffer of link k
-has room (below). A completion taken on link k in cycle t has these effects.
+``cplk_ready`` is high when the engine is out of reset and initialized. A completion taken on link k in cycle t has
+these effects.
 
 - Cycle t + 1: the tag retires ranges (see Range tracking), and the delay sample is formed as the lateness
   ``now − stamp`` modulo 2^18, read as a signed 18-bit value, with ``now`` of cycle t + 1. A move-end enters
@@ -344,7 +346,8 @@ has room (below). A completion taken on link k in cycle t has these effects.
 - Cycle t + 13: the completion's drain acts in the loop and IN_FLIGHT changes.
 
 Each average moves by new = old + ((sample − old) >>> w), with the arithmetic shift rounding toward minus
-infinity and w the field's weight from ``AVG_WEIGHTS``.
+infinity and w the field's weight from ``AVG_WEIGHTS`` as it stands in cycle t + 9, for the word and for the link
+averages alike.
 
 =============  ============================================================  ============================
 Status         Samples folded into the word and the link averages            Drain and in-flight change
@@ -365,8 +368,11 @@ completion's client and access category as it stands after every earlier complet
 recomputed from apb and loss whenever they change. The link delay and loss averages use the same weights and
 samples as the words. Division rounds toward zero. IN_FLIGHT saturates at 0 and at 65535.
 
-Link k is degraded while its delay average exceeds ``DELAY_THRESHOLD`` or its loss average exceeds
-``LOSS_THRESHOLD``.
+Link k is degraded while its delay average, a signed value, exceeds ``DELAY_THRESHOLD``, taken as unsigned (so a
+negative average never degrades a link), or its loss average exceeds
+``LOSS_THRESHOLD``. The degraded bits are a register, loaded at the end of every cycle from the averages and
+thresholds as they stand during that cycle. The move-out's destination choice at S5 uses the bits as they stand
+during the S5 cycle.
 
 Time
 ~~~~
@@ -394,8 +400,12 @@ allocated tag. Each slot thus writes at most one range record.
 
 A range record holds bits 4:0 client, 8:5 TID, 20:9 first sequence number and 31:21 the number of MSDUs minus one.
 
-A delivered, failed or moved completion whose tag is live and newer than the oldest live tag retires every older
-tag at the end of its cycle t + 1. Other tags (255, tags no longer live, and every move-end) retire nothing.
+A delivered, failed or moved completion whose tag is live and newer than the oldest live tag retires older tags at
+the end of its cycle t + 1. It retires every tag older than its own, except that it never retires the tag of a
+range whose move-out has been written at S6 and whose move-end has not yet been taken, nor any tag after that one.
+Other tags (255, tags no longer live, and every move-end) retire nothing. "Newer" and "older" count positions in
+the allocation order from the oldest live tag. The newest range retires only when a newer one completes, so
+LIVE_RANGES stays at 1 or more once a link has been used.
 
 Rebalancer
 ~~~~~~~~~~
@@ -416,15 +426,18 @@ load mark moves past the last tag loaded. A pass that loads no entry ends at the
 stops.
 
 In the cycle after the last entry loads (or at once when none loaded), the pass requests a move-out slot for the
-first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T,
-and ends at the end of the cycle in which its last move-out enters T. Clearing the enable bit lets an active pass
+first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T and
+fewer than four move-outs of its link are unanswered, and ends at the end of the cycle in which its last move-out
+enters T. A move-out is unanswered from the cycle after it enters T until the end of the cycle t + 1 of its
+move-end, or until the end of its S5 cycle when it finds no destination. Clearing the enable bit lets an active pass
 finish; passes still become pending while it is clear, and none becomes active until it is set again.
 
 A move-out whose destination exists is written to the source's queue. The source MAC then completes the range's
 unsent MSDUs as moved and sends the move-end. A move-end that reports at least one moved MSDU makes a move-in
 request for the destination, with the moved sequence numbers (first to first + count − 1). Each link has a
-four-entry move-in request buffer, and ``cplk_ready`` is low while the buffer would have no room for a move-end
-taken in that cycle. Move-in slots are served before any other slot, the lowest source link first.
+four-entry move-in request buffer, which never overflows because at most four move-outs of a link are unanswered.
+Move-in slots are served before any other slot, the lowest source link first. A move-end that reports no moved
+MSDU has bits 11:0 free and makes no request.
 
 Because the destination's record is sent only after the source has finished with the whole range, the
 destination never completes a moved MSDU before the source has reported it moved, so its in-flight count and
