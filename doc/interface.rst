@@ -403,6 +403,9 @@ A range record holds bits 4:0 client, 8:5 TID, 20:9 first sequence number and 31
 A delivered, failed or moved completion whose tag is live and newer than the oldest live tag retires older tags at
 the end of its cycle t + 1. It retires every tag older than its own, except that it never retires the tag of a
 range whose move-out has been written at S6 and whose move-end has not yet been taken, nor any tag after that one.
+The block holds from the cycle after the move-out's S6 cycle to the end of cycle t + 1 of its move-end, and the
+oldest such range that is still live is the one that stops retirement. The block is kept by tag, so a blocked tag
+that retired before its move-out reached S6 and was allocated again blocks its new range until the move-end.
 Other tags (255, tags no longer live, and every move-end) retire nothing. "Newer" and "older" count positions in
 the allocation order from the oldest live tag. The newest range retires only when a newer one completes, so
 LIVE_RANGES stays at 1 or more once a link has been used.
@@ -428,8 +431,9 @@ stops.
 In the cycle after the last entry loads (or at once when none loaded), the pass requests a move-out slot for the
 first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T and
 fewer than four move-outs of its link are unanswered, and ends at the end of the cycle in which its last move-out
-enters T. A move-out is unanswered from the cycle after it enters T until the end of the cycle t + 1 of its
-move-end, or until the end of its S5 cycle when it finds no destination. Clearing the enable bit lets an active pass
+enters T. A move-out is unanswered from the cycle after it enters T until the end of the cycle in which its move-in
+enters T, or until the end of the cycle t + 1 of a move-end that reports no moved MSDU, or until the end of its S5
+cycle when it finds no destination. Clearing the enable bit lets an active pass
 finish; passes still become pending while it is clear, and none becomes active until it is set again.
 
 A move-out whose destination exists is written to the source's queue. The source MAC then completes the range's

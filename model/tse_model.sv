@@ -222,6 +222,7 @@ module tse_model #(
   logic [17:0] delay_threshold;
   logic [7:0]  loss_threshold;
   logic [11:0] avg_weights;
+  logic [11:0] fold_weights;
   logic [3:0]  high_water;
   logic        rebalance_enable;
   logic [5:0]  rebalance_limit;
@@ -251,6 +252,9 @@ module tse_model #(
   range_t      open_range [0:2];
   int          oldest [0:2];
   int          live [0:2];
+  logic [7:0]  block_tag [0:11];
+  int          block_head [0:2];
+  int          block_count [0:2];
 
   // rebalancer
   int          pass_phase;
@@ -263,6 +267,7 @@ module tse_model #(
   int          pass_refused;
   logic        bubble_request;
   int          load_mark [0:2];
+  int          unanswered [0:2];
   logic [31:0] entry_record [0:REBALANCE_ENTRIES-1];
   logic [7:0]  entry_tag [0:REBALANCE_ENTRIES-1];
 
@@ -299,6 +304,7 @@ module tse_model #(
   int          live_start [0:2];
   range_t      open_start [0:2];
   logic [15:0] fence_start [0:2];
+  int          unanswered_start [0:2];
   logic [17:0] now_cycle;
   logic        seen_cycle;
   int          drain [0:2];
@@ -314,6 +320,8 @@ module tse_model #(
   logic [63:0] write_data;
   request_t    request_new [0:2];
   logic [2:0]  request_push;
+  logic [2:0]  block_push;
+  logic [7:0]  block_new [0:2];
   slot_t       slot_at_t;
 
   // register reads
@@ -392,17 +400,26 @@ module tse_model #(
     open_range[link] = range;
   endtask
 
+  // Retirement stops at the oldest live range with a written, unanswered move-out. Every blocking entry is checked
+  // rather than only the head, because a range can retire before its move-out reaches S6 and leave a dead head.
   task automatic retire(input int link, input logic [7:0] tag);
     int position;
+    int blocked;
+    int stop;
     position = (int'(tag) - oldest_start[link] + 255) % 255;
     if (tag != 8'd255 && position >= 1 && position < live_start[link]) begin
-      oldest[link] = int'(tag);
-      live[link] = live[link] - position;
+      stop = position;
+      for (int i = 0; i < block_count[link]; i++) begin
+        blocked = (int'(block_tag[link * 4 + (block_head[link] + i) % 4]) - oldest_start[link] + 255) % 255;
+        if (blocked < stop) stop = blocked;
+      end
+      oldest[link] = (oldest_start[link] + stop) % 255;
+      live[link] = live[link] - stop;
     end
   endtask
 
-  // The averages, and the weights they use, are taken in cycle t + 10, where the link averages change. Copy B holds
-  // the word after every earlier completion, which is what the forwarding in the update gives.
+  // The averages change in cycle t + 10 with the weights of cycle t + 9, which fold_weights still holds. Copy B
+  // holds the word after every earlier completion, which is what the forwarding in the update gives.
   task automatic fold_completion(input int link, inout completion_t entry);
     logic [63:0] word;
     logic [63:0] data;
@@ -427,19 +444,19 @@ module tse_model #(
     if (status == DELIVERED || status == FAILED) begin
       if (status == DELIVERED) begin
         if (entry.fold) begin
-          delay = average(delay, sign18(entry.sample), avg_weights[3:0]);
-          link_delay[link] = 18'(average(sign18(link_delay[link]), sign18(entry.sample), avg_weights[3:0]));
+          delay = average(delay, sign18(entry.sample), fold_weights[3:0]);
+          link_delay[link] = 18'(average(sign18(link_delay[link]), sign18(entry.sample), fold_weights[3:0]));
         end
         if (bytes > 0) begin
           sample = clamp((int'(data[61:49]) << 10) / bytes, 65535);
-          apb = average(apb, sample, avg_weights[7:4]);
+          apb = average(apb, sample, fold_weights[7:4]);
         end
         sample = 0;
       end else begin
         sample = 255;
       end
-      loss = average(loss, sample, avg_weights[11:8]);
-      link_loss[link] = 8'(average(int'(link_loss[link]), sample, avg_weights[11:8]));
+      loss = average(loss, sample, fold_weights[11:8]);
+      link_loss[link] = 8'(average(int'(link_loss[link]), sample, fold_weights[11:8]));
       eff = effective(apb, loss);
       word = {6'd0, eff, 8'(loss), 16'(apb), 18'(delay)};
       stats_b[link * 128 + int'(entry.address)] = word;
@@ -457,6 +474,7 @@ module tse_model #(
     delay_threshold = 18'd3125;
     loss_threshold = 8'd64;
     avg_weights = 12'h444;
+    fold_weights = 12'h444;
     high_water = 4'd8;
     rebalance_enable = 1'b1;
     rebalance_limit = 6'(REBALANCE_ENTRIES);
@@ -474,6 +492,9 @@ module tse_model #(
       oldest[k] = 0;
       live[k] = 0;
       load_mark[k] = 0;
+      unanswered[k] = 0;
+      block_head[k] = 0;
+      block_count[k] = 0;
       request_head[k] = 0;
       request_count[k] = 0;
       queue_head[k] = 0;
@@ -549,6 +570,7 @@ module tse_model #(
       live_start[k] = live[k];
       open_start[k] = open_range[k];
       fence_start[k] = fence[k];
+      unanswered_start[k] = unanswered[k];
       pending[k] = 0;
     end
     for (int stage = 2; stage <= 6; stage++) begin
@@ -688,6 +710,7 @@ module tse_model #(
       end
       slot.has_dest = best >= 0;
       slot.choice = best >= 0 ? 2'(best) : 2'd0;
+      if (!slot.has_dest) unanswered[slot.link] = unanswered[slot.link] - 1;
     end else if (slot.kind == SLOT_MOVE_IN) begin
       slot.stamp = now_cycle + 18'(base[slot.link]);
     end
@@ -727,6 +750,7 @@ module tse_model #(
 
     // S6: records and range tracking
     range_write = 3'd0;
+    block_push = 3'd0;
     slot = slot_s6;
     packet = slot.packet;
     record = 96'd0;
@@ -763,6 +787,8 @@ module tse_model #(
           record[74:67] = slot.tag;
           record[95:94] = 2'b01;
           queue_push(int'(slot.link), record);
+          block_push[slot.link] = 1'b1;
+          block_new[slot.link] = slot.tag;
         end
       end
       SLOT_MOVE_IN: begin
@@ -805,6 +831,8 @@ module tse_model #(
         request = requests[link * 4 + request_head[link]];
         request_head[link] = (request_head[link] + 1) % 4;
         request_count[link] = request_count[link] - 1;
+        // The move-out that made this request is answered once its move-in takes T.
+        if (unanswered[link] > 0) unanswered[link] = unanswered[link] - 1;
         slot.kind = SLOT_MOVE_IN;
         slot.link = request.dest;
         slot.peer = 2'(link);
@@ -815,7 +843,8 @@ module tse_model #(
       end else if (bubble_start) begin
         slot.kind = SLOT_BUBBLE;
         bubble_taken = 1'b1;
-      end else if (phase_start == PASS_MOVE && occupancy[pass_link] + pending[pass_link] < 8) begin
+      end else if (phase_start == PASS_MOVE && occupancy[pass_link] + pending[pass_link] < 8
+                   && unanswered_start[pass_link] < 4) begin
         data[31:0] = entry_record[pass_next];
         slot.kind = SLOT_MOVE_OUT;
         slot.link = pass_link;
@@ -824,6 +853,7 @@ module tse_model #(
         slot.first = data[20:9];
         slot.count = {3'd0, data[31:21]} + 14'd1;
         slot.tag = entry_tag[pass_next];
+        unanswered[pass_link] = unanswered[pass_link] + 1;
         pass_next = pass_next + 1;
         if (pass_next >= pass_loaded) pass_phase = PASS_IDLE;
       end else if (ingress_count > 0) begin
@@ -861,6 +891,10 @@ module tse_model #(
       if (entry.valid) begin
         data = entry.data;
         if (data[63:62] == MOVE_END) begin
+          if (block_count[k] > 0) begin
+            block_head[k] = (block_head[k] + 1) % 4;
+            block_count[k] = block_count[k] - 1;
+          end
           // A move-end naming link 3 breaks the MAC rules and makes no request.
           if (data[48:35] != 14'd0 && data[50:49] != 2'd3) begin
             request.dest = data[50:49];
@@ -870,6 +904,8 @@ module tse_model #(
             request.client = data[34:30];
             request_new[k] = request;
             request_push[k] = 1'b1;
+          end else if (unanswered[k] > 0) begin
+            unanswered[k] = unanswered[k] - 1;
           end
         end else begin
           retire(k, data[25:18]);
@@ -976,6 +1012,10 @@ module tse_model #(
         requests[k * 4 + (request_head[k] + request_count[k]) % 4] = request_new[k];
         request_count[k] = request_count[k] + 1;
       end
+      if (block_push[k]) begin
+        block_tag[k * 4 + (block_head[k] + block_count[k]) % 4] = block_new[k];
+        block_count[k] = block_count[k] + 1;
+      end
       entry = '0;
       entry.valid = cpl_take[k];
       entry.data = cpl_data[k];
@@ -983,6 +1023,7 @@ module tse_model #(
     end
 
     // configuration write
+    fold_weights = avg_weights;
     if (write_now) begin
       case (write_address)
         16'h0100: delay_threshold = write_data[17:0];
@@ -999,10 +1040,8 @@ module tse_model #(
 
     // ready flags for the next cycle
     host_ready = init_done && ingress_count < 2;
+    cpl_ready = {3{init_done}};
     for (int k = 0; k < 3; k++) begin
-      data = cpl_data[k];
-      value = int'(cpl_take[k] && data[63:62] == MOVE_END && data[48:35] != 14'd0 && data[50:49] != 2'd3);
-      cpl_ready[k] = init_done && request_count[k] + value < 4;
       if (queue_count[k] != 0) out_data[k] = queue[k * 9 + queue_head[k]];
     end
     cycle = cycle + 1;
