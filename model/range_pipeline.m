@@ -394,6 +394,18 @@ ruleset host: 0..2; action: 0..2; arrive: 0..MOVEIN_SIZE; start: 0..1; other: 0.
     if retire_valid then
       if in_window(retire_tag) & retire_tag != oldest then
         distance := (retire_tag + TAGS - oldest) % TAGS;
+        -- stop at the oldest range whose move-out is written and unanswered
+        for j := TAGS - 1 to 0 by -1 do
+          if j < distance then
+            for m := 0 to MAC_DEPTH - 1 do
+              if m < mac_count then
+                if mac[m].kind = GIVE_UP & mac[m].range.tag = (oldest + j) % TAGS then
+                  distance := j;
+                end;
+              end;
+            end;
+          end;
+        end;
         for i := 0 to TAGS - 1 do
           if i < distance then
             if open_valid & open_tag = (oldest + i) % TAGS then
@@ -404,7 +416,7 @@ ruleset host: 0..2; action: 0..2; arrive: 0..MOVEIN_SIZE; start: 0..1; other: 0.
             end;
           end;
         end;
-        oldest := retire_tag;
+        oldest := (oldest + distance) % TAGS;
         live := live - distance;
       end;
     end;
