@@ -1,0 +1,113 @@
+# Implementation of tse
+
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+
+# RTL list from design.json unless given
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+# Top-level parameters for synthesis, as NAME=VALUE
+SYNTH_PARAMETERS ?=
+export SYNTH_PARAMETERS
+
+HASH = $(FLOW_BUILD)/hash
+LOGS = $(FLOW_BUILD)/logs
+
+.DELETE_ON_ERROR:
+.PHONY: flow synth floorplan pdn place check_floorplan loop_slack ci_flow clean_flow FORCE
+
+flow: place check_floorplan loop_slack
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/place.png
+
+# Content hashes
+# A stage's hash file is rewritten only when the content of its inputs changes, so a stage reruns on a changed
+# input and never on a touched one. Settings count by the variables of the stages that read them.
+settings_of = tclsh flow/settings_dump.tcl $(1)
+
+$(HASH)/1_synth: FORCE
+	@mkdir -p $(@D) $(LOGS)
+	@{ echo $(RTL_FILES) $(SYNTH_PARAMETERS); sha256sum $(RTL_FILES) flow/synth.tcl flow/abc.script flow/kit.tcl; \
+	  $(call settings_of,flow synth); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/2_floorplan: $(FLOW_BUILD)/1_synth.v FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $< $(FLOW_BUILD)/reports/synth_units.rpt flow/floorplan.tcl flow/kit.tcl; \
+	  $(call settings_of,flow floorplan); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/3_pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	@{ sha256sum $(HASH)/2_floorplan flow/pdn.tcl flow/kit.tcl; $(call settings_of,flow floorplan pdn); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/4_place: $(FLOW_BUILD)/3_pdn.odb FORCE
+	@{ sha256sum $(HASH)/3_pdn flow/place.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow floorplan pdn place); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/4_gplace: $(FLOW_BUILD)/3_pdn.odb FORCE
+	@{ sha256sum $(HASH)/3_pdn flow/global_place.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --all-sdc); \
+	  $(call settings_of,flow floorplan pdn place); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+# Stages, each from the previous stage's saved result
+$(FLOW_BUILD)/1_synth.v: $(HASH)/1_synth
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(FLOW_BUILD)/2_floorplan.odb: $(HASH)/2_floorplan
+	$(OPENROAD) -no_init -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(FLOW_BUILD)/3_pdn.odb: $(HASH)/3_pdn
+	$(OPENROAD) -no_init -exit flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
+
+$(FLOW_BUILD)/4_place.odb: $(HASH)/4_place
+	$(OPENROAD) -no_init -exit flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
+
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/4_place.odb
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/4_place.def $@ $$(tclsh flow/settings_dump.tcl --lef) \
+	  --columns $(FLOW_BUILD)/reports/floorplan_columns.rpt > $(LOGS)/4_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/4_image.log; exit 1; }
+
+# Global placement alone, with its own checks, for CI
+$(FLOW_BUILD)/4_gplace.odb: $(HASH)/4_gplace
+	@$(OPENROAD) -no_init -exit flow/global_place.tcl > $(LOGS)/4_gplace.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(LOGS)/4_gplace.log; \
+	  [ $$status -eq 0 ] || { tail -5 $(LOGS)/4_gplace.log; exit 1; }
+
+# Checks of a database, the placed one unless FLOW_ODB names another
+FLOW_ODB ?=
+export FLOW_ODB
+LOOP_MIN_SLACK ?=
+export LOOP_MIN_SLACK
+CHECKED_ODB = $(or $(FLOW_ODB),$(FLOW_BUILD)/4_place.odb)
+
+# Floorplan targets held against the placed design
+check_floorplan: $(CHECKED_ODB)
+	@$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK)' $(LOGS)/check_floorplan.log; exit $$status
+
+# Setup slack of the link-choice loop at the slow corner
+loop_slack: $(CHECKED_ODB)
+	@$(OPENROAD) -no_init -exit flow/loop_slack.tcl > $(LOGS)/loop_slack.log 2>&1; status=$$?; \
+	  grep -E '^(loop_|PASS|FAIL|CHECK)' $(LOGS)/loop_slack.log; \
+	  [ $$status -eq 0 ] || { grep -q '^CHECK' $(LOGS)/loop_slack.log || tail -5 $(LOGS)/loop_slack.log; exit 1; }
+
+# CI: through global placement, then the early sign-off run and the floorplan checks on that database
+SIGNOFF ?= signoff
+ci_flow: $(FLOW_BUILD)/4_gplace.odb
+	@$(SIGNOFF) run signoff/tse.toml --early $(FLOW_BUILD)/4_gplace.odb > $(LOGS)/ci_signoff.log 2>&1; status=$$?; \
+	  tail -1 $(LOGS)/ci_signoff.log; \
+	  if [ $$status -ne 0 ] || grep -q 'SIGNOFF FAIL' $(LOGS)/ci_signoff.log; then exit 1; fi
+	@$(MAKE) --no-print-directory check_floorplan FLOW_ODB=$(FLOW_BUILD)/4_gplace.odb
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,78 @@
+# Functional mode of tse (times in ps, capacitance in fF)
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+
+# TSF reference clock
+create_clock -name tsf_clk -period 10000 [get_ports tsf_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls are held inactive in functional mode, which also removes the reset bypass of test mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have one typical view for every corner, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32 */fakeram7_64x28}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Host stream
+set host_inputs [get_ports {host_tvalid host_tdata[*]}]
+set_input_delay {*}$core -max 445 $host_inputs
+set_input_delay {*}$core -min 0 $host_inputs
+set_output_delay {*}$core -max 445 [get_ports host_tready]
+set_output_delay {*}$core -min 0 [get_ports host_tready]
+
+# Completion streams
+set completion_inputs [get_ports {cpl*_valid cpl*_data[*]}]
+set_input_delay {*}$core -max 555 $completion_inputs
+set_input_delay {*}$core -min 0 $completion_inputs
+set_output_delay {*}$core -max 555 [get_ports cpl*_ready]
+set_output_delay {*}$core -min 0 [get_ports cpl*_ready]
+
+# Assignment streams
+set assignment_outputs [get_ports {asg*_valid asg*_data[*]}]
+set_output_delay {*}$core -max 555 $assignment_outputs
+set_output_delay {*}$core -min 0 $assignment_outputs
+set_input_delay {*}$core -max 555 [get_ports asg*_ready]
+set_input_delay {*}$core -min 0 [get_ports asg*_ready]
+
+# Test ports
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 555 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 555 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# Resets
+set_input_delay {*}$core -max 555 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay -clock tsf_clk -max 555 [get_ports tsf_rst_n]
+set_input_delay -clock tsf_clk -min 0 [get_ports tsf_rst_n]
+# Both resets are asynchronous and reach only their reset synchronizers. The assertion is bounded to one core period
+# so that it lands within a cycle, and the release is timed by the synchronizers.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n tsf_rst_n}]
+set_false_path -hold -from [get_ports {rst_n tsf_rst_n}]
+
+# Crossings
+# The TSF count crosses in Gray code through two-flop synchronizers, so only its skew matters. Bounding it to one
+# core period keeps the bits within one sample of each other. Hold has no meaning between asynchronous clocks.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks tsf_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tsf_clk] -to [get_clocks clk]

@@ -1,0 +1,62 @@
+# Scan shift mode of tse (times in ps, capacitance in fF)
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# TSF reference clock
+create_clock -name tsf_clk -period 10000 [get_ports tsf_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift holds scan enable and test mode on, and the tester keeps both resets released
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_n tsf_rst_n}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have one typical view for every corner, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32 */fakeram7_64x28}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set reference [at_mean_arrival tsf_clk]
+
+# Scan chains, eight on clk and the last on tsf_clk
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$reference -max 3000 [get_ports scan_in[8]]
+set_input_delay {*}$reference -min 0 [get_ports scan_in[8]]
+set_output_delay {*}$reference -max 3000 [get_ports scan_out[8]]
+set_output_delay {*}$reference -min 0 [get_ports scan_out[8]]
+
+# Stream ports
+set stream_inputs [get_ports {host_tvalid host_tdata[*] cpl*_valid cpl*_data[*] asg*_ready}]
+set stream_outputs [get_ports {host_tready cpl*_ready asg*_valid asg*_data[*]}]
+set_input_delay {*}$core -max 3000 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 3000 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# Crossings
+# The TSF count crosses in Gray code through two-flop synchronizers, so only its skew matters. Bounding it to one
+# core period keeps the bits within one sample of each other. Hold has no meaning between asynchronous clocks.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks tsf_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tsf_clk] -to [get_clocks clk]

@@ -1,0 +1,93 @@
+# Setup slack of the link-choice loop at the slow corner, held to the margin that the hysteresis change needs
+source flow/settings.tcl
+source flow/kit.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $flow_threads
+file mkdir $build/reports
+
+set database $build/4_place.odb
+if {[info exists ::env(FLOW_ODB)] && $::env(FLOW_ODB) ne ""} {
+  set database $::env(FLOW_ODB)
+}
+set required $loop_min_slack
+if {[info exists ::env(LOOP_MIN_SLACK)] && $::env(LOOP_MIN_SLACK) ne ""} {
+  set required $::env(LOOP_MIN_SLACK)
+}
+
+read_db $database
+kit_read_liberty
+read_sdc $flow_sdc
+kit_set_rc
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Loop endpoints
+# The flops are found by name, and each is judged at its D pin. A group that matches nothing fails the check.
+set names [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set plain [string map {\\ {}} [$inst getName]]
+  foreach group $loop_registers {
+    lassign $group label pattern
+    if {[string match $pattern $plain]} {
+      dict lappend names $label [$inst getName]
+    }
+  }
+}
+
+set report [open $build/reports/loop_slack.rpt w]
+puts $report "Loop setup slack at the slow corner, [file tail $database], required $required ps"
+puts $report [format "%-10s %6s %10s  %s" group flops slack_ps endpoint]
+set worst ""
+set failures 0
+foreach group $loop_registers {
+  set label [lindex $group 0]
+  if {![dict exists $names $label]} {
+    puts "FAIL loop_$label: no flop matches [lindex $group 1]"
+    puts $report [format "%-10s %6d %10s  %s" $label 0 - "no flop found"]
+    incr failures
+    continue
+  }
+  set pins {}
+  foreach name [dict get $names $label] {
+    lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "lib_pin_name == D"]
+  }
+  set ends [find_timing_paths -path_delay max -scenes slow -to $pins -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    puts "FAIL loop_$label: no timed path to its [llength $pins] flops"
+    incr failures
+    continue
+  }
+  set group_end [lindex $ends 0]
+  foreach path_end $ends {
+    if {[$path_end slack] < [$group_end slack]} {
+      set group_end $path_end
+    }
+  }
+  set slack [sta::time_sta_ui [$group_end slack]]
+  set endpoint [get_full_name [$group_end pin]]
+  puts $report [format "%-10s %6d %10.1f  %s" $label [llength $pins] $slack $endpoint]
+  puts [format "loop_%s: %d flops, worst setup slack %.1f ps at %s" $label [llength $pins] $slack $endpoint]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set worst_pin [$group_end pin]
+  }
+}
+close $report
+
+if {$worst ne ""} {
+  report_checks -path_delay max -scenes slow -to $worst_pin -format full_clock_expanded -fields {fanout capacitance slew} \
+    >> $build/reports/loop_slack.rpt
+  if {$worst < $required} {
+    puts [format "FAIL loop_slack: %.1f ps, below the required %s ps" $worst $required]
+    incr failures
+  } else {
+    puts [format "PASS loop_slack: %.1f ps, required %s ps" $worst $required]
+  }
+}
+
+if {$failures} {
+  puts "CHECK FAILED: $failures"
+  exit 1
+}
+puts "CHECK PASSED"

@@ -1,0 +1,172 @@
+# Placement of tse
+source flow/settings.tcl
+source flow/kit.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $flow_threads
+
+read_db $build/3_pdn.odb
+kit_read_liberty
+read_sdc $flow_sdc
+kit_set_rc
+set_dont_use $flow_dont_use
+set_routing_layers -signal $floorplan_min_layer-$floorplan_max_layer -clock M4-$floorplan_max_layer
+set_global_routing_layer_adjustment $floorplan_min_layer-$floorplan_max_layer 0.25
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Ties, port buffers and electrical repair
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 1.0 $tie
+}
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# buffer_ports passes over inputs under case analysis, and scan enable reaches every scan flop
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] -buffer_name ${port}_port
+}
+# The scan-in tie stays one net until the chains are stitched
+set_dont_touch [get_nets scan_tie_low]
+repair_design
+detailed_placement
+
+# Timing repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $place_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+
+# Reports
+estimate_parasitics -placement
+set report [open $build/reports/place.rpt w]
+
+set cells 0
+set physical 0
+set cell_area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    incr physical
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [$box getDX] * [$box getDY] / double($dbu) / $dbu}]
+  }
+}
+puts $report [format "placed_cells %d" $cells]
+puts $report [format "tap_cells %d" $physical]
+puts $report [format "slvt_cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "setup_wns_ss_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+puts $report [format "setup_tns_ss_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
+puts $report [format "hold_wns_ff_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+puts $report [format "hold_tns_ff_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]
+puts $report [format "hold_wns_ss_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
+close $report
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $build/reports/place_setup_ss.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $build/reports/place_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.rpt
+report_cell_usage -verbose -file $build/reports/place_cells.rpt
+
+# Density map
+# Cell area over free area in square bins, north row first, and the same by unit column.
+set bin 10.0
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set columns [expr {int(ceil([$core dx] / double($dbu) / $bin))}]
+set rows [expr {int(ceil([$core dy] / double($dbu) / $bin))}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set used($row,$column) 0.0
+    set free($row,$column) [expr {$bin * $bin}]
+  }
+}
+proc overlap {a1 a2 b1 b2} {
+  return [expr {max(0.0, min($a2, $b2) - max($a1, $b1))}]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu) - $core_llx}]
+  set y1 [expr {[$box yMin] / double($dbu) - $core_lly}]
+  set x2 [expr {[$box xMax] / double($dbu) - $core_llx}]
+  set y2 [expr {[$box yMax] / double($dbu) - $core_lly}]
+  set macro [[$inst getMaster] isBlock]
+  for {set row [expr {max(0, int($y1 / $bin))}]} {$row <= min($rows - 1, int($y2 / $bin))} {incr row} {
+    for {set column [expr {max(0, int($x1 / $bin))}]} {$column <= min($columns - 1, int($x2 / $bin))} {incr column} {
+      set area [expr {[overlap $x1 $x2 [expr {$column * $bin}] [expr {($column + 1) * $bin}]] * \
+        [overlap $y1 $y2 [expr {$row * $bin}] [expr {($row + 1) * $bin}]]}]
+      if {$macro} {
+        set free($row,$column) [expr {$free($row,$column) - $area}]
+      } else {
+        set used($row,$column) [expr {$used($row,$column) + $area}]
+      }
+    }
+  }
+}
+set map [open $build/reports/place_density.rpt w]
+puts $map "Placement density in percent, $bin um bins, north row first (-- for a bin under macros)"
+for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+  set line ""
+  for {set column 0} {$column < $columns} {incr column} {
+    if {$free($row,$column) < 0.1 * $bin * $bin} {
+      append line "  --"
+    } else {
+      append line [format " %3.0f" [expr {100 * $used($row,$column) / $free($row,$column)}]]
+    }
+  }
+  puts $map $line
+}
+
+puts $map ""
+puts $map [format "%-12s %10s %10s %8s" column cells_um2 free_um2 density]
+set channel [open $build/reports/floorplan_columns.rpt]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign $line name area west east
+  set used_area 0.0
+  set macro_overlap 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set width [overlap $x1 $x2 $west $east]
+    if {$width <= 0} continue
+    set area [expr {$width * [$box getDY] / double($dbu)}]
+    if {[[$inst getMaster] isBlock]} {
+      set macro_overlap [expr {$macro_overlap + $area}]
+    } else {
+      set used_area [expr {$used_area + $area}]
+    }
+  }
+  set free_area [expr {($east - $west) * [$core dy] / double($dbu) - $macro_overlap}]
+  puts $map [format "%-12s %10.1f %10.1f %7.1f%%" $name $used_area $free_area [expr {100 * $used_area / $free_area}]]
+}
+close $channel
+close $map
+
+# Congestion
+tee -file $build/reports/place_route.rpt -quiet {
+  global_route -verbose -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
+}

@@ -1,0 +1,98 @@
+# Flow settings for tse, by stage
+
+# Design and kit
+set flow_design tse
+set flow_platform $::env(FLOW_HOME)/platforms/asap7
+set flow_threads 8
+set flow_sdc constraints/tse_func.sdc
+set flow_shift_sdc constraints/tse_shift.sdc
+set flow_vt {L R SL}
+set flow_site asap7sc7p5t
+set flow_macros {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28}
+set flow_tap_cell TAPCELL_ASAP7_75t_L
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx*}
+
+# Synthesis
+# SLVT is left to timing repair, to keep it within a quarter of the cells
+set synth_vt {L R}
+# Synthesis maps plain flops, and the floorplan swaps them for their scan twins
+set synth_dont_use {SDF*}
+set synth_keep_modules {tse_loop_compare}
+set synth_split_units {steer}
+set synth_clock_period 1111
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load 3.898
+
+# Floorplan
+set floorplan_utilization 0.52
+set floorplan_aspect 1.3
+set floorplan_core_margin 2.7
+set floorplan_macro_spacing 14.0
+set floorplan_macro_halo 2.0
+set floorplan_channel_soft 20.0
+
+# Scan flops
+# Every flop but the synchronizers' becomes its mux-D twin. The scan-in pins wait on one tie-low until the chains
+# are stitched.
+set floorplan_scan_map {{DFFHQNx([1-3])_ASAP7_75t_(S?[LR])} {SDFHx\1_ASAP7_75t_\2}}
+set floorplan_scan_keep {*sync_stage1 *sync_stage2 *reset_stage1 *reset_stage2}
+set floorplan_scan_enable scan_en
+set floorplan_scan_tie TIELOx1_ASAP7_75t_R
+
+# Unit columns, west to east: name, units of the synthesis report (glob patterns), macros placed in the column
+set floorplan_columns {
+  {ingress    {core_reset init ingress config_registers steer.tsf steer.time_base} {fakeram7_64x28}}
+  {cost       {steer.cost* steer.last_used steer.loop steer}                        {}}
+  {statistics {}                                                                    {fakeregfile_128x64}}
+  {update     {steer.link*}                                                         {}}
+  {rebalance  {range* rebalancer record_build}                                      {fakeram7_256x32}}
+  {output     {queue*}                                                              {}}
+}
+
+# Macro link and copy, taken from instance paths
+set floorplan_stats_link {link\[([0-2])\]}
+set floorplan_stats_copy_b {copy_b}
+set floorplan_range_link {range([0-2])}
+
+# Pins
+set floorplan_west_pins {host_tvalid host_tready host_tdata[*]}
+set floorplan_east_links {0 1 2}
+set floorplan_east_layers {M4 M6}
+set floorplan_east_min_tracks 4
+set floorplan_north_middle_pins {clk rst_n}
+set floorplan_north_pins {tsf_clk tsf_rst_n}
+set floorplan_south_pins {scan_en test_mode scan_in[*] scan_out[*]}
+
+# Routing layers and the reserved M7 tracks
+set floorplan_min_layer M2
+set floorplan_max_layer M7
+set floorplan_reserved_layer M7
+set floorplan_reserved_every 3
+
+# Power grid
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_pitch 5.376
+set pdn_m8_width 1.6
+set pdn_m8_pitch 21.6
+set pdn_m9_width 1.6
+set pdn_m9_pitch 21.504
+set pdn_m8_resistance 8.4e-3
+set pdn_m9_resistance 8.9e-3
+
+# Placement
+set place_density 0.62
+set place_hold_margin 20
+set place_setup_margin 0
+set place_clock_layer M5
+
+# Loop slack
+# Registers that the link-choice loop writes in its cycle, by instance name
+set loop_registers {
+  {backlog    steer.loop.lane*.backlog_q*_reg}
+  {base       steer.loop.lane*.base_q*_reg}
+  {in_flight  steer.loop.lane*.count_q*_reg}
+  {s6         steer.loop.s6_*_reg}
+  {last_used  steer.last_used.s5_last_used*_reg}
+}
+set loop_min_slack 150

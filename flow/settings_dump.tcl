@@ -1,0 +1,20 @@
+# Prints the settings of the named stages, one a line, for the content hashes in the Makefile
+source flow/settings.tcl
+if {$argv eq "--sdc"} {
+  puts $flow_sdc
+  exit
+}
+if {$argv eq "--all-sdc"} {
+  puts "$flow_sdc $flow_shift_sdc"
+  exit
+}
+if {$argv eq "--lef"} {
+  source flow/kit.tcl
+  puts [kit_lef]
+  exit
+}
+foreach stage $argv {
+  foreach name [lsort [info vars ${stage}_*]] {
+    puts [list $name [set $name]]
+  }
+}

@@ -1,0 +1,859 @@
+// Test sequences of tse_tb, included inside the module
+
+  // ---------------------------------------------------------------------------------------------
+  // Shared pieces
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic void fast_macs();
+    for (int k = 0; k < LINKS; k++) begin
+      asg_pct[k] = 100;
+      mac_cap[k] = 100000;
+      svc_window[k] = 64;
+      svc_gap_lo[k] = 0;
+      svc_gap_hi[k] = 0;
+      svc_lat_lo[k] = 16;
+      svc_lat_hi[k] = 48;
+    end
+  endfunction
+
+  // MACs that complete each MSDU near its stamp, so the delay averages mean something
+  function automatic void stamped_macs(int apb);
+    for (int k = 0; k < LINKS; k++) begin
+      stamp_mode[k] = 1'b1;
+      air_apb[k] = apb;
+      mac_cap[k] = 96;
+      svc_window[k] = 96;
+      svc_gap_lo[k] = 0;
+      svc_gap_hi[k] = 2;
+      svc_lat_lo[k] = 2;
+      svc_lat_hi[k] = 8;
+      late_wait[k] = 6000;
+    end
+  endfunction
+
+  function automatic void random_knobs(bit allow_holds);
+    host_pct = $urandom_range(100, 30);
+    gen_pct = $urandom_range(100, 40);
+    burst_max = $urandom_range(12, 1);
+    rotate = $urandom_range(4, 0) == 0;
+    seq_jump_pct = $urandom_range(4, 0);
+    client_lo = $urandom_range(16, 0);
+    client_hi = client_lo + $urandom_range(15, 0);
+    tid_lo = $urandom_range(7, 0);
+    tid_hi = tid_lo + $urandom_range(8, 0);
+    len_lo = ($urandom_range(3, 0) == 0) ? 0 : 64;
+    len_hi = ($urandom_range(5, 0) == 0) ? 16383 : $urandom_range(3000, 100);
+    for (int k = 0; k < LINKS; k++) begin
+      asg_pct[k] = $urandom_range(100, 20);
+      asg_hold[k] = allow_holds && $urandom_range(19, 0) == 0;
+      mac_cap[k] = $urandom_range(96, 4);
+      svc_stop[k] = 1'b0;
+      svc_budget[k] = -1;
+      svc_window[k] = $urandom_range(16, 1);
+      svc_gap_lo[k] = $urandom_range(2, 0);
+      svc_gap_hi[k] = svc_gap_lo[k] + $urandom_range(6, 0);
+      svc_lat_lo[k] = $urandom_range(20, 1);
+      svc_lat_hi[k] = svc_lat_lo[k] + $urandom_range(60, 0);
+      stamp_mode[k] = $urandom_range(4, 0) == 0;
+      late_lo[k] = $urandom_range(60, 0) - 20;
+      late_hi[k] = late_lo[k] + $urandom_range(80, 0);
+      late_wait[k] = $urandom_range(3000, 200);
+      air_apb[k] = $urandom_range(512, 32);
+      fail_pct[k] = ($urandom_range(5, 0) == 0) ? $urandom_range(50, 10) : $urandom_range(3, 0);
+      cpl_gap_pct[k] = ($urandom_range(2, 0) == 0) ? $urandom_range(70, 0) : 0;
+      cpl_hold[k] = 1'b0;
+    end
+  endfunction
+
+  function automatic void push_descriptor(int client, int tid, int len);
+    host_q.push_back(make_descriptor(5'(client), 4'(tid), 14'(len)));
+  endfunction
+
+  task automatic expect_in_range(string what, logic [15:0] addr, longint lo, longint hi);
+    logic [63:0] v;
+    longint value;
+    read_now(addr, v);
+    value = longint'(signed'(v));
+    $display("%s = %0d", what, value);
+    if (value < lo || value > hi) fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, lo, hi));
+  endtask
+
+  // Every readable register after a core reset
+  task automatic check_reset_values();
+    for (int k = 0; k < LINKS; k++) begin
+      cfg_expect(A_BACKLOG + 16'(k), 64'd0);
+      cfg_expect(A_IN_FLIGHT + 16'(k), 64'd0);
+      cfg_expect(A_LINK_DELAY + 16'(k), 64'd0);
+      cfg_expect(A_LINK_LOSS + 16'(k), 64'd0);
+      cfg_expect(A_LIVE_RANGES + 16'(k), 64'd0);
+    end
+    cfg_expect(A_LINK_STATE, 64'd0);
+    cfg_expect(A_DROPPED, 64'd0);
+    for (logic [15:0] a = A_DELAY_THRESHOLD; a <= A_REBALANCE_CTRL; a++) cfg_read(a);
+    for (int w = 0; w < 64; w += 7) cfg_read(16'(w));
+    for (int i = 0; i < 6; i++) cfg_expect(A_STATS + 16'($urandom_range(383, 0)), STATS_RESET);
+    wait_host_empty();
+    while (read_expect.size() > 0) step(1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Power workload and throughput figure
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint first_cycle;
+    longint first_count;
+    real rate;
+    max_cycles = 40000;
+    bring_up();
+    fast_macs();
+    tid_hi = 7;
+    burst_max = 8;
+    gen_on = 1'b1;
+    step(100);
+    first_cycle = cyc;
+    first_count = n_desc;
+    step(20000);
+    rate = real'(n_desc - first_count) * 1000.0 / real'(cyc - first_cycle);
+    $display("FIGURE msdu_per_kcycle %0.1f", rate);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // DR-1: sustained traffic on every link, backlogs bounded and read back
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_sustained();
+    int cycles;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 3000000;
+    max_cycles = cycles + 200000;
+    bring_up();
+    poll_addr = {A_BACKLOG, A_BACKLOG + 16'd1, A_BACKLOG + 16'd2, A_IN_FLIGHT, A_IN_FLIGHT + 16'd1, A_IN_FLIGHT + 16'd2,
+                 A_LINK_DELAY, A_LINK_DELAY + 16'd1, A_LINK_DELAY + 16'd2};
+    poll_period = 300;
+    tid_hi = 7;
+    burst_max = 6;
+    len_lo = 64;
+    len_hi = 1500;
+
+    // Heavy traffic first, with completions a few cycles after each start. Every queue stays busy, so no
+    // backlog is cleared by an idle link; each is bounded only if drains keep up with charges.
+    fast_macs();
+    for (int k = 0; k < LINKS; k++) begin
+      mac_cap[k] = 48;
+      svc_window[k] = 8;
+      svc_gap_hi[k] = k + 1;
+      air_apb[k] = 240 + 16 * k;
+    end
+    backlog_bound = 2 * (48 + 16) * (1500 * 288 / 1024);
+    gen_on = 1'b1;
+    step(cycles / 2);
+    $display("heavy phase: %0d descriptors, worst backlog %0d", n_desc, backlog_worst);
+
+    // Then MACs that deliver near the stamp, so the queue wait is real time
+    stamped_macs(256);
+    for (int k = 0; k < LINKS; k++) begin
+      late_lo[k] = 10 * k - 10;
+      late_hi[k] = 10 * k + 30;
+      mac_cap[k] = 32;
+      late_wait[k] = 60000;
+    end
+    len_lo = 16;
+    len_hi = 200;
+    step(cycles - cycles / 2);
+    $display("stamped phase: %0d descriptors, worst backlog %0d", n_desc, backlog_worst);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Random traffic, random backpressure and interleaved configuration packets
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_random();
+    int epochs;
+    if (!$value$plusargs("epochs=%d", epochs)) epochs = 60;
+    max_cycles = 64'(epochs) * 6000 + 400000;
+    bring_up();
+    poll_addr = {A_BACKLOG, A_IN_FLIGHT + 16'd1, A_LINK_STATE, A_BACKLOG + 16'd2, A_IN_FLIGHT, A_LIVE_RANGES + 16'd1};
+    poll_period = 500;
+    cfg_pct = 5;
+    reserved_pct = 1;
+    gen_on = 1'b1;
+    for (int e = 0; e < epochs; e++) begin
+      random_knobs(1'b1);
+      step($urandom_range(6000, 1000));
+      if (e == epochs / 2) begin
+        drain(64);
+        check_quiet();
+        poll_period = 500;
+        gen_on = 1'b1;
+      end
+    end
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // DR-2 and second-review case 4: one assignment stream held for thousands of cycles
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic hold_phase(int link, int cycles, int limited_lo, int limited_hi);
+    longint start_count;
+    longint start_cycle;
+    longint limited_before;
+    longint limited_after;
+    real rate;
+    limited_before = 0;
+    for (int c = limited_lo; c <= limited_hi; c++) limited_before += accepted_by_client[c];
+    asg_hold[link] = 1'b1;
+    step(500);
+    start_count = n_desc;
+    start_cycle = cyc;
+    step(cycles);
+    rate = real'(n_desc - start_count) / real'(cyc - start_cycle);
+    limited_after = 0;
+    for (int c = limited_lo; c <= limited_hi; c++) limited_after += accepted_by_client[c];
+    $display("link %0d held: %0.3f descriptors a cycle, %0d from clients %0d to %0d", link, rate,
+             limited_after - limited_before, limited_lo, limited_hi);
+    if (rate < 0.5) fail($sformatf("host rate %0.3f while link %0d is held", rate, link));
+    if (limited_after - limited_before < 100)
+      fail($sformatf("clients %0d to %0d, which may avoid link %0d, were not admitted while it was held", limited_lo,
+                     limited_hi, link));
+    asg_hold[link] = 1'b0;
+  endtask
+
+  task automatic test_stall();
+    longint count_before;
+    max_cycles = 60000;
+    bring_up();
+    fast_macs();
+
+    // Clients 0-7 links 1 and 2, 8-15 all, 16-23 links 0 and 1, 24-27 link 1 alone, 28-31 links 0 and 2
+    for (int c = 0; c < 32; c++) begin
+      if (c < 8) set_client_mask(c, 3'b110);
+      else if (c < 16) set_client_mask(c, 3'b111);
+      else if (c < 24) set_client_mask(c, 3'b011);
+      else if (c < 28) set_client_mask(c, 3'b010);
+      else set_client_mask(c, 3'b101);
+    end
+    wait_host_empty();
+    client_pool = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 28, 29, 30, 31};
+    burst_max = 3;
+    gen_on = 1'b1;
+    step(1000);
+    hold_phase(1, 6000, 0, 7);
+
+    // Link 0 carries read responses too, so no reads while it is held
+    client_pool = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+    step(500);
+    hold_phase(0, 4000, 0, 7);
+    client_pool = {8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
+    step(500);
+    hold_phase(2, 4000, 16, 23);
+
+    // A descriptor for link 1 alone stops the host while link 1 is held
+    gen_on = 1'b0;
+    wait_host_empty();
+    asg_hold[1] = 1'b1;
+    client_pool = {8, 9, 10, 11};
+    for (int i = 0; i < 40; i++) push_descriptor(8 + i % 4, i % 8, 200);
+    step(200);
+    count_before = n_desc;
+    push_descriptor(24, 0, 300);
+    for (int i = 0; i < 40; i++) push_descriptor(8 + i % 4, i % 8, 200);
+    step(3000);
+    $display("link 1 held with a link-1-only descriptor waiting: %0d descriptors taken", n_desc - count_before);
+    if (n_desc - count_before > 4) fail($sformatf("%0d descriptors taken behind a link-1-only descriptor while link 1 is held",
+                                            n_desc - count_before));
+    if (n_desc - count_before < 1) fail("the link-1-only descriptor was not taken into the ingress buffer");
+    asg_hold[1] = 1'b0;
+    wait_host_empty();
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // DR-3, DR-4, DR-6 and second-review cases 1 and 5: rebalance passes
+  // ---------------------------------------------------------------------------------------------
+
+  // One failed MSDU degrades the link while LOSS_THRESHOLD is 0; the MAC then sends slowly, so the
+  // first move-outs of the pass still find unsent MSDUs.
+  task automatic degrade_link(int link);
+    trigger_cyc[link] = -1;
+    pass_moveouts[link] = 0;
+    pass_moveends[link] = 0;
+    arm_trigger[link] = 1'b1;
+    fail_force[link] = 1;
+    svc_window[link] = 1;
+    svc_budget[link] = 1;
+    svc_stop[link] = 1'b0;
+    while (arm_trigger[link]) step(1);
+    svc_budget[link] = -1;
+    svc_gap_lo[link] = 40;
+    svc_gap_hi[link] = 60;
+    svc_lat_lo[link] = 4;
+    svc_lat_hi[link] = 8;
+  endtask
+
+  task automatic test_rebalance();
+    int range_order [6] = '{3, 0, 4, 5, 1, 2};
+    longint moveouts;
+    longint movedagain;
+    max_cycles = 80000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    cfg_write(A_DELAY_THRESHOLD, 64'h1FFFF);
+    for (int c = 0; c < 6; c++) set_client_mask(c, 3'b001);
+    for (int c = 10; c < 12; c++) set_client_mask(c, 3'b100);
+    wait_host_empty();
+    fast_macs();
+    for (int k = 0; k < 2; k++) svc_stop[k] = 1'b1;
+    step(20);
+
+    // Twelve ranges of six MSDUs on link 0; the last stays open. Clients 3 to 5 come first, so that most of
+    // the ranges that still have unsent MSDUs go to link 1.
+    for (int r = 0; r < 2; r++) begin
+      foreach (range_order[i]) begin
+        for (int j = 0; j < 6; j++) push_descriptor(range_order[i], range_order[i] % 4, 200 + 40 * range_order[i]);
+      end
+    end
+    wait_host_empty();
+    step(40);
+    for (int c = 0; c < 3; c++) set_client_mask(c, 3'b101);
+    for (int c = 3; c < 6; c++) set_client_mask(c, 3'b111);
+    wait_host_empty();
+    step(20);
+
+    // Link 2 saturated by clients 10 and 11, backlogs read all along
+    client_pool = {10, 11};
+    burst_max = 4;
+    gen_on = 1'b1;
+    poll_addr = {A_BACKLOG, A_BACKLOG + 16'd1, A_BACKLOG + 16'd2, A_IN_FLIGHT, A_IN_FLIGHT + 16'd1, A_IN_FLIGHT + 16'd2,
+                 A_LINK_STATE};
+    poll_period = 12;
+    step(400);
+
+    // First pass: link 0. At most four move-outs are unanswered, and a move-end comes only after every
+    // record ahead of its move-out, so only the first four find unsent MSDUs.
+    degrade_link(0);
+    while (pass_moveouts[0] < 11 && cyc - trigger_cyc[0] < 20000) step(10);
+    step(200);
+    $display("pass on link 0: %0d move-outs, %0d MSDUs moved, %0d onto an open range, worst move-out %0d, worst move-in %0d",
+             n_moveouts, n_moved_msdus, n_onto_open, moveout_worst, movein_worst);
+    if (n_moveouts != 11) fail($sformatf("pass on link 0 issued %0d move-outs, expected 11", n_moveouts));
+    if (n_moved_msdus < 12) fail($sformatf("pass on link 0 moved only %0d MSDUs", n_moved_msdus));
+    if (n_onto_open < 1) fail("no move-in closed an open range on its destination");
+    if (moveout_worst > 100) fail($sformatf("a move-out left %0d cycles after it could", moveout_worst));
+    if (movein_worst > 64) fail($sformatf("a move-in left %0d cycles after its move-end", movein_worst));
+    moveouts = n_moveouts;
+
+    // Second pass: link 1, whose ranges all came from link 0
+    svc_stop[1] = 1'b1;
+    step(200);
+    degrade_link(1);
+    while (n_moveouts - moveouts < 2 && cyc - trigger_cyc[1] < 20000) step(10);
+    step(3000);
+    movedagain = n_moved_again;
+    $display("pass on link 1: %0d move-outs, %0d of moved ranges", n_moveouts - moveouts, movedagain);
+    if (movedagain < 1) fail("no moved range was moved again");
+    if (moveout_worst > 100) fail($sformatf("a move-out left %0d cycles after it could", moveout_worst));
+    if (movein_worst > 64) fail($sformatf("a move-in left %0d cycles after its move-end", movein_worst));
+
+    // Recovery
+    step(500);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // DR-5: a client's mask narrowed while its ranges are in flight
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_narrow();
+    max_cycles = 60000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    cfg_write(A_DELAY_THRESHOLD, 64'h1FFFF);
+    wait_host_empty();
+    fast_macs();
+    for (int k = 0; k < LINKS; k++) svc_stop[k] = 1'b1;
+    step(20);
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 5; i++) push_descriptor(c, 5, 300 + 100 * r);
+      end
+    end
+    wait_host_empty();
+    step(60);
+
+    // Client 0 to links 0 and 1, client 1 to link 0 alone, client 2 to links 0 and 2, client 3 to links 1 and 2
+    set_client_mask(0, 3'b011);
+    set_client_mask(1, 3'b001);
+    set_client_mask(2, 3'b101);
+    set_client_mask(3, 3'b110);
+    wait_host_empty();
+    step(20);
+    degrade_link(0);
+    step(2000);
+    $display("narrowed pass on link 0: move-outs by client %0d %0d %0d %0d", moveouts_by_client[0],
+             moveouts_by_client[1], moveouts_by_client[2], moveouts_by_client[3]);
+    if (moveouts_by_client[1] != 0) fail("a range of client 1, allowed only on link 0, was moved");
+    if (moveouts_by_client[0] > 0 && moveout_dest_by_client[0] != 1) fail("client 0 moved outside links 0 and 1");
+    if (n_moveouts == 0) fail("no range left link 0");
+
+    // Narrow again during traffic, then degrade link 1
+    set_client_mask(3, 3'b100);
+    wait_host_empty();
+    step(20);
+    degrade_link(1);
+    step(2000);
+    $display("pass on link 1: %0d move-outs in all", n_moveouts);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets, second-review case 6
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic random_traffic(int cycles);
+    random_knobs(1'b0);
+    cfg_pct = 4;
+    gen_on = 1'b1;
+    step(cycles);
+  endtask
+
+  // A core reset in mid-traffic; the host keeps a packet waiting, so it is taken in the first ready cycle
+  task automatic core_reset_mid_traffic(int cycles);
+    rst_hold = cycles;
+    step(2);
+    gen_on = 1'b0;
+    poll_period = 0;
+    host_flush();
+    step(1);
+    cfg_expect(A_DROPPED, 64'd0);
+    host_pct = 100;
+    host_pause = 1'b0;
+    step(cycles);
+    wait_ready();
+    step(2);
+    if (first_host_after_reset != ready_rise_cyc)
+      fail($sformatf("first host transfer after reset in cycle %0d, host_tready rose in cycle %0d",
+                     first_host_after_reset, ready_rise_cyc));
+    check_reset_values();
+  endtask
+
+  // Both resets asserted in one cycle, each released after its own length
+  task automatic both_resets(int core_cycles, longint tsf_ps);
+    rst_hold = core_cycles;
+    tsf_assert_slot = -1;
+    tsf_release_slot = -1;
+    tsf_min_ps = tsf_ps;
+    tsf_go = 1'b1;
+    step(2);
+    gen_on = 1'b0;
+    poll_period = 0;
+    host_flush();
+    while (tsf_go || tsf_active) step(1);
+    wait_ready();
+    check_reset_values();
+  endtask
+
+  // A TSF reset with a host transfer and completions waiting for the first cycle after it ends
+  task automatic tsf_reset_with_access(int assert_slot, int release_slot, longint min_ps);
+    longint count_before;
+    host_pct = 100;
+    gen_pct = 100;
+    gen_on = 1'b1;
+    for (int k = 0; k < LINKS; k++) begin
+      asg_hold[k] = 1'b0;
+      svc_stop[k] = 1'b0;
+    end
+    for (int k = 0; k < LINKS; k++) stamp_mode[k] = 1'b0;
+    step(200);
+    for (int k = 0; k < LINKS; k++) cpl_hold[k] = 1'b1;
+    host_pause = 1'b1;
+    gen_on = 1'b0;
+    step(4);
+    if (host_q.size() == 0) push_descriptor(1, 1, 100);
+    step(80);
+    count_before = access_after_tsf;
+    tsf_release_access = 1'b1;
+    tsf_reset(assert_slot, release_slot, min_ps);
+    step(2);
+    if (access_after_tsf - count_before < 2)
+      fail($sformatf("%0d transfers in the first cycle after the TSF reset", access_after_tsf - count_before));
+  endtask
+
+  task automatic test_resets();
+    max_cycles = 300000;
+    bring_up();
+
+    // Core reset alone, minimum length
+    random_traffic(3000);
+    core_reset_mid_traffic(4);
+
+    // TSF reset alone, minimum length
+    random_traffic(3000);
+    fast_macs();
+    tsf_reset_with_access(-1, -1, 20000);
+
+    // Both at minimum length together
+    random_traffic(3000);
+    both_resets(4, 20000);
+
+    // Core reset again during initialization
+    random_traffic(2000);
+    core_reset(4);
+    step(60);
+    core_reset_mid_traffic(4);
+
+    // Long resets, and a core reset inside a TSF reset
+    random_traffic(3000);
+    core_reset_mid_traffic(300);
+    random_traffic(3000);
+    tsf_reset(-1, -1, 400000);
+    random_traffic(2000);
+    tsf_go = 1'b1;
+    tsf_assert_slot = -1;
+    tsf_release_slot = -1;
+    tsf_min_ps = 60000;
+    step(3);
+    core_reset_mid_traffic(4);
+    while (tsf_go || tsf_active) step(1);
+
+    // Random start states, then a random choice of reset
+    for (int i = 0; i < 6; i++) begin
+      random_traffic($urandom_range(5000, 500));
+      case ($urandom_range(2, 0))
+        0: core_reset_mid_traffic($urandom_range(12, 4));
+        1: begin
+          fast_macs();
+          tsf_reset_with_access(-1, -1, 20000 + $urandom_range(20000, 0));
+        end
+        default: both_resets($urandom_range(8, 4), 20000 + $urandom_range(30000, 0));
+      endcase
+    end
+    random_traffic(2000);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // DR-7: TSF reset swept over the clk cycles of a tsf_clk period
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic check_link_delays(longint bound);
+    logic [63:0] v;
+    longint value;
+    for (int k = 0; k < LINKS; k++) begin
+      read_now(A_LINK_DELAY + 16'(k), v);
+      value = longint'(signed'(v));
+      if (value > bound || value < -bound) fail($sformatf("LINK_DELAY[%0d] reads %0d after a TSF reset", k, value));
+    end
+    for (int i = 0; i < 4; i++) cfg_read(A_STATS + 16'($urandom_range(383, 0)));
+  endtask
+
+  // Charges of a few units that match the airtime reported from reset on, and MACs that deliver near the
+  // stamp at about 60% load; MSDUs stamped before a TSF reset wait at most 3000 cycles
+  function automatic void tsf_macs();
+    stamped_macs(256);
+    for (int k = 0; k < LINKS; k++) begin
+      late_lo[k] = 20 * k - 10;
+      late_hi[k] = 20 * k + 40;
+      late_wait[k] = 3000;
+    end
+  endfunction
+
+  task automatic test_tsf();
+    max_cycles = 200000;
+    bring_up();
+
+    tsf_macs();
+    client_lo = 0;
+    client_hi = 7;
+    tid_hi = 7;
+    len_lo = 16;
+    len_hi = 32;
+    gen_pct = 1;
+    gen_on = 1'b1;
+    poll_addr = {A_LINK_DELAY, A_LINK_DELAY + 16'd1, A_LINK_DELAY + 16'd2, A_LINK_LOSS};
+    poll_period = 150;
+    step(6000);
+    check_link_delays(500);
+
+    // Assertion in every clk cycle of a tsf_clk period, release swept too
+    for (int slot = 0; slot < 9; slot++) begin
+      tsf_reset(slot, (slot * 5 + 3) % 9, 20000);
+      step(4000);
+      check_link_delays(500);
+    end
+
+    // A long TSF reset, and one with accesses in the first cycle after it
+    tsf_reset(-1, -1, 1000000);
+    step(3000);
+    check_link_delays(500);
+    tsf_reset_with_access(4, 7, 20000);
+    tsf_macs();
+    step(3000);
+    check_link_delays(500);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Second-review case 2: 32 clients in rotation fill the range memory of link 2
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_tags();
+    longint first_cycle;
+    longint first_count;
+    longint taken;
+    logic [63:0] v;
+    max_cycles = 60000;
+    bring_up();
+    for (int c = 0; c < 32; c++) set_client_mask(c, 3'b100);
+    wait_host_empty();
+    fast_macs();
+    svc_stop[2] = 1'b1;
+    step(20);
+
+    // One new range a descriptor, one descriptor a cycle
+    for (int i = 0; i < 400; i++) push_descriptor(i % 32, 0, 100 + i);
+    while (host_q.size() == 400) step(1);
+    first_cycle = cyc;
+    first_count = n_desc;
+    while (host_q.size() > 0) step(1);
+    taken = n_desc - first_count;
+    $display("400 descriptors to link 2: %0d taken in %0d cycles, %0d with tag 255", taken + 1, cyc - first_cycle + 1,
+             n_tag255);
+    if (cyc - first_cycle > taken + 2) fail($sformatf("%0d descriptors took %0d cycles", taken, cyc - first_cycle));
+    step(100);
+    if (n_tag255 != 400 - 255) fail($sformatf("%0d assignments with tag 255, expected %0d", n_tag255, 400 - 255));
+    read_now(A_LIVE_RANGES + 16'd2, v);
+    if (v != 64'd255) fail($sformatf("LIVE_RANGES[2] reads %0d with the range memory full", v));
+
+    // An untracked range still extends
+    for (int i = 0; i < 10; i++) push_descriptor(3, 0, 64);
+    wait_host_empty();
+    step(100);
+
+    // Let link 2 finish, then use tags again
+    svc_stop[2] = 1'b0;
+    drain(64);
+    check_quiet();
+    for (int i = 0; i < 40; i++) push_descriptor(i % 4, 0, 100);
+    drain(64);
+    check_quiet();
+
+    // A range closes at 2048 MSDUs, and sequence numbers wrap
+    set_mask(5, 1, 3'b010);
+    wait_host_empty();
+    seq_next[5][1] = 12'd4000;
+    for (int i = 0; i < 2100; i++) push_descriptor(5, 1, 64);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Loop trace and second-review case 3
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_trace();
+    int cycles;
+    logic [63:0] v;
+    logic [31:0] handle;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 600000;
+    max_cycles = cycles + 200000;
+    bring_up();
+
+    // Link 0 always 400 units late for client 7, access category 1
+    set_client_mask(7, 3'b001);
+    wait_host_empty();
+    stamp_mode[0] = 1'b1;
+    late_lo[0] = 400;
+    late_hi[0] = 400;
+    late_wait[0] = 1000000;
+    svc_window[0] = 128;
+    svc_gap_lo[0] = 0;
+    svc_gap_hi[0] = 0;
+    svc_lat_lo[0] = 1;
+    svc_lat_hi[0] = 1;
+    mac_cap[0] = 1000;
+    for (int i = 0; i < 80; i++) push_descriptor(7, 0, 8);
+    drain(32);
+    expect_in_range("LINK_DELAY[0]", A_LINK_DELAY, 380, 420);
+    read_now(A_STATS + 16'(4 * 7 + 1), v);
+    $display("statistics word of link 0, client 7, AC 1: delay %0d apb %0d loss %0d eff %0d", signed'(v[17:0]),
+             v[33:18], v[41:34], v[57:42]);
+    if (signed'(v[17:0]) < 380 || signed'(v[17:0]) > 420) fail("delay average of client 7 on link 0 is not near 400");
+    if (v[57:42] != 16'd256) fail("client 7 on link 0 does not have eff 256");
+
+    // Backlogs 0 and 300 with equal charge: link 1 wins
+    set_client_mask(7, 3'b010);
+    wait_host_empty();
+    svc_stop[1] = 1'b1;
+    push_descriptor(7, 0, 1200);
+    wait_host_empty();
+    step(40);
+    cfg_expect(A_BACKLOG, 64'd0);
+    cfg_expect(A_BACKLOG + 16'd1, 64'd300);
+    cfg_expect(A_IN_FLIGHT, 64'd0);
+    cfg_expect(A_IN_FLIGHT + 16'd1, 64'd1);
+    set_client_mask(7, 3'b011);
+    push_descriptor(7, 0, 1200);
+    handle = handle_count * 32'h9E3779B1;
+    wait_host_empty();
+    step(40);
+    if (last_assigned_handle != handle || last_assigned_link != 1)
+      fail($sformatf("with backlogs 0 and 300 and link 0 late by 400, the descriptor went to link %0d", last_assigned_link));
+    svc_stop[1] = 1'b0;
+    stamp_mode[0] = 1'b0;
+    drain(32);
+
+    // Clients whose choice alternates between links
+    stamped_macs(64);
+    for (int k = 0; k < LINKS; k++) begin
+      late_lo[k] = -5;
+      late_hi[k] = 25;
+      mac_cap[k] = 64;
+    end
+    for (int c = 0; c < 8; c++) set_client_mask(c, (c % 3 == 0) ? 3'b011 : 3'b111);
+    client_lo = 0;
+    client_hi = 7;
+    tid_hi = 7;
+    burst_max = 3;
+    len_lo = 200;
+    len_hi = 1600;
+    gen_pct = 60;
+    cfg_pct = 1;
+    gen_on = 1'b1;
+    poll_addr = {A_BACKLOG, A_BACKLOG + 16'd1, A_BACKLOG + 16'd2, A_LINK_DELAY, A_LINK_DELAY + 16'd1,
+                 A_LINK_DELAY + 16'd2};
+    poll_period = 400;
+    for (int i = 0; i < 10; i++) begin
+      step(cycles / 10);
+      for (int k = 0; k < LINKS; k++) asg_pct[k] = $urandom_range(100, 40);
+    end
+    $display("trace: %0d assignments, %0d with changed set", n_assigned, n_changed);
+    if (n_changed * 20 < n_assigned) fail("fewer than one assignment in 20 changed link");
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Registers, table ordering, reserved opcodes and DROPPED
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [15:0] unlisted [] = '{16'h0040, 16'h00FF, 16'h0106, 16'h01FF, 16'h0203, 16'h0207, 16'h020B, 16'h020F,
+                                 16'h0213, 16'h0217, 16'h0219, 16'h0FFF, 16'h1180, 16'h8000, 16'hFFFF};
+    max_cycles = 200000;
+    bring_up();
+    check_reset_values();
+    cfg_expect(A_HYST_MARGIN, 64'd0);
+    foreach (unlisted[i]) cfg_expect(unlisted[i], 64'd0);
+    for (int a = 0; a < 384; a++) cfg_expect(A_STATS + 16'(a), STATS_RESET);
+    for (int w = 0; w < 64; w++) cfg_read(16'(w));
+    wait_host_empty();
+
+    // Writes with junk in the ignored bits
+    for (int w = 0; w < 64; w++) cfg_write(16'(w), {$urandom, $urandom});
+    cfg_write(A_DELAY_THRESHOLD, {$urandom, $urandom});
+    cfg_write(A_LOSS_THRESHOLD, {$urandom, $urandom});
+    cfg_write(A_AVG_WEIGHTS, {$urandom, $urandom});
+    cfg_write(A_HIGH_WATER, {$urandom, $urandom});
+    cfg_write(A_HYST_MARGIN, {$urandom, $urandom});
+    cfg_write(A_REBALANCE_CTRL, {$urandom, $urandom} & ~64'h3F00 | 64'h1000);
+    for (logic [15:0] a = A_BACKLOG; a <= A_DROPPED; a++) cfg_write(a, {$urandom, $urandom});
+    for (int i = 0; i < 8; i++) cfg_write(A_STATS + 16'($urandom_range(383, 0)), {$urandom, $urandom});
+    foreach (unlisted[i]) cfg_write(unlisted[i], {$urandom, $urandom});
+    for (int i = 0; i < 20; i++) push_packet(pack_config(2'b11, 16'($urandom), {$urandom, $urandom}), 1'b0, 64'd0);
+    for (int w = 0; w < 64; w++) cfg_read(16'(w));
+    for (logic [15:0] a = A_DELAY_THRESHOLD; a <= A_REBALANCE_CTRL; a++) cfg_read(a);
+    check_reset_values_ro();
+    foreach (unlisted[i]) cfg_expect(unlisted[i], 64'd0);
+    for (int i = 0; i < 16; i++) cfg_expect(A_STATS + 16'($urandom_range(383, 0)), STATS_RESET);
+    wait_host_empty();
+    while (read_expect.size() > 0) step(1);
+
+    // Back to the reset configuration, with weights at their extremes
+    core_reset(4);
+    wait_ready();
+    fast_macs();
+    tid_hi = 7;
+    len_lo = 0;
+    len_hi = 3000;
+    foreach (fail_pct[k]) fail_pct[k] = 10;
+    gen_on = 1'b1;
+    step(2000);
+    drain(32);
+    cfg_write(A_AVG_WEIGHTS, 64'h000);
+    gen_on = 1'b1;
+    step(2000);
+    drain(32);
+    check_stats_sample(24);
+    check_quiet();
+    cfg_write(A_AVG_WEIGHTS, 64'hFFF);
+    gen_on = 1'b1;
+    step(2000);
+    drain(32);
+    check_stats_sample(24);
+    cfg_write(A_AVG_WEIGHTS, 64'h1B7);
+    gen_on = 1'b1;
+    step(2000);
+    drain(32);
+    check_stats_sample(24);
+    check_quiet();
+
+    // Table writes between descriptors of the same client, one packet a cycle
+    foreach (fail_pct[k]) fail_pct[k] = 0;
+    for (int i = 0; i < 600; i++) begin
+      set_mask(9, 3, 3'($urandom_range(7, 1)));
+      push_descriptor(9, 3, 100);
+      if (i % 5 == 0) push_descriptor(9, 3, 100);
+      if (i % 7 == 0) set_mask(9, 3, 3'd0);
+    end
+    drain(32);
+    check_quiet();
+
+    // High-water mark at both ends with link 1 held
+    for (int hw = 0; hw < 16; hw += 15) begin
+      cfg_write(A_HIGH_WATER, 64'(hw));
+      gen_on = 1'b1;
+      asg_hold[1] = 1'b1;
+      step(1500);
+      asg_hold[1] = 1'b0;
+      step(500);
+      drain(32);
+    end
+    cfg_write(A_HIGH_WATER, 64'd8);
+
+    // REBALANCE_CTRL beyond the table's limit reads back as written
+    cfg_write(A_REBALANCE_CTRL, 64'h3F01);
+    cfg_read(A_REBALANCE_CTRL);
+
+    // DROPPED counts empty masks and wraps
+    set_client_mask(31, 3'b000);
+    wait_host_empty();
+    client_pool = {31};
+    gen_on = 1'b1;
+    while (n_drops < 65536 + 40) step(100);
+    gen_on = 1'b0;
+    drain(32);
+    check_quiet();
+  endtask
+
+  task automatic check_reset_values_ro();
+    for (int k = 0; k < LINKS; k++) begin
+      cfg_expect(A_BACKLOG + 16'(k), 64'd0);
+      cfg_expect(A_IN_FLIGHT + 16'(k), 64'd0);
+      cfg_expect(A_LINK_DELAY + 16'(k), 64'd0);
+      cfg_expect(A_LINK_LOSS + 16'(k), 64'd0);
+      cfg_expect(A_LIVE_RANGES + 16'(k), 64'd0);
+    end
+    cfg_expect(A_LINK_STATE, 64'd0);
+    cfg_expect(A_DROPPED, 64'd0);
+  endtask
