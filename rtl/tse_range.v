@@ -161,7 +161,7 @@ module tse_range (
 
   genvar entry;
   generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : block
+    for (entry = 0; entry < 4; entry = entry + 1) begin : block_entry
       assign block_position[entry * 8 +: 8] = position(block_tags[entry * 8 +: 8], oldest_tag);
       assign block_remaining[entry * 8 +: 8] = remaining(block_tags[entry * 8 +: 8], next_tag);
       assign block_before[entry] = block_valid[entry] && (block_position[entry * 8 +: 8] < ret_position);

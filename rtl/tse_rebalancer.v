@@ -187,8 +187,6 @@ module tse_rebalancer #(
   wire       issue_cycle = pass_active && !loading;
   wire       shift = moveout_taken;
 
-  assign moveout_request = issue_cycle && ((pass_select & link_room & ~moveout_limit) != 3'd0);
-
   always @(posedge clk) begin
     if (!rst_n) begin
       degraded_before <= 3'd0;
@@ -308,6 +306,8 @@ module tse_rebalancer #(
       assign moveout_limit[link] = (held >= 3'd4);
     end
   endgenerate
+
+  assign moveout_request = issue_cycle && ((pass_select & link_room & ~moveout_limit) != 3'd0);
 
   // Entries
   // Entry 0 is the head. Loads fill the entries in order, and each move-out shifts them down by one.
