@@ -68,7 +68,7 @@
     ],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=sustained",

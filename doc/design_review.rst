@@ -3,8 +3,8 @@ Design review of the traffic steering engine
 
 Each finding below was shown with a concrete failing case against the specification and the interface document
 (*Interface of the traffic steering engine*). DR-1 to DR-10 come from the review of the first plan, SR-1 to SR-6
-from the second review of the plan, and SP-1 to SP-9 from working cases through the specification as written. Bench
-runs are named by their ``test=`` argument.
+from the second review of the plan, SP-1 to SP-9 from working cases through the specification as written, and MC-1
+and MC-2 from the model checks and the reference model. Bench runs are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -40,13 +40,13 @@ runs are named by their ``test=`` argument.
      - A move bound for a link that takes an assignment every cycle never found a free queue entry.
      - medium
      - Each move travels in a slot of its own, and host packets leave one entry of every queue for moves.
-     - bench run test=move_order
+     - bench run test=rebalance
    * - DR-5 Stale masks in range records
      - Range records kept the mask from when the range opened. After a table write narrowed a TID's mask, a pass
        moved ranges onto a link that the mapping now forbade.
      - high
      - A move-out reads the client's current mask at T. Range records hold no masks.
-     - bench run test=mask_narrow
+     - bench run test=narrow
    * - DR-6 Moves onto degraded links, moved ranges lost
      - An idle degraded link had the least backlog and drew every move. Moved ranges had no record on their new
        link, so they could never be moved again.
@@ -60,7 +60,7 @@ runs are named by their ``test=`` argument.
      - medium
      - The reset state crosses on its own synchronizer, the count clears one ``tsf_clk`` cycle later, and a fence
        per link skips samples of MSDUs stamped before the reset ended.
-     - bench runs test=tsf_reset, test=resets
+     - bench runs test=tsf, test=resets
    * - DR-8 Unequal column density
      - Equal-width columns put the rebalancer and range column at about 83% before scan and repair (98% at 40
        entries), the update column at 65% and the west column at 14%.
@@ -89,7 +89,7 @@ runs are named by their ``test=`` argument.
      - Two-phase move. The move-out goes to the source, which completes its unsent MSDUs as moved and sends a
        move-end, and only then does the move-in go to the destination. Host packets leave one queue entry for
        moves.
-     - bench runs test=rebalance, test=move_order
+     - bench run test=rebalance
    * - SR-2 Range tags wrap
      - 32 clients interleaved on one link open a range for every MSDU. With 256 tags the 257th range reuses tag 0
        while range 0 is in flight, overwrites its record, and "older than" no longer orders the live tags, so a
@@ -97,7 +97,7 @@ runs are named by their ``test=`` argument.
      - medium
      - Tags 0 to 254 are used in turn and at most 255 are live. While all are live, a new range gets tag 255 and is
        not tracked.
-     - bench run test=ranges_full
+     - bench run test=tags
    * - SR-3 Stamp held the delay term
      - A MAC adds a steady 200 us (6,250 units) beyond the airtime. With the delay average x in the stamp, samples
        are 6,250 − x, so x settles at 3,125, predictions stay 100 us early, and the link degrades only at twice
@@ -106,13 +106,14 @@ runs are named by their ``test=`` argument.
      - The stamp is now + base + A, so the delay average measures the whole error of the prediction.
      - bench run test=workload (link delay averages against the MAC models' own latency)
    * - SR-4 Admission before the mask
-     - The mask was chosen at S2, after admission, so admission counted each descriptor against all three queues.
-       With ``asg2_ready`` low and queue 2 full, a descriptor allowed only on link 0 could not enter, which undid
-       DR-2.
+     - ``asg0_ready`` is held low and descriptors allowed only on link 0 fill queue 0. The next descriptor's client
+       allows links 1 and 2, but its mask was only known at S2, after admission, so admission counted it against
+       queue 0 and refused it while queues 1 and 2 were empty. Every packet behind it waited, including a table
+       write that would take link 0 out of the masks.
      - medium
-     - A table stage T reads the client table one cycle before admission. The latency becomes 8 cycles, the
-       required maximum.
-     - bench runs test=stall, test=mask_narrow
+     - A table stage T reads the client table one cycle before admission, which reserves only in the queues the
+       mask allows. The latency becomes 8 cycles, the required maximum.
+     - bench run test=stall
    * - SR-5 Move-in beside the open range
      - Link 1's open range (tag 10, client 2) stayed open while the moved range got tag 11. Later MSDUs of client 2
        extended tag 10, so a completion of a moved MSDU retired tag 10 while its MSDUs were still queued. The slot
@@ -120,7 +121,7 @@ runs are named by their ``test=`` argument.
      - medium
      - A move-in closes the destination's open range and becomes its open range. Tags follow record order, and a
        slot writes at most one range record.
-     - bench runs test=rebalance, test=move_order
+     - bench run test=rebalance
    * - SR-6 Core reset with records outstanding
      - After a core reset alone the MACs kept completing MSDUs assigned before it. Link 0's in-flight count
        wrapped from 0 to 65535, its backlog was never cleared again, and stale tags retired new ranges.
@@ -133,7 +134,7 @@ runs are named by their ``test=`` argument.
        ``HIGH_WATER`` (6) and link 2 leaves the mask. Every seventh MSDU goes to link 1 although nothing is
        stalled.
      - medium
-     - ``HIGH_WATER`` resets to 7, one above the full-rate value of 6.
+     - ``HIGH_WATER`` resets to 8, so a link leaves the mask only when it could not admit the descriptor.
      - bench run test=sustained (no mask reduced while every stream is ready)
    * - SP-2 A waiting move stops the host
      - ``asg0_ready`` is held low while link 0 is degraded. Queue 0 holds eight records and the pass's first
@@ -147,8 +148,9 @@ runs are named by their ``test=`` argument.
        1's holds four for link 0. Both queues are full, and each MAC holds its assignment stream until its
        completion is taken. Neither ``cplk_ready`` rises and no move-in can be admitted.
      - medium
-     - A link issues a move-out only while fewer than four of its move-outs are unanswered, so its buffer always
-       has room and ``cplk_ready`` no longer depends on it.
+     - A link has at most four unanswered move-outs (answered when the move-in takes T, or by a move-end with
+       nothing moved), so its four-entry buffer never fills and ``cplk_ready`` no longer depends on it. A MAC also
+       takes records whether or not its completions are taken.
      - bench run test=rebalance (MAC models that hold ``asgk_ready`` while a completion waits)
    * - SP-4 TSF fence set one cycle late
      - The core first sees the TSF reset state clear in cycle f. A completion taken in cycle f − 1 has t + 1 = f,
@@ -158,7 +160,7 @@ runs are named by their ``test=`` argument.
      - medium
      - The fence is loaded from IN_FLIGHT in every cycle while the state is seen set, so it already holds in
        cycle f.
-     - bench run test=tsf_reset (a completion in each cycle around the release)
+     - bench run test=tsf (a completion in each cycle around the release)
    * - SP-5 Compare one bit too narrow
      - A jammed link with B = A = 262,143 and delay 131,071 has P = 655,357, and an idle link with delay −131,072
        has P = −131,072. The difference of 786,429 wraps negative in a 20-bit carry tree, so the jammed link is
@@ -171,8 +173,8 @@ runs are named by their ``test=`` argument.
        stream, a common 2.4 GHz rate) takes 140 us, so its airtime cannot be reported, and every rate below about
        92 Mbps looks like 92 Mbps to the statistics.
      - medium
-     - To be settled in the completion format: a coarser airtime unit, or a stated saturation rule for the MAC
-       with the error it leaves.
+     - The airtime field takes the reserved bit and is 13 bits (262 us), and a MAC reports longer airtime as 8191.
+       A 1500-byte MSDU is then reported exactly down to about 46 Mbps, and slower rates saturate.
      - bench run test=workload (link 0 below 92 Mbps)
    * - SP-7 Stamp window of 4.19 ms
      - Lateness is read modulo 2^18 as a signed value, so it is exact only within ±2^17 units (4.19 ms). An MSDU
@@ -188,9 +190,11 @@ runs are named by their ``test=`` argument.
        to about −4,300 units (−137 us) and are still −2,700 after the last one, which draws more MSDUs of that
        client to link 2.
      - low
-     - Carry the sum of the moved charges in the move-in request and stamp the move-in at its midpoint, or fold no
-       delay sample of a move-in range.
-     - bench run test=rebalance (destination delay averages)
+     - Not fixed in this revision and listed as open. The midpoint stamp needs the sum of the moved charges in the
+       move-in request, which is a change to the range and move-in formats. The bias fades with the weight once
+       the moved MSDUs have completed.
+     - bench run test=rebalance compares the destination's averages with the reference model only; no run
+       bounds the bias
    * - SP-9 Mask or state changes between move-out and move-in
      - Client 3, TID 5 may use links 0 and 1. A pass moves a range from link 0 toward link 1, and a table write
        then allows TID 5 only on link 0 while the move-out still waits in queue 0. The move-in later sends the
@@ -199,4 +203,19 @@ runs are named by their ``test=`` argument.
      - None. The moved completions have already charged link 1 and counted its in-flight MSDUs, just as queued
        assignments keep their link after a table write. The specification states that a move-in follows the
        choice made at its move-out.
-     - bench run test=mask_narrow (write between move-out and move-in)
+     - bench run test=narrow (write between move-out and move-in)
+   * - MC-1 Retirement frees a moved range early
+     - Found by the range-pipeline model. Tag 0's range is loaded and its move-out reaches S6 while its MSDU is
+       unsent, and tag 1's MSDU is already queued ahead of the move-out. The MAC completes tag 1 first, which retired
+       tag 0. Tag 0 could be allocated again while its moved completion was still to come, and that late
+       completion then retired every newer live range.
+     - high
+     - Retirement stops at the oldest live tag of a written move-out whose move-end has not been taken.
+     - ``make model`` (range_pipeline), bench run test=rebalance
+   * - MC-2 Move-in buffer overflow
+     - Found while bringing the reference model up to date. A move-out counted as unanswered only until its
+       move-end, so with the destination's stream stalled the move-ends of one pass kept filling the source's
+       four-entry move-in buffer, which reached six requests with ``cplk_ready`` high.
+     - medium
+     - A move-out stays unanswered until its move-in takes T, so at most four requests wait per link.
+     - bench run test=rebalance (link 0's MAC stopped, pass waits at four unanswered move-outs)

@@ -201,7 +201,7 @@ Address                       Access  Reset               Contents
 0x0102 ``AVG_WEIGHTS``        RW      0x444               [3:0] delay, [7:4] airtime per byte, [11:8] loss
 0x0103 ``HIGH_WATER``         RW      8                   [3:0] queue high-water mark
 0x0104 ``HYST_MARGIN``        —       —                   reserved for the hysteresis margin; reads 0
-0x0105 ``REBALANCE_CTRL``     RW      0x2001              [0] enable, [13:8] moves per pass (limit)
+0x0105 ``REBALANCE_CTRL``     RW      0x1001              [0] enable, [13:8] moves per pass (limit)
 0x0200 + k ``BACKLOG``        RO      0                   [17:0] backlog B[k] of link k
 0x0204 + k ``IN_FLIGHT``      RO      0                   [15:0] MSDUs in flight on link k
 0x0208 ``LINK_STATE``         RO      0                   [2:0] degraded, [5:3] pass pending, [7:6] pass link, [8] pass active
@@ -212,7 +212,7 @@ Address                       Access  Reset               Contents
 0x1000 to 0x117F              RO      see below           statistics word, address 0x1000 + 128·k + 4·client + AC
 ============================  ======  ==================  ==============================================
 
-The reset value of the moves-per-pass limit is ``REBALANCE_ENTRIES`` (32 in the table). A larger written limit
+The reset value of the moves-per-pass limit is ``REBALANCE_ENTRIES`` (16 in this revision). A larger written limit
 acts as ``REBALANCE_ENTRIES``.
 
 Client table

@@ -3,7 +3,7 @@
 // every effect is applied in the cycle that the interface specification gives. We keep the state private to one
 // clocked block and drive the ports through nonblocking assignments, so it samples and updates like the RTL.
 module tse_model #(
-  parameter int REBALANCE_ENTRIES = 32
+  parameter int REBALANCE_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Traffic steering engine, top level
 module tse #(
-  parameter REBALANCE_ENTRIES = 32
+  parameter REBALANCE_ENTRIES = 16
 ) (
   input  wire         clk,
   input  wire         rst_n,

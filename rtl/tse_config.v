@@ -2,7 +2,7 @@
 // sampled during S2 from the current values. Table and statistics addresses read 0 here, and the ingress fills
 // in their data.
 module tse_config #(
-  parameter REBALANCE_ENTRIES = 32
+  parameter REBALANCE_ENTRIES = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -3,7 +3,7 @@
 // one move-out slot for each entry, holding back while four move-outs of the link are unanswered. Move-ends that
 // report moved MSDUs queue move-in requests, which are served lowest source link first.
 module tse_rebalancer #(
-  parameter REBALANCE_ENTRIES = 32
+  parameter REBALANCE_ENTRIES = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

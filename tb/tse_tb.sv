@@ -33,6 +33,9 @@ module tse_tb;
   localparam logic [15:0] A_DROPPED = 16'h0218;
   localparam logic [15:0] A_STATS = 16'h1000;
 
+  // Moves per pass after reset, the engine's REBALANCE_ENTRIES
+  localparam int REBALANCE_ENTRIES = 16;
+
   localparam logic [27:0] TABLE_RESET = 28'h0FFFFFF;
   localparam logic [63:0] STATS_RESET = (64'd256 << 18) | (64'd256 << 42);
 
@@ -298,8 +301,6 @@ module tse_tb;
 
   // Bounds that some tests set
   longint backlog_bound;
-  longint movein_bound;
-  longint moveout_bound;
 
   // ---------------------------------------------------------------------------------------------
   // Bookkeeping
@@ -425,8 +426,6 @@ module tse_tb;
   logic [15:0] drops;
   int in_flight [LINKS];
   longint last_cpl_cyc;
-  longint last_asg_cyc;
-  longint last_host_cyc;
   int unsigned read_ids;
   logic [63:0] read_values [int unsigned];
   longint movein_worst;
@@ -580,7 +579,7 @@ module tse_tb;
     sh_loss_thr = 8'd64;
     sh_weights = 12'h444;
     sh_high_water = 4'd8;
-    sh_rebalance = 14'h2001;
+    sh_rebalance = {6'(REBALANCE_ENTRIES), 8'h01};
     for (int k = 0; k < LINKS; k++) begin
       mac_size[k] = 0;
       give_size[k] = 0;
@@ -711,7 +710,6 @@ module tse_tb;
     opcode = p.data[127:126];
     addr = p.data[79:64];
     n_host++;
-    last_host_cyc = cyc;
     if (first_host_after_reset < 0) first_host_after_reset = cyc;
     case (opcode)
       2'b00: begin
@@ -1130,6 +1128,8 @@ module tse_tb;
     push_msdu(k, handle, d, r[92:75], r[74:67]);
   endfunction
 
+  // A move-out reads the mask at its T, which can be well before its record leaves a stalled queue, so a
+  // mask replaced in the last 4000 cycles is accepted too
   function automatic bit mask_allows(logic [4:0] client, logic [3:0] tid, int link);
     int word;
     word = {client, tid[3]};
@@ -1318,8 +1318,7 @@ module tse_tb;
     logic [95:0] r;
     if (!(dut_asg_valid[k] && asg_ready[k])) return;
     r = dut_asg_data[k];
-    last_asg_cyc = cyc;
-    if ($test$plusargs("trace_records")) $display("cycle %0d asg%0d %024h", cyc, k, r);
+    if (trace_records) $display("cycle %0d asg%0d %024h", cyc, k, r);
     case (r[95:94])
       REC_ASSIGN: record_assignment(k, r);
       REC_MOVE_OUT: record_move_out(k, r);
@@ -1341,7 +1340,7 @@ module tse_tb;
     int unsigned key;
     c = cpl_data[k];
     last_cpl_cyc = cyc;
-    if ($test$plusargs("trace_records")) $display("cycle %0d cpl%0d %016h now %0d tsf_release %0d", cyc, k, c, bench_now(), tsf_release_cyc);
+    if (trace_records) $display("cycle %0d cpl%0d %016h now %0d tsf_release %0d", cyc, k, c, bench_now(), tsf_release_cyc);
     if (cyc == tsf_release_cyc + 1) access_after_tsf++;
     if (arm_trigger[k] && c[63:62] == CPL_FAILED) begin
       arm_trigger[k] = 1'b0;
@@ -1507,6 +1506,8 @@ module tse_tb;
   // ---------------------------------------------------------------------------------------------
 
   bit reset_seen;
+  bit trace_records;
+  bit trace_ready;
 
   always @(posedge clk) begin
     bit in_reset;
@@ -1566,7 +1567,7 @@ module tse_tb;
       end
     end
 
-    if ($test$plusargs("trace_ready") && host_tvalid && !dut_host_tready && !in_reset && ready_rise_cyc >= 0)
+    if (trace_ready && host_tvalid && !dut_host_tready && !in_reset && ready_rise_cyc >= 0)
       $display("cycle %0d host_tready low", cyc);
     host_side(in_reset);
     if (!in_reset) begin
@@ -1636,7 +1637,7 @@ module tse_tb;
     end
   endfunction
 
-  // Core reset of a given length, then wait for the end of initialization
+  // Core reset of a given length
   task automatic core_reset(int cycles);
     rst_hold = cycles;
     step(cycles + 1);
@@ -1835,6 +1836,8 @@ module tse_tb;
              test_name, n_moveouts, n_moveins, n_moved_msdus, n_moved_again, n_onto_open);
     $display("summary %s: %0d reads, %0d changed, %0d tag 255, worst move-in %0d, worst move-out %0d, worst backlog %0d",
              test_name, n_reads, n_changed, n_tag255, movein_worst, moveout_worst, backlog_worst);
+    $display("summary %s: %0d TSF edges moved by 1 ps off a clk edge, clk period %0d ps", test_name, tsf_nudges,
+             clk_period_ps);
     passed = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -1916,15 +1919,11 @@ module tse_tb;
     n_reads = 0;
     n_drops = 0;
     last_cpl_cyc = 0;
-    last_asg_cyc = 0;
-    last_host_cyc = 0;
     read_ids = 0;
     movein_worst = 0;
     moveout_worst = 0;
     backlog_worst = 0;
     backlog_bound = 64'h7FFF_FFFF;
-    movein_bound = 64'h7FFF_FFFF;
-    moveout_bound = 64'h7FFF_FFFF;
     rst_hold = 0;
     tsf_go = 1'b0;
     tsf_active = 1'b0;
@@ -1936,6 +1935,8 @@ module tse_tb;
     tsf_count = 0;
     clear_core_state();
     defaults();
+    trace_records = $test$plusargs("trace_records");
+    trace_ready = $test$plusargs("trace_ready");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";

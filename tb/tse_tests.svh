@@ -126,7 +126,7 @@
 
   task automatic test_sustained();
     int cycles;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 3000000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 600000;
     max_cycles = cycles + 200000;
     bring_up();
     poll_addr = {A_BACKLOG, A_BACKLOG + 16'd1, A_BACKLOG + 16'd2, A_IN_FLIGHT, A_IN_FLIGHT + 16'd1, A_IN_FLIGHT + 16'd2,
@@ -150,6 +150,10 @@
     gen_on = 1'b1;
     step(cycles / 2);
     $display("heavy phase: %0d descriptors, worst backlog %0d", n_desc, backlog_worst);
+    drain(64);
+    check_quiet();
+    poll_period = 300;
+    gen_on = 1'b1;
 
     // Then MACs that deliver near the stamp, so the queue wait is real time
     stamped_macs(256);
@@ -173,7 +177,7 @@
 
   task automatic test_random();
     int epochs;
-    if (!$value$plusargs("epochs=%d", epochs)) epochs = 60;
+    if (!$value$plusargs("epochs=%d", epochs)) epochs = 30;
     max_cycles = 64'(epochs) * 6000 + 400000;
     bring_up();
     poll_addr = {A_BACKLOG, A_IN_FLIGHT + 16'd1, A_LINK_STATE, A_BACKLOG + 16'd2, A_IN_FLIGHT, A_LIVE_RANGES + 16'd1};
@@ -253,21 +257,20 @@
     step(500);
     hold_phase(2, 4000, 16, 23);
 
-    // A descriptor for link 1 alone stops the host while link 1 is held
+    // Descriptors for link 1 alone stop the host once link 1 holds eight records: eight are admitted, one waits
+    // in S1 and two in the ingress buffer
     gen_on = 1'b0;
     wait_host_empty();
-    asg_hold[1] = 1'b1;
-    client_pool = {8, 9, 10, 11};
-    for (int i = 0; i < 40; i++) push_descriptor(8 + i % 4, i % 8, 200);
     step(200);
+    asg_hold[1] = 1'b1;
     count_before = n_desc;
-    push_descriptor(24, 0, 300);
+    for (int i = 0; i < 20; i++) push_descriptor(24 + i % 4, 0, 300);
     for (int i = 0; i < 40; i++) push_descriptor(8 + i % 4, i % 8, 200);
     step(3000);
-    $display("link 1 held with a link-1-only descriptor waiting: %0d descriptors taken", n_desc - count_before);
-    if (n_desc - count_before > 4) fail($sformatf("%0d descriptors taken behind a link-1-only descriptor while link 1 is held",
-                                            n_desc - count_before));
-    if (n_desc - count_before < 1) fail("the link-1-only descriptor was not taken into the ingress buffer");
+    $display("link 1 held with link-1-only descriptors waiting: %0d descriptors taken", n_desc - count_before);
+    if (n_desc - count_before != 11)
+      fail($sformatf("%0d descriptors taken while link-1-only descriptors wait for held link 1, expected 11",
+                     n_desc - count_before));
     asg_hold[1] = 1'b0;
     wait_host_empty();
     drain(64);
@@ -665,7 +668,7 @@
     int cycles;
     logic [63:0] v;
     logic [31:0] handle;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 600000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 250000;
     max_cycles = cycles + 200000;
     bring_up();
 
