@@ -19,7 +19,7 @@ HASH = $(FLOW_BUILD)/hash
 LOGS = $(FLOW_BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn place check_floorplan loop_slack ci_flow clean_flow FORCE
+.PHONY: flow synth floorplan pdn place check_floorplan check_constraints loop_slack ci_flow clean_flow FORCE
 
 flow: place check_floorplan loop_slack
 
@@ -50,13 +50,12 @@ $(HASH)/3_pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 $(HASH)/4_place: $(FLOW_BUILD)/3_pdn.odb FORCE
-	@{ sha256sum $(HASH)/3_pdn flow/place.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
-	  $(call settings_of,flow floorplan pdn place); } > $@.new
+	@{ sha256sum $(HASH)/3_pdn flow/place.tcl flow/loop.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow floorplan pdn place loop); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 $(HASH)/4_gplace: $(FLOW_BUILD)/3_pdn.odb FORCE
-	@{ sha256sum $(HASH)/3_pdn flow/global_place.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --all-sdc); \
-	  $(call settings_of,flow floorplan pdn place); } > $@.new
+	@{ sha256sum $(HASH)/3_pdn flow/global_place.tcl flow/kit.tcl; $(call settings_of,flow floorplan pdn place); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 # Stages, each from the previous stage's saved result
@@ -95,19 +94,37 @@ check_floorplan: $(CHECKED_ODB)
 	@$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|CHECK)' $(LOGS)/check_floorplan.log; exit $$status
 
+# Every mode's SDC against the design
+MODES = func shift
+check_constraints: $(CHECKED_ODB)
+	@status=0; for mode in $(MODES); do \
+	  FLOW_MODE=$$mode $(OPENROAD) -no_init -exit flow/check_constraints.tcl > $(LOGS)/check_constraints_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(PASS|FAIL)' $(LOGS)/check_constraints_$$mode.log \
+	    || { tail -5 $(LOGS)/check_constraints_$$mode.log; status=1; }; \
+	done; exit $$status
+
 # Setup slack of the link-choice loop at the slow corner
 loop_slack: $(CHECKED_ODB)
 	@$(OPENROAD) -no_init -exit flow/loop_slack.tcl > $(LOGS)/loop_slack.log 2>&1; status=$$?; \
 	  grep -E '^(loop_|PASS|FAIL|CHECK)' $(LOGS)/loop_slack.log; \
 	  [ $$status -eq 0 ] || { grep -q '^CHECK' $(LOGS)/loop_slack.log || tail -5 $(LOGS)/loop_slack.log; exit 1; }
 
-# CI: through global placement, then the early sign-off run and the floorplan checks on that database
+# CI: through global placement, then the constraints, the early sign-off run and the floorplan checks on that
+# database. Every check runs, and any failure fails the target.
 SIGNOFF ?= signoff
-ci_flow: $(FLOW_BUILD)/4_gplace.odb
-	@$(SIGNOFF) run signoff/tse.toml --early $(FLOW_BUILD)/4_gplace.odb > $(LOGS)/ci_signoff.log 2>&1; status=$$?; \
-	  tail -1 $(LOGS)/ci_signoff.log; \
-	  if [ $$status -ne 0 ] || grep -q 'SIGNOFF FAIL' $(LOGS)/ci_signoff.log; then exit 1; fi
-	@$(MAKE) --no-print-directory check_floorplan FLOW_ODB=$(FLOW_BUILD)/4_gplace.odb
+GPLACE = $(FLOW_BUILD)/4_gplace.odb
+ci_flow: $(GPLACE)
+	@status=0; \
+	$(MAKE) --no-print-directory check_constraints FLOW_ODB=$(GPLACE) || status=1; \
+	$(SIGNOFF) run signoff/tse.toml -j 8 --early $(GPLACE) --out $(FLOW_BUILD)/signoff > $(LOGS)/ci_signoff.log 2>&1 || status=1; \
+	tail -1 $(LOGS)/ci_signoff.log; \
+	if grep -q 'SIGNOFF FAIL' $(LOGS)/ci_signoff.log; then status=1; fi; \
+	$(MAKE) --no-print-directory check_floorplan FLOW_ODB=$(GPLACE) || status=1; \
+	exit $$status
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+include ci.mk
+include model/model.mk

@@ -240,21 +240,48 @@ foreach box $boxes {
     lappend narrow [format "%s %.2f um east" $name [um [expr {$east - $urx}]]]
   }
 }
+
+# Halos
+# No row may reach into a macro's halo. Cells are judged too once they stand on the rows, since global placement
+# alone leaves them anywhere and legalization moves them out.
 set halo [expr {round($floorplan_macro_halo * $dbu)}]
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set cell [$inst getBBox]
-  foreach box $boxes {
-    lassign $box name llx lly urx ury
-    if {[$cell xMax] > $llx - $halo && [$cell xMin] < $urx + $halo && [$cell yMax] > $lly - $halo && [$cell yMin] < $ury + $halo} {
-      incr intruders
+proc in_halo {box} {
+  global boxes halo
+  foreach macro $boxes {
+    lassign $macro name llx lly urx ury
+    if {[$box xMax] > $llx - $halo && [$box xMin] < $urx + $halo && [$box yMax] > $lly - $halo && [$box yMin] < $ury + $halo} {
+      return 1
     }
   }
+  return 0
 }
-result macro_keepout [expr {![llength $narrow] && !$intruders}] \
-  [expr {[llength $narrow] || $intruders ? "narrow rows: [join $narrow {, }]; cells inside a halo: $intruders" : \
-    "every macro flush or $floorplan_macro_spacing um clear in its rows, no cell within $floorplan_macro_halo um"}]
+set halo_rows 0
+set row_origins [dict create]
+foreach row [$block getRows] {
+  dict set row_origins [[$row getBBox] yMin] 1
+  if {[in_halo [$row getBBox]]} {
+    incr halo_rows
+  }
+}
+set intruders 0
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![dict exists $row_origins [[$inst getBBox] yMin]]} {
+    incr off_rows
+  } elseif {[in_halo [$inst getBBox]]} {
+    incr intruders
+  }
+}
+if {$off_rows} {
+  set cells "cells not judged, $off_rows off the rows before legalization"
+} else {
+  set cells "$intruders cells inside a halo"
+}
+set detail [expr {[llength $narrow] ? "narrow rows: [join $narrow {, }]" : \
+  "every macro flush or $floorplan_macro_spacing um clear in its rows"}]
+append detail "; $halo_rows rows within $floorplan_macro_halo um of a macro; $cells"
+result macro_keepout [expr {![llength $narrow] && !$halo_rows && !$intruders}] $detail
 
 # Routing layers
 set wired {}

@@ -25,8 +25,8 @@ proc snap {value step} {
 # logic needs no inverter. The outline below is sized with the scan flops.
 lassign $floorplan_scan_map flop_pattern scan_master_name
 set scan_enable_net [[$block findBTerm $floorplan_scan_enable] getNet]
-set scan_tie [odb::dbInst_create $block [[ord::get_db] findMaster $floorplan_scan_tie] scan_tie_low]
-set scan_tie_net [odb::dbNet_create $block scan_tie_low]
+set scan_tie [odb::dbInst_create $block [[ord::get_db] findMaster $floorplan_scan_tie] $floorplan_scan_tie_net]
+set scan_tie_net [odb::dbNet_create $block $floorplan_scan_tie_net]
 [$scan_tie findITerm L] connect $scan_tie_net
 set scan_flops 0
 set plain_flops 0
@@ -203,9 +203,25 @@ proc macro_size {inst} {
   set master [$inst getMaster]
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
+# place_macro puts the pins on the routing tracks, and that snap can push a flush macro a few nanometres past the
+# core edge. The request is then moved back by the overshoot.
 proc put_macro {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIRM
+  global block dbu
+  set core [$block getCoreArea]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set shift_x [expr {max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])}]
+    set shift_y [expr {max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])}]
+    if {$shift_x == 0 && $shift_y == 0} {
+      $inst setPlacementStatus FIRM
+      return
+    }
+    set x [expr {$x + double($shift_x) / $dbu}]
+    set y [expr {$y + double($shift_y) / $dbu}]
+  }
+  error "floorplan: [$inst getName] stays outside the core"
 }
 
 # OpenDB escapes the brackets of generate blocks in names, so paths are matched without the backslashes

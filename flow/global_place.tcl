@@ -1,4 +1,4 @@
-# Global placement of tse, with the constraint, macro and supply checks that CI holds it to
+# Global placement of tse, with the macro and supply checks that CI holds it to
 source flow/settings.tcl
 source flow/kit.tcl
 set build $::env(FLOW_BUILD)
@@ -16,43 +16,8 @@ proc result {name ok detail} {
   }
 }
 
-# OpenSTA only warns when a pattern matches nothing, so the warnings of each SDC read are captured and counted
-proc read_checked_sdc {mode file args} {
-  global build
-  set log $build/reports/gplace_sdc_$mode.log
-  tee -file $log -quiet "read_sdc $args $file"
-  set channel [open $log]
-  set missing [lsearch -all -inline -regexp [split [read $channel] \n] {WARNING STA-[0-9]+\].* not found}]
-  close $channel
-  result sdc_$mode [expr {![llength $missing]}] \
-    [expr {[llength $missing] ? "[llength $missing] objects not found, first: [lindex $missing 0]" : "$file names no missing object"}]
-}
-
-proc check_endpoints {mode} {
-  global build
-  set log $build/reports/gplace_endpoints_$mode.log
-  tee -file $log -quiet {check_setup -verbose -unconstrained_endpoints}
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set count 0
-  regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count
-  result endpoints_$mode [expr {$count == 0}] "$count unconstrained endpoints"
-}
-
 read_db $build/3_pdn.odb
-kit_read_liberty
-read_checked_sdc func $flow_sdc
-kit_set_rc
-set_dont_use $flow_dont_use
-set_routing_layers -signal $floorplan_min_layer-$floorplan_max_layer -clock M4-$floorplan_max_layer
-set_global_routing_layer_adjustment $floorplan_min_layer-$floorplan_max_layer 0.25
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-global_placement -timing_driven -density $place_density
-
-check_endpoints func
 
 # Macros
 # Each macro must be fixed, inside the core, on the manufacturing grid, in R0 or MY, and clear of every other macro.
@@ -105,22 +70,19 @@ foreach inst [$block getInsts] {
 result supply_pins [expr {![llength $floating]}] \
   [expr {[llength $floating] ? "[llength $floating] supply pins off VDD and VSS, first: [lindex $floating 0]" : "every supply pin on VDD or VSS"}]
 
-# check_power_grid fails a net with a floating shape or a cell that no rail reaches
+# check_power_grid fails a net with a floating shape or a placed cell that no rail reaches. It runs ahead of global
+# placement, whose cells sit off the rows until legalization, so it judges the grid, the macros and the taps.
 set_layer_rc -layer M8 -resistance $pdn_m8_resistance -capacitance 0
 set_layer_rc -layer M9 -resistance $pdn_m9_resistance -capacitance 0
 foreach net {VDD VSS} {
   set status [catch {check_power_grid -net $net -error_file $build/reports/gplace_grid_$net.rpt} message]
-  result supply_$net [expr {!$status}] [expr {$status ? $message : "every shape and cell connected"}]
+  result supply_$net [expr {!$status}] [expr {$status ? $message : "every shape and fixed cell connected"}]
 }
 
+# Placement
+# Wire-length driven only, to keep CI short. The placement stage drives it by timing.
+global_placement -density $place_density
 write_db $build/4_gplace.odb
-
-# Shift mode
-# Read last, into a mode of its own, since OpenSTA cannot drop the functional constraints.
-read_checked_sdc shift $flow_shift_sdc -mode shift
-define_scene shift_slow -mode shift -liberty [concat [kit_liberty SS] [kit_macro_liberty]]
-set_mode shift
-check_endpoints shift
 
 if {$failures} {
   puts "CHECK FAILED: $failures"

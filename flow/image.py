@@ -118,7 +118,7 @@ def macro_label(name, master):
     if "client_table" in name:
         return "client"
     if master.startswith("fakeregfile"):
-        return f"stats {link.group(1) if link else ''}{copy.group(1).upper() if copy else ''}"
+        return f"{link.group(1) if link else ''}{copy.group(1).upper() if copy else ''}"
     if master.startswith("fakeram7_256x32"):
         return f"range {link.group(1) if link else ''}"
     return master

@@ -19,21 +19,11 @@ kit_read_liberty
 read_sdc $flow_sdc
 kit_set_rc
 estimate_parasitics -placement
-set block [ord::get_db_block]
 
 # Loop endpoints
-# The flops are found by name, and each is judged at its D pin. A group that matches nothing fails the check.
-set names [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential]} continue
-  set plain [string map {\\ {}} [$inst getName]]
-  foreach group $loop_registers {
-    lassign $group label pattern
-    if {[string match $pattern $plain]} {
-      dict lappend names $label [$inst getName]
-    }
-  }
-}
+# Each flop is judged at its D pin. A group that matches nothing fails the check.
+source flow/loop.tcl
+set names [loop_flops]
 
 set report [open $build/reports/loop_slack.rpt w]
 puts $report "Loop setup slack at the slow corner, [file tail $database], required $required ps"
@@ -43,15 +33,12 @@ set failures 0
 foreach group $loop_registers {
   set label [lindex $group 0]
   if {![dict exists $names $label]} {
-    puts "FAIL loop_$label: no flop matches [lindex $group 1]"
+    puts "FAIL loop_$label: no flop matches [join [lindex $group 1] { or }]"
     puts $report [format "%-10s %6d %10s  %s" $label 0 - "no flop found"]
     incr failures
     continue
   }
-  set pins {}
-  foreach name [dict get $names $label] {
-    lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "lib_pin_name == D"]
-  }
+  set pins [loop_pins [dict get $names $label] D]
   set ends [find_timing_paths -path_delay max -scenes slow -to $pins -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
     puts "FAIL loop_$label: no timed path to its [llength $pins] flops"

@@ -17,6 +17,38 @@ set dbu [$block getDbUnitsPerMicron]
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Scan-in ties
+# Until the chains are stitched, the scan flops of each small bin share one tie-low, so that no tie net spans the
+# block. A tie's output is a constant, which the electrical repair leaves alone.
+set scan_tie_net [$block findNet $floorplan_scan_tie_net]
+set scan_tie [[$scan_tie_net getFirstOutput] getInst]
+set tie_master [$scan_tie getMaster]
+set bin [expr {round($place_scan_tie_bin * $dbu)}]
+set groups [dict create]
+foreach iterm [$scan_tie_net getITerms] {
+  if {[$iterm getInst] eq $scan_tie} continue
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend groups [expr {$x / $bin}]_[expr {$y / $bin}] $iterm
+}
+odb::dbInst_destroy $scan_tie
+odb::dbNet_destroy $scan_tie_net
+dict for {key iterms} $groups {
+  set tie [odb::dbInst_create $block $tie_master ${floorplan_scan_tie_net}_$key]
+  set net [odb::dbNet_create $block ${floorplan_scan_tie_net}_$key]
+  [$tie findITerm L] connect $net
+  lassign {0 0} sum_x sum_y
+  foreach iterm $iterms {
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $tie setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $tie setPlacementStatus PLACED
+}
+global_connect
+puts "place: [dict size $groups] scan-in ties of $place_scan_tie_bin um bins"
+
 # Ties, port buffers and electrical repair
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1.0 $tie
@@ -27,15 +59,25 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] -buffer_name ${port}_port
 }
-# The scan-in tie stays one net until the chains are stitched
-set_dont_touch [get_nets scan_tie_low]
+# repair_design leaves a net under case analysis alone, so the test controls are released for it and the SDC is
+# read again afterwards
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $flow_sdc
 detailed_placement
 
 # Timing repair at both corners
+# The loop's flops get the loop margin on top of the setup uncertainty while timing is repaired
+source flow/loop.tcl
+set loop_clock_pins {}
+dict for {label names} [loop_flops] {
+  lappend loop_clock_pins {*}[loop_pins $names CLK]
+}
+set_clock_uncertainty -setup $loop_repair_uncertainty $loop_clock_pins
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $place_hold_margin
+unset_clock_uncertainty -setup $loop_clock_pins
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -51,6 +93,7 @@ set cells 0
 set physical 0
 set cell_area 0.0
 set slvt 0
+set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -59,6 +102,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {[string match SDF* [$master getName]]} {
+    incr scan_flops
+  }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
@@ -75,6 +121,8 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "placed_cells %d" $cells]
 puts $report [format "tap_cells %d" $physical]
+puts $report [format "scan_flops %d" $scan_flops]
+puts $report [format "scan_in_ties %d" [dict size $groups]]
 puts $report [format "slvt_cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]

@@ -4,8 +4,8 @@
 set flow_design tse
 set flow_platform $::env(FLOW_HOME)/platforms/asap7
 set flow_threads 8
-set flow_sdc constraints/tse_func.sdc
-set flow_shift_sdc constraints/tse_shift.sdc
+set flow_modes {func constraints/tse_func.sdc shift constraints/tse_shift.sdc}
+set flow_sdc [dict get $flow_modes func]
 set flow_vt {L R SL}
 set flow_site asap7sc7p5t
 set flow_macros {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28}
@@ -38,6 +38,7 @@ set floorplan_scan_map {{DFFHQNx([1-3])_ASAP7_75t_(S?[LR])} {SDFHx\1_ASAP7_75t_\
 set floorplan_scan_keep {*sync_stage1 *sync_stage2 *reset_stage1 *reset_stage2}
 set floorplan_scan_enable scan_en
 set floorplan_scan_tie TIELOx1_ASAP7_75t_R
+set floorplan_scan_tie_net scan_tie_low
 
 # Unit columns, west to east: name, units of the synthesis report (glob patterns), macros placed in the column
 set floorplan_columns {
@@ -85,14 +86,19 @@ set place_density 0.62
 set place_hold_margin 20
 set place_setup_margin 0
 set place_clock_layer M5
+set place_scan_tie_bin 5.0
 
 # Loop slack
-# Registers that the link-choice loop writes in its cycle, by instance name
+# Registers that the link-choice loop writes in its cycle. Synthesis names a flop after the net it drives, which may
+# be the register or the port that it feeds, so both are given.
 set loop_registers {
-  {backlog    steer.loop.lane*.backlog_q*_reg}
-  {base       steer.loop.lane*.base_q*_reg}
-  {in_flight  steer.loop.lane*.count_q*_reg}
-  {s6         steer.loop.s6_*_reg}
-  {last_used  steer.last_used.s5_last_used*_reg}
+  {backlog    {steer.loop.backlog*_reg steer.loop.lane*.backlog_q*_reg}}
+  {base       {steer.loop.base*_reg steer.loop.lane*.base_q*_reg}}
+  {in_flight  {steer.loop.in_flight*_reg steer.loop.lane*.count_q*_reg}}
+  {s6         {steer.loop.s6_*_reg}}
+  {last_used  {steer.last_used.s5_last_used*_reg}}
 }
 set loop_min_slack 150
+# Placement repairs the loop against the SDC's setup uncertainty plus that margin. An uncertainty on a pin replaces
+# the clock's, so the sum is given.
+set loop_repair_uncertainty 183

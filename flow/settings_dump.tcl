@@ -4,10 +4,6 @@ if {$argv eq "--sdc"} {
   puts $flow_sdc
   exit
 }
-if {$argv eq "--all-sdc"} {
-  puts "$flow_sdc $flow_shift_sdc"
-  exit
-}
 if {$argv eq "--lef"} {
   source flow/kit.tcl
   puts [kit_lef]

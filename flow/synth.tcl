@@ -85,7 +85,7 @@ opt -purge
 
 # Flops
 # Each flop is named after the register bit that it drives, so that later stages and checks find registers by name
-rename -wire -suffix _reg {t:$_*DFF*}
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 set liberty {}
 foreach file $all_liberty {
   foreach vt $synth_vt {
