@@ -1,0 +1,42 @@
+Runs of tse
+===========
+
+One row a run that decided something. Figures are from the run's own reports; timing at placement is with
+estimated (placement) parasitics and ideal clocks, so it is an estimate. Cell counts leave out tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Placed cells
+     - Cell area (um2)
+   * - P1
+     - working tree before 419e41a
+     - placement
+     - +2.3
+     - 0
+     - +18.8
+     - 0
+     - not run
+     - 71,454
+     - not recorded
+   * - P2
+     - working tree between 96915dc and b86067d
+     - placement
+     - −0.1
+     - −0.1
+     - +18.8
+     - 0
+     - not run
+     - 73,522
+     - 9,611
+
+Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
+(scan flops in, density and congestion for DR-8, loop slack for DR-9).
