@@ -175,12 +175,14 @@ A range is a run of consecutive sequence numbers of one client and TID on one li
 keeps its open range in flops and writes a range record to its memory only when the range closes, so each slot
 writes at most one record. Tags 0 to 254 are used in turn, so at most 255 ranges of a link are live. When all 255
 are live, a new range gets tag 255, which marks it as untracked: it is never stored, moved or retired. Completions
-retire ranges in order through the tag that they echo, with no memory read.
+retire ranges in order through the tag that they echo, with no memory read, but never past a range whose
+move-out has been written and not yet answered by its move-end, because its given-up MSDUs are reported later, at
+the move-out's place.
 
-When a link degrades, the rebalancer starts a pass for it. The pass first loads up to ``REBALANCE_ENTRIES`` (32)
+When a link degrades, the rebalancer starts a pass for it. The pass first loads up to ``REBALANCE_ENTRIES`` (16)
 closed ranges of the link into flop entries, reading the range memory only in cycles without a write. After four
 refused reads in a row it asks for a bubble slot, which guarantees a free cycle. It then sends one move-out slot down
-the pipeline for each entry. The move-out reads the client's current mask at T, and S5 picks as destination the
+the pipeline for each entry, holding back while four move-outs of the link are unanswered. The move-out reads the client's current mask at T, and S5 picks as destination the
 allowed link with the least backlog that is neither degraded nor the source. A range with no such destination stays
 where it is.
 
@@ -191,7 +193,8 @@ completes an MSDU before the source has handed it over:
 #. The source MAC gives up the range's MSDUs that it has not started to send. It completes them as moved, in
    sequence order, at the place of the move-out record, and then sends a move-end with the count.
 #. A move-end with at least one moved MSDU makes a move-in request. Each link has a four-entry request buffer, and
-   move-in slots take T ahead of everything else.
+   move-in slots take T ahead of everything else. A move-out counts as unanswered until its move-in takes T, so
+   the buffer never overflows.
 #. The move-in record goes to the destination. The moved MSDUs close the destination's open range and become its
    new open range with a fresh tag, so they can be moved again by a later pass. The stamp is now + base of the
    destination.
@@ -322,7 +325,9 @@ pipeline registers                                  2,000
 **Total, before buffering, scan and clock tree**    **43,000**
 ==================================================  =================
 
-These become about 50,000 placed cells once buffering, hold repair, scan and the clock tree are in. We estimate the
+These become about 50,000 placed cells once buffering, hold repair, scan and the clock tree are in. The first
+synthesis came out much larger (about 70,000 cells, the statistics units alone about 28,000), and the rebalancer
+was set to 16 entries; runs/ keeps the figures. We estimate the
 area as follows.
 
 - About 9,000 flops (the three queues alone hold 3 x 9 x 96 bits), each an ``SDFHx1`` of 0.3645 um², give
