@@ -281,7 +281,8 @@ if {$off_rows} {
 set detail [expr {[llength $narrow] ? "narrow rows: [join $narrow {, }]" : \
   "every macro flush or $floorplan_macro_spacing um clear in its rows"}]
 append detail "; $halo_rows rows within $floorplan_macro_halo um of a macro; $cells"
-result macro_keepout [expr {![llength $narrow] && !$halo_rows && !$intruders}] $detail
+# Before legalization only the rows are judged, and the detail says so
+result macro_keepout [expr {![llength $narrow] && !$halo_rows && ($off_rows || !$intruders)}] $detail
 
 # Routing layers
 set wired {}

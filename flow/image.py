@@ -120,7 +120,7 @@ def macro_label(name, master):
     if master.startswith("fakeregfile"):
         return f"{link.group(1) if link else ''}{copy.group(1).upper() if copy else ''}"
     if master.startswith("fakeram7_256x32"):
-        return f"range {link.group(1) if link else ''}"
+        return f"R{link.group(1) if link else ''}"
     return master
 
 
@@ -149,6 +149,9 @@ for index, (bound, _) in enumerate(classes):
     lower = 0 if index == 0 else classes[index - 1][0]
     label(text_layer, f"{lower}-{bound}%" if bound < 1000 else f">{lower}%", legend_x + 7.0, y + 2.0)
 label(text_layer, "cell density", legend_x, die[3] + 1.0)
+macro_key_y = die[3] - 8.0 * len(classes) - 10.0
+for line, text in enumerate(("macros", "0A-2B statistics", "R0-R2 ranges", "client table")):
+    label(text_layer, text, legend_x, macro_key_y - 5.0 * line)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
