@@ -37,6 +37,17 @@ estimated (placement) parasitics and ideal clocks, so it is an estimate. Cell co
      - not run
      - 73,522
      - 9,611
+   * - P3
+     - b86067d
+     - placement
+     - +1.2
+     - 0
+     - +19.3
+     - 0
+     - not run
+     - 73,315
+     - 9,595
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
-(scan flops in, density and congestion for DR-8, loop slack for DR-9).
+(scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
+the DR-9 margin).

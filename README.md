@@ -9,7 +9,7 @@ project's own Tcl flow.
 
 ![Placed tse](runs/place.png)
 
-*Placed cell density of run P2 (runs/runs.rst).*
+*Placed cell density of run P3, commit b86067d (runs/runs.rst).*
 
 ## Status
 
@@ -24,24 +24,23 @@ and the hysteresis ECO are not done yet.
 | Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | bench test=workload under signoff | 96915dc |
 | Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 pass | signoff --only lock,design,bench | 96915dc |
 | Mutants | 26 of 30 and 14 of 20 caught | pass, 6 survivors listed below | signoff --only mutants | 96915dc |
-| Core clock at SS | 1.111 ns with OCV and uncertainty | WNS −0.1 ps at placement, ideal clocks (estimate) | P2 | near b86067d |
-| Hold at FF | no violation | +18.8 ps at placement, ideal clocks (estimate) | P2 | near b86067d |
-| Loop setup slack at SS (DR-9) | at least 150 ps | **77.5 ps, missed** | P2 | near b86067d |
-| Placed cells | about 50,000 | **73,522, over** | P2 | near b86067d |
-| Utilization at floorplan | 52% | 52.0% | P2 | near b86067d |
-| Outline | about 1.3:1, long side east-west | 1.298 | P2 | near b86067d |
-| Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass (flow/check_floorplan.tcl) | P2 | near b86067d |
-| SLVT share | at most 25% | 0.2% | P2 | near b86067d |
-| Global-route overflow | none | 0 | P2 | near b86067d |
+| Core clock at SS | 1.111 ns with OCV and uncertainty | WNS +1.2 ps at placement, ideal clocks (estimate) | P3 | b86067d |
+| Hold at FF | no violation | +19.3 ps at placement, ideal clocks (estimate) | P3 | b86067d |
+| Loop setup slack at SS (DR-9) | at least 150 ps | 155.0 ps at placement (estimate) | P3 | b86067d |
+| Placed cells | about 50,000 | **73,315, over** | P3 | b86067d |
+| Utilization at floorplan | 52% | 52.0% | P3 | b86067d |
+| Outline | about 1.3:1, long side east-west | 1.298 | P3 | b86067d |
+| Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass (flow/check_floorplan.tcl) | P3 | b86067d |
+| SLVT share | at most 25% | 0.2% | P3 | b86067d |
+| Global-route overflow | none | 0 | P3 | b86067d |
 | Static IR drop | at most 3% per rail | not run | — | — |
 | Sign-off in func and shift | SIGNOFF PASS | not run | — | — |
 
-P2 ran from the working tree while the flow scripts were still being edited; b86067d is the nearest commit and
-the figures have not been repeated from it (runs/p2_scan_placement.rst).
+Placement figures are from run P3, made by `make flow` at commit b86067d (runs/p3_loop_margin.rst).
 
 ## Open items
 
-- Loop slack misses DR-9 by 72 ps; the stamp and backlog write-back adders are the worst endpoints.
+- Loop slack meets DR-9 at placement by 5 ps only; clock tree and routed parasitics are still to come.
 - The block is about 47% over the planned cell count, mostly in the statistics units.
 - The sustained bench run covers 0.70 ms of traffic, not several milliseconds, within the 40 s bench budget.
 - Six mutants survive and need better tests: the test-mode arm of the TSF reset synchronizer, the
