@@ -19,14 +19,20 @@ HASH = $(FLOW_BUILD)/hash
 LOGS = $(FLOW_BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn place check_floorplan check_constraints loop_slack ci_flow clean_flow FORCE
+.PHONY: flow synth floorplan pdn place scan cts groute route final check_floorplan check_constraints loop_slack ci_flow \
+  clean_flow FORCE
 
-flow: place check_floorplan loop_slack
+flow: final
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/place.png
+scan: $(FLOW_BUILD)/5_scan.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+groute: $(FLOW_BUILD)/6_groute.odb
+route: $(FLOW_BUILD)/6_route.odb
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final.png
 
 # Content hashes
 # A stage's hash file is rewritten only when the content of its inputs changes, so a stage reruns on a changed
@@ -54,6 +60,29 @@ $(HASH)/4_place: $(FLOW_BUILD)/3_pdn.odb FORCE
 	  $(call settings_of,flow floorplan pdn place loop); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
+$(HASH)/5_scan: $(FLOW_BUILD)/4_place.odb FORCE
+	@{ sha256sum $(HASH)/4_place flow/scan.tcl flow/kit.tcl; $(call settings_of,flow floorplan scan); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/5_cts: $(FLOW_BUILD)/5_scan.odb FORCE
+	@{ sha256sum $(HASH)/5_scan flow/cts.tcl flow/loop.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow floorplan place cts loop); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/6_groute: $(FLOW_BUILD)/5_cts.odb FORCE
+	@{ sha256sum $(HASH)/5_cts flow/groute.tcl flow/loop.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow floorplan place cts groute loop); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/6_route: $(FLOW_BUILD)/6_groute.odb FORCE
+	@{ sha256sum $(HASH)/6_groute flow/route.tcl flow/kit.tcl; $(call settings_of,flow floorplan); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/6_final: $(FLOW_BUILD)/6_route.odb FORCE
+	@{ sha256sum $(HASH)/6_route flow/final.tcl flow/gds.py flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow final); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
 $(HASH)/4_gplace: $(FLOW_BUILD)/3_pdn.odb FORCE
 	@{ sha256sum $(HASH)/3_pdn flow/global_place.tcl flow/kit.tcl; $(call settings_of,flow floorplan pdn place); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
@@ -75,6 +104,33 @@ $(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/4_place.odb
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/4_place.def $@ $$(tclsh flow/settings_dump.tcl --lef) \
 	  --columns $(FLOW_BUILD)/reports/floorplan_columns.rpt > $(LOGS)/4_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/4_image.log; exit 1; }
+
+$(FLOW_BUILD)/5_scan.odb: $(HASH)/5_scan
+	$(OPENROAD) -no_init -exit flow/scan.tcl > $(LOGS)/5_scan.log 2>&1 || { tail -20 $(LOGS)/5_scan.log; exit 1; }
+
+$(FLOW_BUILD)/5_cts.odb: $(HASH)/5_cts
+	$(OPENROAD) -no_init -exit flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+
+$(FLOW_BUILD)/6_groute.odb: $(HASH)/6_groute
+	$(OPENROAD) -no_init -exit flow/groute.tcl > $(LOGS)/6_groute.log 2>&1 || { tail -20 $(LOGS)/6_groute.log; exit 1; }
+
+$(FLOW_BUILD)/6_route.odb: $(HASH)/6_route
+	$(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.odb: $(HASH)/6_final
+	$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+
+# The fake macros have no layout in the kit, so they stay empty in the GDS
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $$(tclsh flow/settings_dump.tcl --lef) --gds $(PLATFORM)/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds \
+	  --allow-empty $$(tclsh flow/settings_dump.tcl --macros) > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+$(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/6_final.def $@ $$(tclsh flow/settings_dump.tcl --lef) \
+	  --columns $(FLOW_BUILD)/reports/floorplan_columns.rpt > $(LOGS)/6_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_image.log; exit 1; }
 
 # Global placement alone, with its own checks, for CI
 $(FLOW_BUILD)/4_gplace.odb: $(HASH)/4_gplace
@@ -127,4 +183,7 @@ clean_flow:
 	rm -rf $(FLOW_BUILD)
 
 include ci.mk
+include checks/scan.mk
+include checks/layout.mk
+include signoff.mk
 include model/model.mk

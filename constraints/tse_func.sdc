@@ -55,11 +55,19 @@ set_input_delay {*}$core -max 555 [get_ports asg*_ready]
 set_input_delay {*}$core -min 0 [get_ports asg*_ready]
 
 # Test ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# The last scan chain runs on tsf_clk, so its ports are timed against that clock
+set reference [at_mean_arrival tsf_clk]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_inputs]
 set_input_delay {*}$core -max 555 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 555 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+set_output_delay {*}$core -max 555 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$reference -max 555 [get_ports scan_in[8]]
+set_input_delay {*}$reference -min 0 [get_ports scan_in[8]]
+set_output_delay {*}$reference -max 555 [get_ports scan_out[8]]
+set_output_delay {*}$reference -min 0 [get_ports scan_out[8]]
 
 # Resets
 set_input_delay {*}$core -max 555 [get_ports rst_n]

@@ -467,6 +467,40 @@ gated flop shifts. Wide register banks that load on an enable, such as the queue
 Two modes are signed off. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1, both clocks
 run at 100 MHz and the resets are held released.
 
+Clock tree
+----------
+
+Each clock gets a tree of LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx12f at the root), built after the
+chains are stitched. Sinks are clustered 20 at a time within 40 um. We estimate clock wires as M5 wires and route
+them on M4 to M6, below the reserved M7 tracks, at default width and spacing.
+
+The 40 clock gates of the queue and rebalancer entries are sinks of the top tree, and each gated branch gets a
+small tree of its own below its gate. The tree builder balances the gated branches against the free registers with
+delay buffers ahead of the register tree.
+
+The macros are clocked at the registers' depth. The tree builder would put them on a tree of their own with a
+different latency, so their clock pins leave the clock net before the tree is built. Afterwards each macro gets a
+BUFx8 beside its clock pins, fed from the net that feeds the nearest leaf buffer. Its clock then arrives with the
+registers around it, and its clock pins (two on each register file) do not load a leaf.
+
+==================================  ============  =============================================================
+Target                              Limit         Checked by
+==================================  ============  =============================================================
+clock-pin slew at TT                60 ps         sign-off (clocks)
+registers on port paths             within 30 ps  sign-off (clocks), at every corner
+                                    of the mean
+skew at register and macro pins     60 ps         own script (checks/clock_tree.tcl), every corner and mode
+==================================  ============  =============================================================
+
+The 60 ps skew target is our own. It keeps the hold buffers of the scan chains and the macro inputs near the
+counts that the plan allows for.
+
+After the tree, the SDC is read again with the tree marked as built, which propagates the clocks and moves the port
+budgets to the mean clock arrival. Setup is then repaired at SS and hold at SS and FF. The scan-in pins are timed
+for hold in the functional mode too, because the kit's scan flop puts no condition on their checks, so most chain
+hops are repaired there. A second hold pass then holds ``scan_en`` and ``test_mode`` at 1, as in shift mode, for
+whatever only that mode shows.
+
 Threshold voltages
 ------------------
 

@@ -285,14 +285,17 @@ append detail "; $halo_rows rows within $floorplan_macro_halo um of a macro; $ce
 result macro_keepout [expr {![llength $narrow] && !$halo_rows && ($off_rows || !$intruders)}] $detail
 
 # Routing layers
+# The wire decoder gives the layer of every segment, via and patch
 set wired {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set wire_layer [$decoder getLayer]
+    if {$wire_layer ne "NULL" && [$wire_layer getRoutingLevel] > $top_level} {
       lappend wired [$net getName]
       break
     }

@@ -16,9 +16,35 @@ if {[info exists ::env(LOOP_MIN_SLACK)] && $::env(LOOP_MIN_SLACK) ne ""} {
 
 read_db $database
 kit_read_liberty
+set block [ord::get_db_block]
+
+# Clock and parasitics by stage
+# Once the tree is built the clocks are propagated. A routed database is extracted, an earlier one estimated from
+# placement.
+set ::clock_tree_built 0
+set routed 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 read_sdc $flow_sdc
 kit_set_rc
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
 
 # Loop endpoints
 # Each flop is judged at its D pin. A group that matches nothing fails the check.
@@ -27,6 +53,7 @@ set names [loop_flops]
 
 set report [open $build/reports/loop_slack.rpt w]
 puts $report "Loop setup slack at the slow corner, [file tail $database], required $required ps"
+puts $report "Clock tree built: $::clock_tree_built, parasitics: $parasitics"
 puts $report [format "%-10s %6s %10s  %s" group flops slack_ps endpoint]
 set worst ""
 set failures 0

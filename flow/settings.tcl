@@ -88,6 +88,32 @@ set place_setup_margin 0
 set place_clock_layer M5
 set place_scan_tie_bin 5.0
 
+# Scan chains
+# Eight chains on clk and one on tsf_clk, by the index of their scan_in and scan_out ports
+set scan_chains {clk {0 1 2 3 4 5 6 7} tsf_clk {8}}
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+# LVT buffers with clock wires estimated on M5 and routed on M4 to M6, below the reserved M7 tracks
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+set cts_cluster_diameter 40
+set cts_min_layer M4
+set cts_max_layer M6
+set cts_hold_margin 8
+
+# Routing
+set groute_adjustment 0.25
+set groute_hold_margin 5
+# The loop is repaired 20 ps beyond its margin, to leave room between the global-route estimates and extraction
+set groute_loop_uncertainty 203
+
+# Fill
+set final_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Loop slack
 # Registers that the link-choice loop writes in its cycle. Synthesis names a flop after the net it drives, which may
 # be the register or the port that it feeds, so both are given.

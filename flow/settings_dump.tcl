@@ -9,6 +9,10 @@ if {$argv eq "--lef"} {
   puts [kit_lef]
   exit
 }
+if {$argv eq "--macros"} {
+  puts $flow_macros
+  exit
+}
 foreach stage $argv {
   foreach name [lsort [info vars ${stage}_*]] {
     puts [list $name [set $name]]

@@ -1,0 +1,63 @@
+# Global routing of tse, with timing repair on routed parasitics
+source flow/settings.tcl
+source flow/kit.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $flow_threads
+
+read_db $build/5_cts.odb
+kit_read_liberty
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+kit_set_rc
+set_dont_use $flow_dont_use
+set_routing_layers -signal $floorplan_min_layer-$floorplan_max_layer -clock $cts_min_layer-$cts_max_layer
+set_global_routing_layer_adjustment $floorplan_min_layer-$floorplan_max_layer $groute_adjustment
+set block [ord::get_db_block]
+
+pin_access
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -congestion_iterations 100 -verbose \
+  -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max > $build/reports/groute_before_repair.rpt
+report_worst_slack -min >> $build/reports/groute_before_repair.rpt
+
+# Repair on routed parasitics
+source flow/loop.tcl
+set loop_clock_pins {}
+dict for {label names} [loop_flops] {
+  lappend loop_clock_pins {*}[loop_pins $names CLK]
+}
+global_route -start_incremental
+repair_design
+set_clock_uncertainty -setup $groute_loop_uncertainty $loop_clock_pins
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $groute_hold_margin
+unset_clock_uncertainty -setup $loop_clock_pins
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $groute_hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repair.rpt
+check_placement -verbose
+
+write_db $build/6_groute.odb
+
+# Reports
+estimate_parasitics -global_routing
+set report [open $build/reports/groute.rpt w]
+puts $report [format "setup_wns_ss_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+puts $report [format "setup_tns_ss_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
+puts $report [format "hold_wns_ff_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+puts $report [format "hold_wns_ss_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $build/reports/groute_setup_ss.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $build/reports/groute_hold_ff.rpt
+# A report that fails is written down in its file, so the stage keeps its saved database
+foreach check {max_slew max_capacitance max_fanout} {
+  if {[catch {report_check_types -$check -violators > $build/reports/groute_$check.rpt} result]} {
+    puts "groute: report_check_types -$check did not run: $result"
+    set channel [open $build/reports/groute_$check.rpt w]
+    puts $channel "report_check_types -$check did not run: $result"
+    close $channel
+  }
+}

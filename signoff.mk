@@ -1,0 +1,32 @@
+# Sign-off of the base revision: the flow to GDS, the sign-off command in both modes, then the project's own checks
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT ?= build/signoff/tse
+FINAL_ODB = $(FLOW_BUILD)/6_final.odb
+FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
+
+.PHONY: signoff signoff_run own_checks
+
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+# The command's verdict: OPEN passes here only because every failing item stands in signoff/pending
+signoff_run: $(FINAL_ODB)
+	@mkdir -p $(LOGS)
+	@$(SIGNOFF) run signoff/tse.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|SIGNOFF)|^figures' $(LOGS)/signoff.log; \
+	  if [ $$status -ne 0 ] || ! grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log; then exit 1; fi
+
+# Every own check runs, and any miss fails the target
+own_checks: $(FINAL_ODB)
+	@status=0; \
+	for target in scan_shift reset_x check_vt check_m7 check_clock check_floorplan loop_slack; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target FLOW_ODB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) \
+	    RESET_NETLIST=$(FINAL_NETLIST) || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	exit $$status
