@@ -7,8 +7,8 @@ set_thread_count $flow_threads
 read_db $build/6_groute.odb
 kit_read_liberty
 
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $floorplan_min_layer \
-  -top_routing_layer $floorplan_max_layer -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal $floorplan_min_layer-$floorplan_max_layer -clock $cts_min_layer-$cts_max_layer
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # ASAP7's technology LEF states no antenna rules, so this check has nothing to find here
 check_antennas -report_file $build/reports/route_antennas.rpt
