@@ -132,6 +132,20 @@ $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.odb
 	  --columns $(FLOW_BUILD)/reports/floorplan_columns.rpt > $(LOGS)/6_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_image.log; exit 1; }
 
+# Hand-off views: netlist, SDC by mode, GDS, abstract LEF, SPEF and a timing model for each corner
+VIEWS = $(FLOW_BUILD)/views
+.PHONY: views
+views: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS); rm -f $(VIEWS)/tse.spef
+	@for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/tse.v
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/tse.gds
+	cp constraints/tse_func.sdc constraints/tse_shift.sdc $(VIEWS)/
+	@ls $(VIEWS)
+
 # Global placement alone, with its own checks, for CI
 $(FLOW_BUILD)/4_gplace.odb: $(HASH)/4_gplace
 	@$(OPENROAD) -no_init -exit flow/global_place.tcl > $(LOGS)/4_gplace.log 2>&1; status=$$?; \

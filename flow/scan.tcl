@@ -183,13 +183,51 @@ dict for {clock indices} $scan_chains {
   set ports [lsort -integer -index 1 [lmap index $indices {
     list $index [expr {[scan_pin_x scan_in\[$index\]] + [scan_pin_x scan_out\[$index\]]}]
   }]]
+  set groups {}
   set start 0
   for {set group 0} {$group < $count} {incr group} {
     set end [expr {($group + 1) * [llength $members] / $count}]
-    set index [lindex $ports $group 0]
-    set order [scan_end [scan_order [lrange $members $start $end-1]] scan_out\[$index\]]
-    lappend chains [list $index $clock $order]
+    lappend groups [lrange $members $start $end-1]
     set start $end
+  }
+
+  # A group without a flop that reset defines (a column of queue data, for example) takes the one nearest to it
+  # from the closest group that has two or more
+  for {set group 0} {$group < $count} {incr group} {
+    set own [lindex $groups $group]
+    if {[llength [lsearch -all -exact -index 3 $own 1]]} continue
+    set xs [lmap flop $own {lindex $flop 1}]
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set donor -1
+    for {set distance 1} {$distance < $count && $donor < 0} {incr distance} {
+      foreach other [list [expr {$group - $distance}] [expr {$group + $distance}]] {
+        if {$other < 0 || $other >= $count} continue
+        if {[llength [lsearch -all -exact -index 3 [lindex $groups $other] 1]] >= 2} {
+          set donor $other
+          break
+        }
+      }
+    }
+    if {$donor < 0} {
+      error "scan: no flop that reset defines for the chain of group $group on $clock"
+    }
+    set given [lindex $groups $donor]
+    set best -1
+    foreach position [lsearch -all -exact -index 3 $given 1] {
+      set distance [expr {abs([lindex $given $position 1] - $centre)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    lset groups $group [concat $own [list [lindex $given $best]]]
+    lset groups $donor [lreplace $given $best $best]
+  }
+
+  for {set group 0} {$group < $count} {incr group} {
+    set index [lindex $ports $group 0]
+    set order [scan_end [scan_order [lindex $groups $group]] scan_out\[$index\]]
+    lappend chains [list $index $clock $order]
   }
 }
 set chains [lsort -integer -index 0 $chains]
