@@ -111,8 +111,13 @@ set groute_hold_margin 5
 set groute_loop_uncertainty 203
 
 # Fill
-set final_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour has its own implant, so every gap is filled with cells of its neighbours' flavour
+set final_fill_cells {}
+foreach vt $flow_vt {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend final_fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Loop slack
 # Registers that the link-choice loop writes in its cycle. Synthesis names a flop after the net it drives, which may
