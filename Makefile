@@ -124,7 +124,7 @@ $(FLOW_BUILD)/6_final.odb: $(HASH)/6_final
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  --lef $$(tclsh flow/settings_dump.tcl --lef) --gds $(PLATFORM)/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds \
+	  --lef $$(tclsh flow/settings_dump.tcl --lef) --gds $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty $$(tclsh flow/settings_dump.tcl --macros) > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
 $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.odb
