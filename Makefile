@@ -19,7 +19,7 @@ HASH = $(FLOW_BUILD)/hash
 LOGS = $(FLOW_BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn place scan cts groute route final check_floorplan check_constraints loop_slack ci_flow \
+.PHONY: flow synth floorplan pdn place scan cts groute route eco final check_floorplan check_constraints loop_slack ci_flow \
   clean_flow FORCE
 
 flow: final
@@ -32,7 +32,8 @@ scan: $(FLOW_BUILD)/5_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 groute: $(FLOW_BUILD)/6_groute.odb
 route: $(FLOW_BUILD)/6_route.odb
-final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final.png
+eco: $(FLOW_BUILD)/6_eco.odb
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final_layout.png
 
 # Content hashes
 # A stage's hash file is rewritten only when the content of its inputs changes, so a stage reruns on a changed
@@ -78,8 +79,13 @@ $(HASH)/6_route: $(FLOW_BUILD)/6_groute.odb FORCE
 	@{ sha256sum $(HASH)/6_groute flow/route.tcl flow/kit.tcl; $(call settings_of,flow floorplan); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(HASH)/6_final: $(FLOW_BUILD)/6_route.odb FORCE
-	@{ sha256sum $(HASH)/6_route flow/final.tcl flow/gds.py flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+$(HASH)/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
+	@{ sha256sum $(HASH)/6_route flow/eco.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow floorplan cts groute eco); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/6_final: $(FLOW_BUILD)/6_eco.odb FORCE
+	@{ sha256sum $(HASH)/6_eco flow/final.tcl flow/gds.py flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
 	  $(call settings_of,flow final); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
@@ -117,6 +123,9 @@ $(FLOW_BUILD)/6_groute.odb: $(HASH)/6_groute
 $(FLOW_BUILD)/6_route.odb: $(HASH)/6_route
 	$(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
 
+$(FLOW_BUILD)/6_eco.odb: $(HASH)/6_eco
+	$(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }
+
 $(FLOW_BUILD)/6_final.odb: $(HASH)/6_final
 	$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
 
@@ -127,10 +136,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  --lef $$(tclsh flow/settings_dump.tcl --lef) --gds $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty $$(tclsh flow/settings_dump.tcl --macros) > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
-$(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.odb
-	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/6_final.def $@ $$(tclsh flow/settings_dump.tcl --lef) \
-	  --columns $(FLOW_BUILD)/reports/floorplan_columns.rpt > $(LOGS)/6_image.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_image.log; exit 1; }
+$(FLOW_BUILD)/reports/final_layout.png: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/layout_image.py $< $@ --layers $(PLATFORM)/KLayout/asap7.lyp > $(LOGS)/6_layout_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_layout_image.log; exit 1; }
 
 # Hand-off views: netlist, SDC by mode, GDS, abstract LEF, SPEF and a timing model for each corner
 VIEWS = $(FLOW_BUILD)/views

@@ -43,13 +43,31 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing [expr {$pdn_m9
   -pitch $pdn_m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
+# The stack's M6 pad is as tall as its cut array, and the deck allows M6 at most 0.64 um wide across its
+# direction, so the stacks are cut to a few rows rather than the M8 strap's full width
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows $pdn_stack_rows -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid
-# The macros' supply pins are M4 bars under the M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# Macro grids
+# The macros' supply pins are M4 bars. Each macro gets M5 straps of its own, denser than the core's, so its current
+# reaches the M8 straps through several stacks. Their pitch is a whole number of reserved-track periods and the
+# first lands on a free M7 track, as in the core.
+if {abs($pdn_macro_m5_pitch / $period - round($pdn_macro_m5_pitch / $period)) > 1e-6} {
+  error "pdn: the macro M5 pitch $pdn_macro_m5_pitch is no multiple of the reserved-track period $period"
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_llx [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set strap [expr {$m7_origin + $m7_pitch + ceil(($macro_llx + 0.5 - $m7_origin - $m7_pitch) / $period) * $period}]
+  set grid macro_[$inst getId]
+  # The instance is given as a pattern, so its escaped brackets are escaped once more
+  set pattern [string map {\\ \\\\ [ \\[ ] \\] . \\.} [$inst getName]]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] -halo [lrepeat 4 $floorplan_macro_halo]
+  add_pdn_stripe -grid $grid -layer M5 -width $pdn_m5_width -spacing [expr {$pdn_macro_m5_pitch / 2 - $pdn_m5_width}] \
+    -pitch $pdn_macro_m5_pitch -offset [expr {$strap - $macro_llx}]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -max_columns 1 -max_rows $pdn_stack_rows -cut_pitch {0.08 0.08}
+}
 
 # pdngen takes the reserved-track blockages to cover each whole M5-M8 crossing, though every stack lands one cut wide
 # on a free track between them. They are lifted for pdngen and put back unchanged.

@@ -74,8 +74,11 @@ set floorplan_reserved_every 3
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_pitch 5.376
+set pdn_macro_m5_pitch 2.304
+set pdn_stack_rows 6
 set pdn_m8_width 1.6
-set pdn_m8_pitch 21.6
+# Straps of both nets cross even the 6 um client-table macro, whose own M5 straps reach M8 only where M8 crosses it
+set pdn_m8_pitch 6.912
 set pdn_m9_width 1.6
 set pdn_m9_pitch 21.504
 set pdn_m8_resistance 8.4e-3
@@ -109,6 +112,9 @@ set groute_adjustment 0.25
 set groute_hold_margin 5
 # The loop is repaired 20 ps beyond its margin, to leave room between the global-route estimates and extraction
 set groute_loop_uncertainty 203
+
+# Timing ECO on the routed database
+set eco_hold_margin 5
 
 # Fill
 # Each flavour has its own implant, so every gap is filled with cells of its neighbours' flavour

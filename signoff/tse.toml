@@ -31,7 +31,7 @@ model = ["rtl/models/fakeram7_64x28.v"]
 # TSF count and reset state into the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["steer.tsf.tsf_gray", "steer.tsf.tsf_reset_state"]
+from = ["steer.tsf.tsf_gray[*]_reg", "steer.tsf.tsf_reset_state_reg"]
 reason = "the TSF count crosses in Gray code, and the TSF reset state on a synchronizer of its own"
 
 # Raw resets into their synchronizers
@@ -41,12 +41,11 @@ from = ["rst_n", "tsf_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers"
 
-# In shift mode the resets are held released and the synchronizers are bypassed by test_mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tsf_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and shift holds both resets released"
+# Host packet bits that no packet format uses
+[[allow]]
+what = "unread_input"
+names = ["host_tdata[80]", "host_tdata[81]", "host_tdata[82]", "host_tdata[83]", "host_tdata[84]", "host_tdata[85]", "host_tdata[86]", "host_tdata[87]", "host_tdata[88]", "host_tdata[89]", "host_tdata[90]", "host_tdata[91]", "host_tdata[92]", "host_tdata[93]", "host_tdata[94]", "host_tdata[95]", "host_tdata[96]", "host_tdata[97]", "host_tdata[98]", "host_tdata[99]", "host_tdata[100]", "host_tdata[101]", "host_tdata[102]", "host_tdata[103]", "host_tdata[104]", "host_tdata[105]", "host_tdata[106]", "host_tdata[107]", "host_tdata[108]", "host_tdata[109]", "host_tdata[110]", "host_tdata[111]", "host_tdata[112]", "host_tdata[113]", "host_tdata[114]", "host_tdata[115]", "host_tdata[116]", "host_tdata[117]", "host_tdata[118]", "host_tdata[119]", "host_tdata[120]", "host_tdata[121]", "host_tdata[122]", "host_tdata[123]", "host_tdata[124]", "host_tdata[125]"]
+reason = "bits 125:80 of a host packet belong to no field of any opcode and are ignored, as the interface specifies"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
