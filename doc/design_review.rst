@@ -3,8 +3,9 @@ Design review of the traffic steering engine
 
 Each finding below was shown with a concrete failing case against the specification and the interface document
 (*Interface of the traffic steering engine*). DR-1 to DR-10 come from the review of the first plan, SR-1 to SR-6
-from the second review of the plan, SP-1 to SP-9 from working cases through the specification as written, and MC-1
-and MC-2 from the model checks and the reference model. Bench runs are named by their ``test=`` argument.
+from the second review of the plan, SP-1 to SP-9 from working cases through the specification as written, MC-1
+and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from the first routed run (R1, see
+*Runs of tse*). Bench runs are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,8 @@ and MC-2 from the model checks and the reference model. Bench runs are named by 
      - medium
      - The base loop closes with at least 150 ps at SS. The last-used link is read at S4 with a forward from the
        loop's choice.
-     - the project's loop-slack script, at placement and at sign-off
+     - the project's loop-slack script (``make loop_slack``): 155.0 ps at placement (P3), 313.4 ps on the routed
+       database of R1 with the flow's own extraction
    * - DR-10 Compare nets lost in synthesis
      - The patch fits in 150 cells only if the compare's sum and carry vectors survive as named nets. A flat,
        remapped compare needs about 330 cells.
@@ -219,3 +221,36 @@ and MC-2 from the model checks and the reference model. Bench runs are named by 
      - medium
      - A move-out stays unanswered until its move-in takes T, so at most four requests wait per link.
      - bench run test=rebalance (link 0's MAC stopped, pass waits at four unanswered move-outs)
+   * - LR-1 IR drop at the macros
+     - Sign-off of R1 measured 5.7% on VDD at the client table and 4.9% at a register file, against 3%. One or two
+       M5 straps of the core's pitch crossed each macro's M4 pins, M8 straps were 21.6 um apart, and the 6 um
+       client table was crossed by no M8 strap of one net.
+     - high
+     - Each macro has its own M5 straps 2.304 um apart with stacks to M8, and M8 straps are 6.912 um apart, so a
+       strap of each net crosses every macro.
+     - sign-off check ir
+   * - LR-2 Tall M6 pads in the supply stacks
+     - The kit's deck allows M6 at most 0.64 um across its direction. Stacks from M5 to M8 had M6 pads as tall as
+       the 1.6 um M8 strap, and sign-off of R1 found 95 of them (M6.W.2).
+     - medium
+     - Stacks are six cuts tall.
+     - sign-off check drc
+   * - LR-3 Hold at input ports after extraction
+     - The flow repaired hold on estimated parasitics, which read more wire capacitance than extraction. Sign-off
+       of R1 found 28 endpoints at FF missing hold by up to 9.2 ps, from ``host_tdata[10]`` to its ingress
+       register and alike.
+     - medium
+     - A stage after detailed routing extracts the database and repairs hold on the endpoints that extraction
+       shows short, then reroutes the nets it touched.
+     - sign-off check slack, hold in both modes at TT and FF
+   * - LR-4 Scan output unknown after reset
+     - A chain that ended on a flop with no reset left its ``scan_out`` unknown in functional mode after reset.
+     - low
+     - Each chain ends on a flop that reset sets.
+     - ``make reset_x`` on the final netlist
+   * - LR-5 Last scan chain timed against the core clock
+     - The functional SDC timed every ``scan_in`` against ``clk``, so the path from ``scan_in[8]`` to the first flop
+       of the ``tsf_clk`` chain showed a false 965 ps setup miss at the clock tree stage.
+     - low
+     - ``scan_in[8]`` and ``scan_out[8]`` are timed against ``tsf_clk`` in both modes.
+     - sign-off checks slack and constrained

@@ -411,12 +411,18 @@ whole block, so the drop inside the block does not depend on where the top's bum
 Layer       Use
 ==========  =======================================================================
 M1, M2      rails along the rows, 0.018 um, both layers stacked
-M5          VDD and VSS straps, 0.12 um, 5.376 um apart for each net, and about
-            2.2 um apart over the macros, where they cross the M4 supply pins
-M6, M7      via stacks only, on unreserved M7 tracks, about 20 cuts a level
-M8          straps, 1.6 um, 21.6 um apart for each net
+M5          VDD and VSS straps, 0.12 um, 5.376 um apart for each net, and 2.304 um
+            apart over the macros, where they cross the M4 supply pins
+M6, M7      via stacks only, on unreserved M7 tracks, six cuts a level
+M8          straps, 1.6 um, 6.912 um apart for each net
 M9          straps, 1.6 um, 21.504 um apart for each net, which are the supply pins
 ==========  =======================================================================
+
+Each macro has a grid of its own, which gives it M5 straps at the denser pitch and stacks them to every M8 strap
+that crosses it. Both pitches are whole numbers of reserved-track periods, so every stack lands on a free M7 track.
+The M8 pitch is set by the shortest macro: the client table is 6 um tall, and at 6.912 um a strap of each net
+crosses it wherever it sits. The stacks are six cuts tall because the stack's M6 pad may be at most 0.64 um across
+its direction, and a pad as tall as the M8 strap breaks that rule.
 
 IR budget
 ~~~~~~~~~
@@ -431,17 +437,18 @@ For the logic we estimate about 20 mW at TT (9,000 flops at about 1 fJ a clock, 
 Contributor (estimate, per rail)                                  Drop (mV)
 ================================================================  =========
 M1 and M2 rails between M5 straps 5.376 um apart (27.9 ohm/um)    0.1
-M5 straps between M8 straps 21.6 um apart (3.9 ohm/um)            4.7
-via stack from M5 to M8, 0.45 mA through about 1.4 ohm            0.6
-M8 straps between M9 pins 21.5 um apart (0.21 ohm/um)             1.0
+M5 straps between M8 straps 6.912 um apart (3.9 ohm/um)           0.5
+via stack from M5 to M8, 0.15 mA through about 4.7 ohm            0.7
+M8 straps between M9 pins 21.5 um apart (0.21 ohm/um)             0.3
 M8 to M9 vias                                                     under 0.1
-**Sum at average density**                                        **6.4**
+**Sum at average density**                                        **1.7**
 ================================================================  =========
 
-At 6.4 mV (0.9%), a region at twice the average density stays under 13 mV. A regfile draws 2.6 mA. With the M5
-straps over it 2.2 um apart, four of each net cross it, and between two M8 straps the drop on them is about 5 mV. At the regular 5.376 um only one or two would cross it, and the drop would reach 17 mV, which
-is why the grid is denser over the macros. The drop is measured from the M9 pins, and the top's own drop to those
-pins comes on top of it.
+The macros set the worst drop. Each one's current enters the grid through the vias on its M4 pins, so what counts
+is how many M5 straps cross those pins and how many stacks carry their current up to M8. In the first routed run (R1),
+with one or two straps of the core's pitch over each macro and M8 straps 21.6 um apart, sign-off measured 5.7% at
+the client table and up to 4.9% at the register files. The drop is measured from the M9 pins, and the top's own
+drop to those pins comes on top of it.
 
 Routing layers and the M7 reservation
 -------------------------------------

@@ -31,11 +31,55 @@ global_route -start_incremental
 repair_design
 set_clock_uncertainty -setup $groute_loop_uncertainty $loop_clock_pins
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+
+# Port hold margin
+# Extraction reads less wire on the short paths from input ports to their first registers than these estimates, and
+# R1 missed hold there at FF by up to 9.2 ps, so the registers that data inputs reach get extra hold uncertainty
+# The registers are found by walking forward from the ports through combinational cells.
+set port_registers [dict create]
+set visited [dict create]
+set nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach pattern {host_tvalid host_tdata* cpl*_valid cpl*_data* asg*_ready scan_in*} {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+      break
+    }
+  }
+}
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $visited [$inst getName]]} continue
+      dict set visited [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set port_registers [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set nets $next
+}
+set port_clock_pins {}
+foreach name [dict keys $port_registers] {
+  lappend port_clock_pins {*}[get_pins -quiet -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+}
+set_clock_uncertainty -hold [expr {8 + $groute_port_hold_extra}] $port_clock_pins
 repair_timing -hold -hold_margin $groute_hold_margin
-unset_clock_uncertainty -setup $loop_clock_pins
+unset_clock_uncertainty -hold $port_clock_pins
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $groute_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_clock_uncertainty -setup $loop_clock_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repair.rpt
 check_placement -verbose
