@@ -120,11 +120,13 @@ module tse_tb;
   end
 
   // Edge coincidence check
+  // A clock's first assignment at time 0 can count as an edge when the simulator starts it from 1, before either
+  // clock has made a real edge, so only real edges (at or after 0 ps) are compared.
   always @(posedge clk or negedge clk) begin
-    if (clk_edge_ps == tsf_edge_ps) fail($sformatf("clk and tsf_clk edges coincide at %0d ps", clk_edge_ps));
+    if (clk_edge_ps >= 0 && clk_edge_ps == tsf_edge_ps) fail($sformatf("clk and tsf_clk edges coincide at %0d ps", clk_edge_ps));
   end
   always @(posedge tsf_clk or negedge tsf_clk) begin
-    if (clk_edge_ps == tsf_edge_ps) fail($sformatf("clk and tsf_clk edges coincide at %0d ps", tsf_edge_ps));
+    if (tsf_edge_ps >= 0 && clk_edge_ps == tsf_edge_ps) fail($sformatf("clk and tsf_clk edges coincide at %0d ps", tsf_edge_ps));
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -371,11 +373,13 @@ module tse_tb;
   host_packet_t host_q [$];
   descriptor_t desc_tab [int unsigned];
   // Ring buffers stand in for queues, since arrays of queues are not reliable in every simulator
-  localparam int MAC_DEPTH = 8192;
+  // A MAC holds more records than IN_FLIGHT can count, so that its saturation can be reached
+  localparam int MAC_DEPTH = 69632;
+  localparam int GIVE_DEPTH = 8192;
   mac_entry_t mac_mem [LINKS][MAC_DEPTH];
   int mac_head [LINKS];
   int mac_size [LINKS];
-  mac_entry_t give_mem [LINKS][MAC_DEPTH];
+  mac_entry_t give_mem [LINKS][GIVE_DEPTH];
   int give_head [LINKS];
   int give_size [LINKS];
   int start_index [LINKS];
@@ -1072,14 +1076,14 @@ module tse_tb;
   endfunction
 
   function automatic void give_push(int k, mac_entry_t e);
-    give_mem[k][(give_head[k] + give_size[k]) % MAC_DEPTH] = e;
+    give_mem[k][(give_head[k] + give_size[k]) % GIVE_DEPTH] = e;
     give_size[k]++;
   endfunction
 
   function automatic mac_entry_t give_pop(int k);
     mac_entry_t e;
     e = give_mem[k][give_head[k]];
-    give_head[k] = (give_head[k] + 1) % MAC_DEPTH;
+    give_head[k] = (give_head[k] + 1) % GIVE_DEPTH;
     give_size[k]--;
     return e;
   endfunction

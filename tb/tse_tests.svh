@@ -368,6 +368,94 @@
     step(500);
     drain(64);
     check_quiet();
+    moved_charge_passes();
+  endtask
+
+  // Passes on links 1 and 2 after a core reset. Link 1 gives up MSDUs of a word whose eff is 255, so the moved
+  // charges reach the low carries of the multiplier, while MSDUs of a word whose eff is clamped at 65535 hold its
+  // backlog at the clamp. Link 2 then moves its ranges onto link 0.
+  task automatic moved_charge_passes();
+    logic [63:0] v;
+    longint moveouts;
+    longint moved;
+    core_reset(4);
+    wait_ready();
+    fast_macs();
+    for (int k = 0; k < LINKS; k++) begin
+      stamp_mode[k] = 1'b0;
+      fail_pct[k] = 0;
+    end
+    cfg_write(A_DELAY_THRESHOLD, 64'h1FFFF);
+    for (int c = 20; c < 32; c++) begin
+      if (c < 24 || c > 25) set_client_mask(c, 3'b010);
+    end
+    set_client_mask(24, 3'b100);
+    set_client_mask(25, 3'b100);
+
+    // Airtime per byte weighted 0 while two words of link 1 are set up. Client 22, AC 1 gets apb 65535 from one
+    // byte in 8191 units, then a failure for loss 15. Client 20, AC 1 gets apb and eff 255 from 1001 bytes in
+    // 250 units, and at the usual weight the later samples of 256 leave it there.
+    cfg_write(A_AVG_WEIGHTS, 64'h404);
+    for (int i = 0; i < 4; i++) begin
+      air_apb[1] = (i < 2) ? 1 << 23 : 256;
+      fail_force[1] = (i == 1) ? 1 : 0;
+      push_descriptor((i < 2) ? 22 : 20, 0, (i < 2) ? 1 : 1001);
+      while (host_q.size() > 0 || host_tvalid || desc_tab.size() > 0) step(1);
+      step(40);
+    end
+    cfg_write(A_AVG_WEIGHTS, 64'h444);
+
+    // Closed ranges on links 1 and 2 while their MACs send nothing, then an open range on each. The lengths of
+    // client 20 have bit 8 set and bit 6 clear, and its ranges come first, because a pass loads the oldest.
+    svc_stop[1] = 1'b1;
+    svc_stop[2] = 1'b1;
+    for (int r = 0; r < 3; r++) begin
+      for (int j = 0; j < 3; j++) push_descriptor(20, 0, 300 + j % 2);
+      for (int j = 0; j < 3; j++) push_descriptor(20, 3, 260 + j % 2);
+    end
+    for (int j = 0; j < 2; j++) push_descriptor(22, 0, 16383);
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 3; j++) push_descriptor(24, 3 * (r % 2), 500 + 20 * j);
+    end
+    push_descriptor(23, 0, 100);
+    push_descriptor(25, 0, 100);
+    wait_host_empty();
+    step(40);
+    set_client_mask(20, 3'b111);
+    set_client_mask(22, 3'b111);
+    set_client_mask(24, 3'b101);
+    wait_host_empty();
+    step(20);
+
+    // Link 1 degrades when the loss threshold drops below its loss average. Around that write a new range a cycle
+    // on link 1 refuses the pass's reads, so it loads through bubble slots. The MAC resumes once four move-outs are
+    // out, so the four oldest ranges are given up whole.
+    poll_addr = {A_BACKLOG, A_BACKLOG + 16'd1, A_BACKLOG + 16'd2, A_IN_FLIGHT, A_IN_FLIGHT + 16'd2, A_LINK_STATE};
+    poll_period = 16;
+    moveouts = n_moveouts;
+    moved = n_moved_msdus;
+    for (int i = 0; i < 48; i++) begin
+      if (i == 8) cfg_write(A_LOSS_THRESHOLD, 64'd0);
+      push_descriptor(26 + i % 6, 0, 64);
+    end
+    while (n_moveouts - moveouts < 4 && cyc < max_cycles) step(1);
+    svc_stop[1] = 1'b0;
+    step(3000);
+    $display("pass on link 1: %0d move-outs, %0d MSDUs moved, worst backlog %0d", n_moveouts - moveouts,
+             n_moved_msdus - moved, backlog_worst);
+    if (n_moved_msdus - moved < 8) fail($sformatf("pass on link 1 moved only %0d MSDUs", n_moved_msdus - moved));
+    read_now(A_STATS + 16'(128 + 4 * 20 + 1), v);
+    if (v[57:42] != 16'd255) fail($sformatf("client 20 on link 1 has eff %0d after the pass, expected 255", v[57:42]));
+
+    // Link 2 degrades on a failed MSDU
+    moveouts = n_moveouts;
+    moved = n_moved_msdus;
+    degrade_link(2);
+    step(3000);
+    $display("pass on link 2: %0d move-outs, %0d MSDUs moved", n_moveouts - moveouts, n_moved_msdus - moved);
+    if (n_moved_msdus - moved < 3) fail($sformatf("pass on link 2 moved only %0d MSDUs", n_moved_msdus - moved));
+    drain(64);
+    check_quiet();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -421,6 +509,13 @@
   // Resets, second-review case 6
   // ---------------------------------------------------------------------------------------------
 
+  // Two reset mutants have no test, because no port can show them. The init address counter is used only while
+  // init_active is set, and only a core reset sets init_active, clearing the counter with it, so a counter that
+  // keeps running after initialization is never seen. Without its reset, the statistics flag w_writer can hold a
+  // completion's write into the first cycle of a core reset. In that cycle init_active already owns the memory
+  // write port, and the synchronized reset lasts at least two clk edges, so the drain flag and every stage flag
+  // that w_writer feeds are cleared at the next edge.
+
   task automatic random_traffic(int cycles);
     random_knobs(1'b0);
     cfg_pct = 4;
@@ -470,9 +565,11 @@
     host_pct = 100;
     gen_pct = 100;
     gen_on = 1'b1;
+    // No random completion gaps, so that every MAC with a completion offers it in the first cycle
     for (int k = 0; k < LINKS; k++) begin
       asg_hold[k] = 1'b0;
       svc_stop[k] = 1'b0;
+      cpl_gap_pct[k] = 0;
     end
     for (int k = 0; k < LINKS; k++) stamp_mode[k] = 1'b0;
     step(200);
@@ -527,10 +624,12 @@
     core_reset_mid_traffic(4);
     while (tsf_go || tsf_active) step(1);
 
-    // Random start states, then a random choice of reset
+    // Random start states, then each kind of reset in test mode, where both resets bypass their synchronizers,
+    // and three of a random kind in functional mode. The mode changes in mid-traffic.
     for (int i = 0; i < 6; i++) begin
       random_traffic($urandom_range(5000, 500));
-      case ($urandom_range(2, 0))
+      test_mode = i < 3;
+      case ((i < 3) ? i : $urandom_range(2, 0))
         0: core_reset_mid_traffic($urandom_range(12, 4));
         1: begin
           fast_macs();
@@ -547,6 +646,10 @@
   // ---------------------------------------------------------------------------------------------
   // DR-7: TSF reset swept over the clk cycles of a tsf_clk period
   // ---------------------------------------------------------------------------------------------
+
+  // A TSF count that wraps at 2^25 instead of 2^32 has no test. The core keeps only bits 21:0 of the count (now
+  // is count * 5 >> 4 modulo 2^18), the two counts agree in those bits at every tsf_clk edge, and the Gray code of
+  // either changes one bit an edge, so no port can tell them apart.
 
   task automatic check_link_delays(longint bound);
     logic [63:0] v;
@@ -571,6 +674,7 @@
   endfunction
 
   task automatic test_tsf();
+    int fill;
     max_cycles = 200000;
     bring_up();
 
@@ -602,6 +706,28 @@
     tsf_macs();
     step(3000);
     check_link_delays(500);
+
+    // More MSDUs in flight on link 0 than IN_FLIGHT counts, across a TSF reset. The fence loads the saturated
+    // count, IN_FLIGHT reaches 0 with twelve MSDUs still out, and only those twelve fold a delay sample.
+    max_cycles = cyc + 400000;
+    gen_on = 1'b0;
+    set_client_mask(9, 3'b001);
+    for (int k = 0; k < LINKS; k++) stamp_mode[k] = 1'b0;
+    svc_stop[0] = 1'b1;
+    mac_cap[0] = MAC_DEPTH;
+    step(100);
+    fill = 65535 + 12 - in_flight[0];
+    for (int i = 0; i < fill; i++) begin
+      while (host_q.size() >= 16) step(1);
+      push_descriptor(9, 0, 64);
+    end
+    while (in_flight[0] < 65535 + 12) step(10);
+    cfg_expect(A_IN_FLIGHT, 64'hFFFF);
+    tsf_reset(-1, -1, 20000);
+    svc_stop[0] = 1'b0;
+    while (in_flight[0] > 12) step(10);
+    step(40);
+    cfg_expect(A_IN_FLIGHT, 64'd0);
     drain(64);
     check_quiet();
   endtask
