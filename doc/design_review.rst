@@ -75,8 +75,8 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
      - medium
      - The base loop closes with at least 150 ps at SS. The last-used link is read at S4 with a forward from the
        loop's choice.
-     - the project's loop-slack script (``make loop_slack``): 155.0 ps at placement (P3), 313.4 ps on the routed
-       database of R1 with the flow's own extraction
+     - the project's loop-slack script (``make loop_slack``): 155.0 ps at placement (P3), 176.4 ps on the routed
+       database of R1 with extracted parasitics
    * - DR-10 Compare nets lost in synthesis
      - The patch fits in 150 cells only if the compare's sum and carry vectors survive as named nets. A flat,
        remapped compare needs about 330 cells.
@@ -240,8 +240,9 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
        of R1 found 28 endpoints at FF missing hold by up to 9.2 ps, from ``host_tdata[10]`` to its ingress
        register and alike.
      - medium
-     - A stage after detailed routing extracts the database and repairs hold on the endpoints that extraction
-       shows short, then reroutes the nets it touched.
+     - Global-route repair gives the registers that data inputs reach 15 ps of extra hold uncertainty. A repair
+       stage on the extracted routed database was tried first and dropped, because its incremental routing
+       reran the router over the whole block.
      - sign-off check slack, hold in both modes at TT and FF
    * - LR-4 Scan output unknown after reset
      - A chain that ended on a flop with no reset left its ``scan_out`` unknown in functional mode after reset.

@@ -38,9 +38,13 @@ foreach net [$block getNets] {
 read_sdc $flow_sdc
 kit_set_rc
 if {$routed} {
+  # The timer reads extracted parasitics fully only from a SPEF: used straight from the extractor, the loop read
+  # 120 ps more slack than sign-off on the same database
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
-  set parasitics extracted
+  write_spef $build/reports/loop_slack.spef
+  read_spef $build/reports/loop_slack.spef
+  set parasitics "extracted, read from a SPEF"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimates"

@@ -49,7 +49,7 @@ ir          drop/VDD 5.65 %, 39.6 mV at ingress.client_table.memory;            
             drop/VSS 5.03 % at steer.link[1].stats.copy_a.memory                 LR-1, macro grids and denser M8
 drc         M6.W.2: 95 of 'Max. vertical width of M6 : 640nm'                    tall stack pads; LR-2, six-cut stacks
 slack       hold/func/FF −0.00923 ns, host_tdata[10] to                          extraction below the estimates;
-            ingress.buffer1[10]_reg/D; 28 endpoints at FF, 2 at TT               LR-3, ECO stage after routing
+            ingress.buffer1[10]_reg/D; 28 endpoints at FF, 2 at TT               LR-3, port-register hold margin
 crossings   33 crossings with no entry; entries named RTL registers               entries use netlist names
 structure   46 unread inputs                                                     host_tdata[125:80], listed
 gatesim     every run: "clk and tsf_clk edges coincide at −1 ps" at cycle 0      bench check fired on the clocks'
@@ -66,14 +66,19 @@ Worst hold path at FF, from the sign-off report::
 
 The project's own checks on R1's final database all passed: ``scan_shift`` (9 chains, 369 s in Icarus),
 ``reset_x`` (``host_tready`` high from cycle 116), ``check_vt`` (SLVT 1.47%), ``check_m7`` (57 shapes on M7 in
-17 nets, none on a reserved track), ``check_floorplan`` and ``loop_slack`` (313.4 ps at SS with the flow's own
-extraction, required 150). The clock-skew check ran on the clock-tree database only, with placement estimates,
+17 nets, none on a reserved track), ``check_floorplan`` and ``loop_slack``. The loop-slack script first read
+313.4 ps, from parasitics that it took straight from the extractor. Sign-off's SPEF gave the same loop path
+120 ps less, and so did the script's own extraction once it went through a SPEF, which it now does: 176.4 ps at
+SS, required 150. The clock-skew check ran on the clock-tree database only, with placement estimates,
 where it read 46.7 ps at SS, 36.1 ps at TT and 30.7 ps at FF.
 
 What R1 decided
 ---------------
 
 The power grid over the macros had to change, which meant a new placement, so R2 is a whole new pass from the
-power grid on. The flow gained an ECO stage after detailed routing for hold on extracted parasitics. A first
+power grid on. Global-route repair now gives the 704 registers that data inputs reach 15 ps of extra hold
+uncertainty. A repair stage on R1's routed and extracted database came first: its hold repair inserted 41
+buffers, but the incremental routing around them reran the router over the whole block, which showed 1,585,194
+markers at 90% of its first pass, so that stage was stopped and dropped. A first
 clean build of the same commits stopped at scan stitching, because its placement left one chain group with no flop
 that reset sets to end on. Such a group now borrows the nearest one from a neighbouring group.

@@ -2,7 +2,8 @@ Runs of tse
 ===========
 
 One row a run that decided something. Figures are from the run's own reports; timing at placement is with
-estimated (placement) parasitics and ideal clocks, so it is an estimate. Cell counts leave out tap cells.
+estimated (placement) parasitics and ideal clocks, so it is an estimate. From R1 on, timing is sign-off's, on
+extracted parasitics with the clocks propagated. Cell counts leave out tap cells and fill.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,17 @@ estimated (placement) parasitics and ideal clocks, so it is an estimate. Cell co
      - not run
      - 73,315
      - 9,595
+   * - R1
+     - development build of a8ddbfd to 92e5483
+     - GDS, sign-off in both modes
+     - +3.4 (sign-off)
+     - 0
+     - −9.2 (sign-off)
+     - 0
+     - 95 (M6.W.2)
+     - 77,572
+     - 10,029
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
-the DR-9 margin).
+the DR-9 margin), ``r1_first_route.rst`` (first pass to GDS and sign-off; grid, hold and configuration fixes).
