@@ -3,6 +3,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff/tse
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 FINAL_ODB = $(FLOW_BUILD)/6_final.odb
 FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
 
@@ -17,7 +19,7 @@ signoff: final
 # The command's verdict: OPEN passes here only because every failing item stands in signoff/pending
 signoff_run: $(FINAL_ODB)
 	@mkdir -p $(LOGS)
-	@$(SIGNOFF) run signoff/tse.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	@$(SIGNOFF) run signoff/tse.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|SIGNOFF)|^figures' $(LOGS)/signoff.log; \
 	  if [ $$status -ne 0 ] || ! grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log; then exit 1; fi
 

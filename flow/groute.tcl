@@ -34,14 +34,16 @@ repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # Port hold margin
 # Extraction reads less wire on the short paths from input ports to their first registers than these estimates, and
-# R1 missed hold there at FF by up to 9.2 ps, so the registers that data inputs reach get extra hold uncertainty
-# The registers are found by walking forward from the ports through combinational cells.
+# R1 missed hold there at FF by up to 9.2 ps, so the registers that the host, completion and scan inputs reach get
+# extra hold uncertainty. The ready inputs of the assignment streams are left out: they fan out across the block
+# with a tight setup budget, and hold buffers on them cost R2's first try 20 ps of setup. The registers are found by
+# walking forward from the ports through combinational cells.
 set port_registers [dict create]
 set visited [dict create]
 set nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-  foreach pattern {host_tvalid host_tdata* cpl*_valid cpl*_data* asg*_ready scan_in*} {
+  foreach pattern {host_tvalid host_tdata* cpl*_valid cpl*_data* scan_in*} {
     if {[string match $pattern [$bterm getName]]} {
       lappend nets [$bterm getNet]
       break
