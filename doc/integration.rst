@@ -77,9 +77,9 @@ M7 reservation
 ~~~~~~~~~~~~~~
 
 Every third M7 track over the whole block is left for the top's host-to-radio buses, which run north-south over the
-block on M7 (a vertical layer with a 64 nm pitch). Over the 153 um width that is about 800 tracks. The block has
-routing blockages on those tracks, and its LEF leaves them out of the M7 obstruction, so the top's router sees them
-as free. No other layer below M8 is open over the block.
+block on M7 (a vertical layer with a 64 nm pitch). Over the block's width that is 937 of 2,811 tracks. The block
+has routing blockages on those tracks and no wire or via of its own on them (checked by ``make check_m7`` on the
+final layout). No other layer below M8 is open over the block.
 
 Power hook-up
 -------------
@@ -105,7 +105,9 @@ shift      1            1              scan shift at 100 MHz on both clocks, res
 There are nine chains. Chains 0 to 7 are clocked by ``clk`` and hold about 1,100 flops each. Chain 8 is clocked by
 ``tsf_clk`` and holds about 65 flops (the TSF count, its Gray code and the reset state). Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flop has only an inverted output, so the polarity alternates along
-a chain. The chains are stitched by location after placement, and their order is in the handed-off netlist.
+a chain. The chains are stitched by location after placement. The flow writes their order, flop by flop from
+``scan_in`` to ``scan_out``, to ``build/flow/reports/scan_chains.txt``, and each chain ends on a flop that reset
+sets, so ``scan_out`` is known after reset in functional mode.
 
 In test mode the internal reset synchronizers are bypassed and the resets follow ``rst_n`` and ``tsf_rst_n``
 directly, so the tester controls them. Clock gates are enabled by ``scan_en``, so every gated flop shifts. Only func
@@ -152,20 +154,23 @@ For the integrator the revision changes the following.
 Hand-off views
 --------------
 
-The Makefile builds the views of each revision from its signed-off layout.
+``make views`` builds the views of a revision from its final layout into ``build/flow/views``.
 
 ===========  ============================================================================================
 View         Contents
 ===========  ============================================================================================
-GDS          the block with its ten macros, for the chip's merge
-LEF          abstract: outline, pins, M9 supply pins, obstructions on M1 to M8 with every third M7 track
-             left open
+GDS          the block as streamed from the final DEF with the kit's cell layouts. The kit's fake SRAMs
+             have no layout, so they stand as empty cells to be replaced by the real memories
+LEF          abstract written by OpenROAD from the routed block: outline, pins, M9 supply pins and
+             obstructions
 Liberty      timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written in a
-             session of its own and from constraints without a driving cell on the clock
+             session of its own, with an ideal transition on every input in place of the SDC's driver
 netlist      flat Verilog after layout, with scan chains, clock tree and repair buffers
-SPEF         parasitics extracted from the routed block
+SPEF         parasitics extracted from the routed block with the kit's extraction rules
 SDC          the block's constraints for the func and shift modes
 ===========  ============================================================================================
 
-The SRAM macros have only a typical timing view, which is used at every corner, so the macro paths in the block's
-Liberty at SS and FF rest on typical delays and are estimates.
+The SDC sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so a top that reads it needs that file
+or its own definition of the procedure. Whether the abstract LEF leaves the reserved M7 tracks open, as the top's
+router needs, has not been checked yet. The SRAM macros have only a typical timing view, which is used at every
+corner, so the macro paths in the block's Liberty at SS and FF rest on typical delays and are estimates.
