@@ -76,7 +76,7 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
      - The base loop closes with at least 150 ps at SS. The last-used link is read at S4 with a forward from the
        loop's choice.
      - the project's loop-slack script (``make loop_slack``): 155.0 ps at placement (P3), 176.4 ps on the routed
-       database of R1 with extracted parasitics
+       database of R1 and 159.6 ps on that of R2, with extracted parasitics
    * - DR-10 Compare nets lost in synthesis
      - The patch fits in 150 cells only if the compare's sum and carry vectors survive as named nets. A flat,
        remapped compare needs about 330 cells.

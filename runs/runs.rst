@@ -58,7 +58,19 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 95 (M6.W.2)
      - 77,572
      - 10,029
+   * - R2
+     - cda3a54
+     - GDS, sign-off in both modes
+     - +18.6 (sign-off)
+     - 0
+     - −0.7 (sign-off)
+     - 0
+     - 0
+     - 78,196
+     - 10,076
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
-the DR-9 margin), ``r1_first_route.rst`` (first pass to GDS and sign-off; grid, hold and configuration fixes).
+the DR-9 margin), ``r1_first_route.rst`` (first pass to GDS and sign-off; grid, hold and configuration fixes), ``r2_release.rst`` (clean build to GDS and
+sign-off of the base revision). ``signoff.csv`` holds R2's main figures, written by ``signoff run --record``, and
+``layout.png`` is R2's routed layout.
