@@ -91,8 +91,22 @@ foreach line [split $netlist \n] {
 }
 lassign [module_area $flow_design] cell_area macro_area
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $floorplan_utilization) <= 0.015}] \
-  [format "%.1f%% of the core at floorplan, target %.1f%%" [expr {100 * $utilization}] [expr {100 * $floorplan_utilization}]]
+result utilization [expr {$utilization <= $floorplan_max_utilization}] \
+  [format "%.1f%% of the fixed core at floorplan (%.1f um2 of cells and %.1f um2 of macros in %.1f um2), at most %.1f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $floorplan_max_utilization}]]
+
+# Fixed outline
+set outline [list [um [$die xMax]] [um [$die yMax]] [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set wanted [list {*}$floorplan_die {*}$floorplan_core]
+set off 0
+foreach have $outline want $wanted {
+  if {abs($have - $want) > 0.0005} {
+    set off 1
+  }
+}
+result outline [expr {!$off && [$die xMin] == 0 && [$die yMin] == 0}] \
+  [format "die %.3f x %.3f um (%.1f um2), core %.3f %.3f %.3f %.3f, fixed at %s" {*}[lrange $outline 0 1] \
+    [expr {[lindex $outline 0] * [lindex $outline 1]}] {*}[lrange $outline 2 end] $wanted]
 
 # Aspect ratio, long side east-west
 set aspect [expr {double([$core dx]) / [$core dy]}]

@@ -75,7 +75,13 @@ if {[llength $no_twin]} {
 puts "floorplan: $scan_flops flops swapped for scan flops, $plain_flops synchronizer flops kept"
 
 # Outline
-# The core holds the synthesized cells and the macros at the target utilization, with the long side east-west.
+set core_llx [lindex $floorplan_core 0]
+set core_lly [lindex $floorplan_core 1]
+set core_urx [lindex $floorplan_core 2]
+set core_ury [lindex $floorplan_core 3]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+lassign $floorplan_die die_urx die_ury
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -87,17 +93,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set core_height [snap [expr {sqrt($core_area / $floorplan_aspect)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
-set margin_x [snap $floorplan_core_margin $site_width]
-set margin_y [snap $floorplan_core_margin $row_height]
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-set die_urx [expr {$core_urx + $margin_x}]
-set die_ury [expr {$core_ury + $margin_y}]
 initialize_floorplan -site $flow_site -die_area [list 0 0 $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $flow_platform/openRoad/make_tracks.tcl

@@ -3,7 +3,8 @@
 # Design and kit
 set flow_design tse
 set flow_platform $::env(FLOW_HOME)/platforms/asap7
-set flow_threads 8
+# Release runs keep 8 threads, so that they repeat exactly; trial runs beside them may take fewer
+set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set flow_modes {func constraints/tse_func.sdc shift constraints/tse_shift.sdc}
 set flow_sdc [dict get $flow_modes func]
 set flow_vt {L R SL}
@@ -24,9 +25,13 @@ set synth_driver BUFx2_ASAP7_75t_L
 set synth_load 3.898
 
 # Floorplan
-set floorplan_utilization 0.52
+# The outline was fixed at RTL freeze from run R2's floorplan (52.0% of the core at 1.298:1), so a later change of
+# area moves the utilization, not the outline. The core keeps a 2.7 um margin to the die on every side.
+set floorplan_die {179.874 139.860}
+set floorplan_core {2.700 2.700 177.174 137.160}
 set floorplan_aspect 1.3
-set floorplan_core_margin 2.7
+# Starting utilization above this leaves too little room for the 8% that repair and the tree added in R2
+set floorplan_max_utilization 0.56
 set floorplan_macro_spacing 14.0
 set floorplan_macro_halo 2.0
 set floorplan_channel_soft 20.0

@@ -88,3 +88,8 @@ macro_mw.fakeram7_64x28 = 0.4
 [[goal]]
 figure = "bench_msdu_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: the frozen design at 52% starting utilization, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 25160
