@@ -28,7 +28,10 @@ dict for {label names} [loop_flops] {
   lappend loop_clock_pins {*}[loop_pins $names CLK]
 }
 global_route -start_incremental
-repair_design
+# Global-route estimates read 23% less wire capacitance than extraction on long nets (R2: ingress.s3_payload[62]
+# at 16.8 fF against 22.0 fF, 285 ps of slew at SS against the extracted 358 ps and the 320 ps limit), so slew and
+# capacitance are repaired with that much margin
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 set_clock_uncertainty -setup $groute_loop_uncertainty $loop_clock_pins
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 

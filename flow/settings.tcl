@@ -115,6 +115,7 @@ set cts_hold_margin 8
 # Routing
 set groute_adjustment 0.25
 set groute_hold_margin 5
+set groute_slew_margin 25
 set groute_port_hold_extra 15
 # The loop is repaired 20 ps beyond its margin, to leave room between the global-route estimates and extraction
 set groute_loop_uncertainty 203
