@@ -19,7 +19,7 @@ HASH = $(FLOW_BUILD)/hash
 LOGS = $(FLOW_BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn place scan cts groute route final check_floorplan check_constraints loop_slack ci_flow \
+.PHONY: flow synth floorplan pdn place scan cts groute route eco final check_floorplan check_constraints loop_slack ci_flow \
   clean_flow FORCE
 
 flow: final
@@ -32,6 +32,7 @@ scan: $(FLOW_BUILD)/5_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 groute: $(FLOW_BUILD)/6_groute.odb
 route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/6_eco.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final_layout.png
 
 # Content hashes
@@ -78,8 +79,13 @@ $(HASH)/6_route: $(FLOW_BUILD)/6_groute.odb FORCE
 	@{ sha256sum $(HASH)/6_groute flow/route.tcl flow/kit.tcl; $(call settings_of,flow floorplan); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-$(HASH)/6_final: $(FLOW_BUILD)/6_route.odb FORCE
-	@{ sha256sum $(HASH)/6_route flow/final.tcl flow/gds.py flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+$(HASH)/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
+	@{ sha256sum $(HASH)/6_route flow/eco.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
+	  $(call settings_of,flow floorplan pdn place cts groute); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(HASH)/6_final: $(FLOW_BUILD)/6_eco.odb FORCE
+	@{ sha256sum $(HASH)/6_eco flow/final.tcl flow/gds.py flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
 	  $(call settings_of,flow final); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
@@ -116,6 +122,9 @@ $(FLOW_BUILD)/6_groute.odb: $(HASH)/6_groute
 
 $(FLOW_BUILD)/6_route.odb: $(HASH)/6_route
 	$(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
+
+$(FLOW_BUILD)/6_eco.odb: $(HASH)/6_eco
+	$(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }
 
 $(FLOW_BUILD)/6_final.odb: $(HASH)/6_final
 	$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

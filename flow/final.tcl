@@ -4,7 +4,7 @@ source flow/kit.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $flow_threads
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 kit_read_liberty
 set ::clock_tree_built 1
 read_sdc $flow_sdc

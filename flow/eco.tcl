@@ -1,0 +1,546 @@
+# Timing ECO of tse on the routed database, judged on extracted parasitics as sign-off reads them
+source flow/settings.tcl
+source flow/kit.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $flow_threads
+
+# Extraction session
+# extract_parasitics rewrites every net's wire in its own order and drops the router's patches, and a detailed
+# route on such a database found 1.5 million markers. Each extraction therefore runs in a session of its own on a
+# saved database, and this session only reads the SPEF.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) database spef
+  read_db $database
+  # Cut resistances in ohms, as sign-off's extraction sets them
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+proc extract {database spef} {
+  exec env ECO_EXTRACT=[list $database $spef] openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+}
+
+# The kit has one set of extraction rules, so one SPEF serves every corner
+proc read_parasitics {spef} {
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+file mkdir $build/reports
+set spef_before $build/reports/eco_before.spef
+extract $build/6_route.odb $spef_before
+
+# Views, constraints and parasitics
+# Sign-off's SS, TT and FF are the slow, typical and fast corners here. The other stages load only the slow and
+# fast ones, but sign-off also judges hold at TT.
+read_db $build/6_route.odb
+define_corners slow typical fast
+foreach {corner library_corner} {slow SS typical TT fast FF} {
+  foreach file [concat [kit_liberty $library_corner] [kit_macro_liberty]] {
+    read_liberty -corner $corner $file
+  }
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+kit_set_rc
+set_dont_use $flow_dont_use
+set_routing_layers -signal $floorplan_min_layer-$floorplan_max_layer -clock $cts_min_layer-$cts_max_layer
+set_global_routing_layer_adjustment $floorplan_min_layer-$floorplan_max_layer $groute_adjustment
+set block [ord::get_db_block]
+read_parasitics $spef_before
+
+# Clock wires and placement before the repair
+# A clock net is one of the CLOCK type or one that the tree builder named. Each wire is kept as a checksum of its
+# shapes and vias, which does not depend on the order in which the router wrote them.
+proc wire_checksum {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [zlib crc32 [lsort -unique $shapes]]
+}
+proc clock_wires {} {
+  global block
+  set checksums [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+      dict set checksums [$net getName] [wire_checksum $net]
+    }
+  }
+  return $checksums
+}
+proc placements {} {
+  global block
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $found
+}
+set clocks_before [clock_wires]
+set cells_before [placements]
+
+# Slack figures
+# Shift mode differs from func in its case analysis, and hold does not depend on the period, so shift hold is
+# judged on the func constraints with scan enable and test mode held at 1.
+proc slacks {} {
+  set figures [dict create]
+  foreach {corner name} {slow SS typical TT fast FF} {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_func_$name [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    dict set figures hold_func_$name [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  foreach {corner name} {slow SS typical TT fast FF} {
+    dict set figures hold_shift_$name [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $figures
+}
+
+# Failing endpoints of one check, as a dictionary from pin name to slack
+proc failing_ends {corner min_max} {
+  set found [dict create]
+  foreach end [find_timing_paths -path_delay $min_max -scenes $corner -slack_max 0 -group_path_count 10000 \
+                 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+# Pins over their slew or capacitance limit at the slow corner, with the limit and the value
+proc limit_misses {check} {
+  tee -quiet -variable text [list report_check_types -$check -violators -scenes slow -no_line_splits]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value]} {
+      lappend found [list $pin $limit $value]
+    }
+  }
+  return $found
+}
+
+proc failures {} {
+  set found [dict create]
+  dict set found setup [failing_ends slow max]
+  foreach corner {slow typical fast} {
+    dict set found hold_func_$corner [failing_ends $corner min]
+  }
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  foreach corner {slow typical fast} {
+    dict set found hold_shift_$corner [failing_ends $corner min]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  dict set found slew [limit_misses max_slew]
+  dict set found capacitance [limit_misses max_capacitance]
+  return $found
+}
+
+set slacks_before [slacks]
+set failed [failures]
+set report [open $build/reports/eco.rpt w]
+puts $report "Timing ECO on [file tail $build/6_route.odb], extracted parasitics read from a SPEF for each corner"
+puts $report ""
+puts $report "Failing before the repair"
+set hold_pins [dict create]
+set setup_pins {}
+set limit_pins {}
+dict for {check ends} $failed {
+  switch -glob $check {
+    slew - capacitance {
+      foreach miss $ends {
+        lassign $miss pin limit value
+        puts $report [format "  %-16s %-50s %10s over %s" $check $pin $value $limit]
+        lappend limit_pins $pin
+      }
+    }
+    default {
+      dict for {pin slack} $ends {
+        puts $report [format "  %-16s %-50s %10.1f ps" $check $pin $slack]
+        if {$check eq "setup"} {
+          lappend setup_pins $pin
+        } elseif {![dict exists $hold_pins $pin] || $slack < [dict get $hold_pins $pin]} {
+          dict set hold_pins $pin $slack
+        }
+      }
+    }
+  }
+}
+flush $report
+
+if {![dict size $hold_pins] && ![llength $setup_pins] && ![llength $limit_pins]} {
+  puts $report "  none"
+  puts $report ""
+  puts $report "Nothing fails, so nothing is changed and 6_eco.odb is a copy of 6_route.odb."
+  puts $report ""
+  puts $report [format "%-18s %10s" check worst_ps]
+  dict for {name value} $slacks_before {
+    puts $report [format "%-18s %10.1f" $name $value]
+  }
+  close $report
+  puts "eco: nothing fails, database unchanged"
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  exit
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance
+# The driver of each net over a limit takes the smallest equivalent cell of its own flavour that brings every pin
+# of the net 10% inside the limit on the extracted wire. The net's parasitics stay those of the SPEF.
+proc max_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set resized [dict create]
+set limit_nets [dict create]
+set slew_limits [dict create]
+foreach check {slew capacitance} {
+  foreach miss [dict get $failed $check] {
+    lassign $miss pin_name limit
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set limit_nets [get_full_name $net] $net
+    if {$check eq "slew"} {
+      dict set slew_limits [get_full_name $net] $limit
+    }
+  }
+}
+dict for {net_name net} $limit_nets {
+  # A net that misses only its capacitance limit is held to the usual 320 ps
+  set slew_limit [expr {[dict exists $slew_limits $net_name] ? [dict get $slew_limits $net_name] : 320.0}]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set inst [get_cells -of_objects $driver]
+  set inst_name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set master_cell [lindex [get_lib_cells */$master] 0]
+  set master_pins [lsort [lmap pin [get_lib_pins -of_objects $master_cell] {get_name $pin}]]
+  # Sizes of one function differ only in the drive part of the name (INVx1, INVx2, NAND2xp5, BUFx12f)
+  regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?f?)_(.+)$} $master -> base size fraction library
+  set candidates [dict create]
+  foreach cell [get_lib_cells */${base}x*_$library] {
+    set name [get_name $cell]
+    if {[get_property $cell area] <= [get_property $master_cell area]
+        || [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]] ne $master_pins} {
+      continue
+    }
+    set banned 0
+    foreach pattern $flow_dont_use {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {!$banned} {
+      dict set candidates $name [get_property $cell area]
+    }
+  }
+  set chosen ""
+  set by_area {}
+  dict for {name area} $candidates {
+    lappend by_area [list $area $name]
+  }
+  foreach candidate [lsort -real -index 0 $by_area] {
+    set name [lindex $candidate 1]
+    replace_cell $inst $name
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set worst [expr {max($worst, [max_slew $pin])}]
+    }
+    tee -quiet -variable text [list report_check_types -max_capacitance -violators -scenes slow -net $net]
+    if {$worst <= 0.9 * $slew_limit && ![string match *VIOLATED* $text]} {
+      set chosen $name
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $inst $master
+    puts "eco: no size of $master brings $net_name inside its limits"
+    continue
+  }
+  dict set resized $inst_name [list $master $chosen]
+  puts [format "eco: %s %s -> %s, worst slew on %s %.1f" $inst_name $master $chosen $net_name $worst]
+}
+
+# Hold
+# Each hold miss gets buffers in front of the failing pin alone, so a scan hop is delayed on its SI branch and the
+# functional D path of the same launching flop keeps its timing. The hold buffer is the one that timing repair
+# uses here, since the delay cells (HB*xp67) are on the flow's dont-use list. A buffer is added until the pin
+# clears the margin in both modes at every corner, at most three a pin.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_margin 3.0
+proc worst_hold {pin} {
+  set worst ""
+  foreach mode {0 1} {
+    set_case_analysis $mode [get_ports {scan_en test_mode}]
+    foreach corner {slow typical fast} {
+      set ends [find_timing_paths -path_delay min -scenes $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
+      foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $worst
+}
+set added [dict create]
+set index 0
+set units [$block getDbUnitsPerMicron]
+dict for {pin_name slack} $hold_pins {
+  set pin [get_pins $pin_name]
+  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin $pin]
+  }
+  for {set count 0} {$count < 3 && $slack < $hold_margin} {incr count} {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr index
+    # The resizer appends a number to the names given, so the buffer is found as the pin's new driver
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    dict set added $name [list $hold_cell $pin_name]
+    set slack [worst_hold $pin]
+    puts [format "eco: %s before %s, hold slack %.1f ps" $name $pin_name $slack]
+  }
+}
+
+# Setup
+# No setup miss was seen on a routed database so far. Should one appear, timing repair may size cells on the
+# failing paths only, and adds no buffers.
+if {[llength $setup_pins]} {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+    -skip_last_gasp
+}
+
+# Cells that the repair added or resized
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set touched $name added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set touched $name resized
+  }
+}
+
+# Legalization of the touched cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every placement change outside the touched set is a failure
+set cells_after [placements]
+set moved {}
+set strays {}
+dict for {name before} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend strays "$name removed"
+    continue
+  }
+  set after [dict get $cells_after $name]
+  if {[lrange $before 1 end] ne [lrange $after 1 end]} {
+    lappend moved $name
+    if {![dict exists $touched $name]} {
+      lappend strays $name
+    }
+  }
+}
+
+# Wires of every signal net on a touched cell
+set nets [dict create]
+dict for {name how} $touched {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Detailed route
+# A pin left without an access point (DRT-1231) stops the router, also on a net that was not touched. Such a net
+# loses its wire too and the router runs again, at most three times.
+set route_seconds 0
+set route_runs 0
+set access_nets {}
+while 1 {
+  set start [clock seconds]
+  incr route_runs
+  set status [catch {tee -variable route_log [list detailed_route -output_drc $build/reports/eco_drc.rpt \
+    -drc_report_iter_step 10 -verbose 1]} message]
+  incr route_seconds [expr {[clock seconds] - $start}]
+  if {!$status} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$route_runs >= 3 || ![llength $pins]} {
+    error "eco: detailed_route failed: $message"
+  }
+  foreach {line pin_name} $pins {
+    set iterm NULL
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [file tail $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, which has no net to reroute"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set nets [$net getName] $net
+    lappend access_nets [$net getName]
+  }
+}
+set markers 0
+foreach category [$block getMarkerCategories] {
+  incr markers [$category getMarkerCount]
+}
+
+# The database is saved before the next extraction, which would rewrite the wires
+write_db $build/6_eco.odb
+set clocks_after [clock_wires]
+
+set spef_after $build/reports/eco_after.spef
+extract $build/6_eco.odb $spef_after
+read_parasitics $spef_after
+set slacks_after [slacks]
+set failed_after [failures]
+
+# Report
+puts $report ""
+puts $report "Cells added"
+dict for {name change} $added {
+  lassign $change master pin_name
+  lassign [dict get $cells_after $name] master x y orient
+  puts $report [format "  %-20s %-24s before %-45s at %.3f %.3f um" $name $master $pin_name \
+    [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+puts $report ""
+puts $report "Cells resized"
+dict for {name change} $resized {
+  puts $report [format "  %-20s %s -> %s" $name {*}$change]
+}
+puts $report ""
+puts $report "Cells moved by legalization"
+foreach name $moved {
+  lassign [dict get $cells_before $name] master x0 y0
+  lassign [dict get $cells_after $name] master x1 y1
+  puts $report [format "  %-20s %.3f %.3f -> %.3f %.3f um" $name [expr {double($x0) / $units}] \
+    [expr {double($y0) / $units}] [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
+}
+puts $report ""
+puts $report "Nets rerouted ([dict size $nets])"
+foreach name [lsort [dict keys $nets]] {
+  puts $report "  $name[expr {$name in $access_nets ? {  (DRT-1231 on an untouched pin)} : {}}]"
+}
+puts $report ""
+puts $report [format "Detailed route: %d runs, %d s, %d markers" $route_runs $route_seconds $markers]
+puts $report ""
+puts $report [format "%-18s %10s %10s" check before_ps after_ps]
+dict for {name value} $slacks_before {
+  puts $report [format "%-18s %10.1f %10.1f" $name $value [dict get $slacks_after $name]]
+}
+
+set errors {}
+puts $report ""
+puts $report "Failing after the repair"
+set left 0
+dict for {check ends} $failed_after {
+  if {$check in {slew capacitance}} {
+    foreach miss $ends {
+      puts $report [format "  %-16s %-50s %10s over %s" $check {*}$miss]
+      incr left
+    }
+  } else {
+    dict for {pin slack} $ends {
+      puts $report [format "  %-16s %-50s %10.1f ps" $check $pin $slack]
+      incr left
+    }
+  }
+}
+if {!$left} {
+  puts $report "  none"
+}
+
+set changed_clocks {}
+dict for {name checksum} $clocks_before {
+  if {![dict exists $clocks_after $name] || [dict get $clocks_after $name] ne $checksum} {
+    lappend changed_clocks $name
+  }
+}
+puts $report ""
+puts $report [format "Clock nets: %d compared by the checksum of their wires, %d changed %s" \
+  [dict size $clocks_before] [llength $changed_clocks] $changed_clocks]
+puts $report [format "Cells outside the touched set that moved: %d %s" [llength $strays] $strays]
+if {$markers} {
+  lappend errors "$markers router markers"
+}
+if {[llength $changed_clocks]} {
+  lappend errors "[llength $changed_clocks] clock nets rewired"
+}
+if {[llength $strays]} {
+  lappend errors "[llength $strays] untouched cells moved"
+}
+if {[llength $errors]} {
+  puts $report "FAIL: [join $errors {, }]"
+  close $report
+  error "eco: [join $errors {, }]"
+}
+puts $report [expr {$left ? "PASS with $left endpoints still failing" : "PASS"}]
+close $report
