@@ -1,4 +1,4 @@
-# Scan chain stitching of tse by location
+# Scan chain stitching of tse by location, ahead of the clock tree
 source flow/settings.tcl
 source flow/kit.tcl
 set build $::env(FLOW_BUILD)
@@ -233,7 +233,9 @@ dict for {clock indices} $scan_chains {
 set chains [lsort -integer -index 0 $chains]
 
 # Stitching
-# Each flop's SI joins the previous flop's QN net, and each port gets its own buffer placed at the pin.
+# Each flop's SI joins the previous flop's QN net, and each port gets its own buffer placed at the pin. The clock
+# tree stage keeps these ports and buffers but orders the chains again by clock leaf, so this order serves only the
+# databases ahead of the tree.
 set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 set core_y [[$block getCoreArea] yMin]
 proc scan_port_buffer {name x} {
@@ -329,8 +331,8 @@ proc scan_inst_xy {name} {
 }
 
 file mkdir $build/reports
-set report [open $build/reports/scan_chains.rpt w]
-set order [open $build/reports/scan_chains.txt w]
+set report [open $build/reports/scan_stitch.rpt w]
+set order [open $build/reports/scan_stitch.txt w]
 puts $report [format "%-6s %-8s %-12s %-12s %7s %9s  %s" \
   chain clock scan_in scan_out length wire_um "first flop / last flop"]
 set total_wire 0.0

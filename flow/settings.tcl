@@ -107,6 +107,11 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_macro_buffer BUFx8_ASAP7_75t_L
+# Each macro's clock buffer takes the size from this list that brings its macro nearest the registers' mean arrival.
+# Feeding the late macros one level higher in the tree met the mean too, but the extra load slowed the registers
+# below that net by 4 ps at SS, so every macro buffer stays on its leaf's feed.
+set cts_macro_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L}
 set cts_cluster_diameter 40
 set cts_min_layer M4
 set cts_max_layer M6
