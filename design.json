@@ -21,7 +21,6 @@
     "rtl/tse_lookup.v",
     "rtl/tse_loop.v",
     "rtl/tse_loop_compare.v",
-    "rtl/tse_movein_buffer.v",
     "rtl/tse_outq.v",
     "rtl/tse_prefix_adder.v",
     "rtl/tse_range.v",

@@ -4,8 +4,8 @@ Design review of the traffic steering engine
 Each finding below was shown with a concrete failing case against the specification and the interface document
 (*Interface of the traffic steering engine*). DR-1 to DR-10 come from the review of the first plan, SR-1 to SR-6
 from the second review of the plan, SP-1 to SP-9 from working cases through the specification as written, MC-1
-and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from the first routed run (R1, see
-*Runs of tse*). Bench runs are named by their ``test=`` argument.
+and MC-2 from the model checks and the reference model, LR-1 to LR-5 from the first routed run (R1, see
+*Runs of tse*), and BR-1 and BR-2 from the bench runs. Bench runs are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +81,12 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
      - The patch fits in 150 cells only if the compare's sum and carry vectors survive as named nets. A flat,
        remapped compare needs about 330 cells.
      - medium
-     - The three compares form a module that synthesis keeps, and the patch is counted against its nets.
-     - the kept ``tse_loop_compare`` module in the base netlist, and the ECO's cell count in its sign-off run
+     - The three compares form a module that synthesis keeps, and the patch is counted against its nets. A trace
+       of the first frozen netlist found the names kept but not the cut: each sign's cone reached past the sum and
+       carry nets to the operands (313, 159 and 368 cells), so an added carry-save level would have meant three new
+       carry trees. Each sign is now a kept module of its own (``tse_loop_sign``), fed only by those nets.
+     - the kept ``tse_loop_compare`` and ``tse_loop_sign`` modules in the base netlist, and the ECO's cell count in
+       its sign-off run
    * - SR-1 One-phase move
      - Range 100 to 131 on link 0, of which MAC 0 has sent 100 to 110 when the move record reaches link 1. MAC 1
        sends 100 to 110 a second time, and it can complete 100 before MAC 0 reports it moved, so link 1's in-flight
@@ -152,7 +156,8 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
      - medium
      - A link has at most four unanswered move-outs (answered when the move-in takes T, or by a move-end with
        nothing moved), so its four-entry buffer never fills and ``cplk_ready`` no longer depends on it. A MAC also
-       takes records whether or not its completions are taken.
+       takes records whether or not its completions are taken. The buffers were later replaced by the
+       rebalancer's entries (BR-1).
      - bench run test=rebalance (MAC models that hold ``asgk_ready`` while a completion waits)
    * - SP-4 TSF fence set one cycle late
      - The core first sees the TSF reset state clear in cycle f. A completion taken in cycle f − 1 has t + 1 = f,
@@ -219,7 +224,8 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
        move-end, so with the destination's stream stalled the move-ends of one pass kept filling the source's
        four-entry move-in buffer, which reached six requests with ``cplk_ready`` high.
      - medium
-     - A move-out stays unanswered until its move-in takes T, so at most four requests wait per link.
+     - A move-out stays unanswered until its move-in takes T, so at most four requests wait per link. Since BR-1
+       each request waits in its move-out's entry.
      - bench run test=rebalance (link 0's MAC stopped, pass waits at four unanswered move-outs)
    * - LR-1 IR drop at the macros
      - Sign-off of R1 measured 5.7% on VDD at the client table and 4.9% at a register file, against 3%. One or two
@@ -255,3 +261,32 @@ and MC-2 from the model checks and the reference model, and LR-1 to LR-5 from th
      - low
      - ``scan_in[8]`` and ``scan_out[8]`` are timed against ``tsf_clk`` in both modes.
      - sign-off checks slack and constrained
+   * - BR-1 A pass moves only four ranges
+     - Bench run test=rebalance, link 0 with eleven closed ranges of six MSDUs queued at its MAC. The pass held back
+       while four move-outs of the link were unanswered, and an in-order MAC answers a move-out only after
+       completing every record ahead of it. The fifth move-out therefore reached the MAC after it had sent the
+       later ranges, and only the first four found unsent MSDUs (22 MSDUs moved). Completions cannot wait, so the
+       limit also sized the four-entry move-in buffers.
+     - medium
+     - Every move-out of a pass can be unanswered at once. A move-out's rebalancer entry stays until its move-in
+       takes T: the move-end writes the moved sequence numbers and destination into it, and its tag stops
+       retirement, which replaces the move-in buffers and the blocked-tag lists of range tracking. A new pass
+       starts only when the last pass is fully answered. The change removes 270 of 1,522 flops and 925 of 9,631
+       cells from the rebalancer and the three range units (Yosys generic synthesis of the RTL, before and after).
+     - bench run test=moveout_pass
+   * - BR-2 Backlog creeps to the clamp while its link keeps up
+     - Bench run test=random seed 2: backlogs climbed while their links kept up (worst polled 112,258 units),
+       because a delivered or failed completion drained its reported airtime and not the charge that it had
+       added. The difference stayed in the backlog while the link had MSDUs in flight. The loss factor in eff
+       made every charge loss / 256 larger than the airtime, and an average apb lagged a drop of the real airtime
+       per byte. Over that run links 1 and 2 were charged 180,403 and 209,738 units more than their reported
+       airtime, of which the loss factor made 19,100 and 127,266 (the reference model's sums). With a fixed
+       overhead per MSDU, which the testbench's MACs lack, the average of airtime / bytes over a mix of lengths
+       also overcharges (64 and 1500 bytes at 30 units of overhead are charged 772 units for 451 of airtime).
+     - high
+     - Every delivered, failed or moved completion drains its charge, min(2^18 − 1, (bytes · eff) >> 10) with eff
+       of its word before its own update, from the multiplier that moved charges already used. The airtime feeds
+       only the apb sample, and the delay average still takes in the whole prediction error. The backlog is the
+       sum of the in-flight charges. Worst polled backlogs fell from 112,258 to 40,740 in test=random seed 2 and
+       from 223,534 to 75,467 in seed 1. The drain stays at cycle t + 13.
+     - bench run test=creep

@@ -158,15 +158,14 @@ Bits       Field         Meaning
 25:18      ``tag``       echoed range tag
 29:26      ``tid``       echoed TID
 34:30      ``client``    echoed client
-48:35      ``bytes``     bytes sent
+48:35      ``bytes``     MSDU length in bytes, as in its record
 61:49      ``airtime``   airtime used, 32 ns units, saturating at 8191
 63:62      ``status``    00 delivered, 01 failed, 10 moved, 11 move-end
 =========  ============  ==============================================================
 
-A moved completion has no airtime. It carries the destination link in bits 50:49, and ``bytes`` is the MSDU's
-length. A move-end completion answers a move-out record: bits 11:0 hold the first moved sequence number, ``bytes``
-holds the number of MSDUs moved (0 when none was), bits 50:49 the destination, and ``tag``, ``tid`` and ``client``
-echo the move-out record.
+A moved completion has no airtime. It carries the destination link in bits 50:49. A move-end completion answers
+a move-out record: bits 11:0 hold the first moved sequence number, ``bytes`` holds the number of MSDUs moved (0
+when none was), bits 50:49 the destination, and ``tag``, ``tid`` and ``client`` echo the move-out record.
 
 Obligations of a lower MAC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +180,8 @@ The engine relies on these rules, and the testbench's MAC models keep them.
   started to send, which are always the last ones of the range in sequence order. The MSDUs it gives up are
   completed as moved in sequence order.
 - While ``rst_n`` is asserted, each MAC discards every outstanding record and never completes it.
+- A delivered, failed or moved completion reports the MSDU's length from its record in ``bytes``, even when
+  fewer bytes were sent, because the drain is computed from it.
 - A MAC takes records on its assignment stream whether or not its completions are being taken, so that
   ``asgk_ready`` never waits on ``cplk_ready``. Airtime above 8191 units is reported as 8191.
 - A moved completion names a destination other than its own link and other than 3. The engine's response to one
@@ -200,7 +201,8 @@ Address                       Access  Reset               Contents
 0x0101 ``LOSS_THRESHOLD``     RW      64                  [7:0] link loss average above which a link degrades
 0x0102 ``AVG_WEIGHTS``        RW      0x444               [3:0] delay, [7:4] airtime per byte, [11:8] loss
 0x0103 ``HIGH_WATER``         RW      8                   [3:0] queue high-water mark
-0x0104 ``HYST_MARGIN``        —       —                   reserved for the hysteresis margin; reads 0
+0x0104 ``HYST_MARGIN``        RW      0                   [7:0] hysteresis margin, 32 ns units (hysteresis revision;
+                                                          reserved in the base, which reads 0 and ignores writes)
 0x0105 ``REBALANCE_CTRL``     RW      0x1001              [0] enable, [13:8] moves per pass (limit)
 0x0200 + k ``BACKLOG``        RO      0                   [17:0] backlog B[k] of link k
 0x0204 + k ``IN_FLIGHT``      RO      0                   [15:0] MSDUs in flight on link k
@@ -329,6 +331,35 @@ The ``changed`` bit of an assignment compares j with the client's last-used link
 slot's S5 (the loop forwards the choice of the slot just ahead). After reset no client has a last-used link, so the
 first assignment of each client has ``changed`` set. Moves do not change the last-used link.
 
+Hysteresis revision
+~~~~~~~~~~~~~~~~~~~
+
+The hysteresis revision changes only how the loop chooses among the allowed links of a descriptor. Everything
+else, including the write-back, the stamp, the ``changed`` bit and the last-used link, follows the chosen link j as
+above. ``HYST_MARGIN`` is written and read like every register, and its read response returns on link 0.
+
+The held link H of a descriptor in S5 is the client's last-used link as the ``changed`` bit sees it, provided the
+client has one and that link is not degraded in the S5 cycle. Otherwise there is no held link. The loop ranks
+each allowed link k by Q[k] = P[k] + ``HYST_MARGIN`` when a held link exists and k is not H, and by Q[k] = P[k]
+otherwise, and it chooses the smallest Q, the lowest link on a tie. This gives the following rules.
+
+- A link below H in number takes the MSDU when its P is smaller than P[H] by at least the margin. A link above H
+  takes it only when its P is smaller by more than the margin.
+- A client with no last-used link since reset, or whose last-used link is degraded, is served as in the base.
+- When H is outside the descriptor's admitted mask (after the high-water reduction), every allowed link ranks at
+  P + margin, so the choice is the base's.
+- At a margin of 0, Q equals P on every link, so the choice is the base's in every case. With ``HYST_MARGIN`` at 0
+  the two revisions give the same outputs cycle for cycle, reads of 0x0104 included.
+- Move-outs and move-ins do not use the margin.
+
+For example, client 4 last used link 1, and P[0] = 1000 and P[1] = 1040 units. At a margin of 50, Q[0] = 1050 and
+the MSDU stays on link 1. At 40 the two tie and link 0 takes it, and at 30 link 0 takes it as well. Had the client
+last used link 0 with the predictions the other way round, link 1 would take the MSDU at 30 but not at 40.
+
+A descriptor uses the margin as it stands during its S5 cycle. A write admitted at S1 in cycle n loads the register
+at the end of cycle n, so the slots in S2 to S4 during cycle n, which were admitted in cycles n − 3 to n − 1,
+already use the new margin, and a slot admitted in cycle n − 4 or earlier uses the old one.
+
 Completions, statistics and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -336,8 +367,8 @@ Completions, statistics and drains
 these effects.
 
 - Cycle t + 1: the tag retires ranges (see Range tracking), and the delay sample is formed as the lateness
-  ``now − stamp`` modulo 2^18, read as a signed 18-bit value, with ``now`` of cycle t + 1. A move-end enters
-  the move-in request buffer at the end of cycle t + 1.
+  ``now − stamp`` modulo 2^18, read as a signed 18-bit value, with ``now`` of cycle t + 1. A move-end updates
+  its move-out's entry in the rebalancer at the end of cycle t + 1.
 - End of cycle t + 11: the statistics word of (client, access category) on link k is written to copies A and B. A
   copy-A lookup issued in cycle t + 11 reads the old word, one issued in cycle t + 12 or later reads the new one.
   Successive completions of one word on one link each see all earlier ones.
@@ -352,9 +383,9 @@ averages alike.
 =============  ============================================================  ============================
 Status         Samples folded into the word and the link averages            Drain and in-flight change
 =============  ============================================================  ============================
-delivered      delay (unless fenced), apb = min(65535, (airtime << 10) /      D[k] += airtime,
+delivered      delay (unless fenced), apb = min(65535, (airtime << 10) /      D[k] += charge,
                bytes) when bytes > 0, loss 0                                  IN_FLIGHT[k] − 1
-failed         loss 255                                                      D[k] += airtime,
+failed         loss 255                                                      D[k] += charge,
                                                                              IN_FLIGHT[k] − 1
 moved          none                                                          D[k] += charge,
                                                                              D[dest] −= charge,
@@ -363,10 +394,13 @@ moved          none                                                          D[k
 move-end       none                                                          none
 =============  ============================================================  ============================
 
-The charge of a moved MSDU is min(2^18 − 1, (bytes · eff) >> 10), with eff from link k's word for the
-completion's client and access category as it stands after every earlier completion of that word. eff is
-recomputed from apb and loss whenever they change. The link delay and loss averages use the same weights and
-samples as the words. Division rounds toward zero. IN_FLIGHT saturates at 0 and at 65535.
+The charge of a completion is min(2^18 − 1, (bytes · eff) >> 10), with eff from link k's word for the
+completion's client and access category as it stands after every earlier completion of that word, so before the
+completion's own samples are folded. eff is recomputed from apb and loss whenever they change. The reported
+airtime feeds only the apb sample and never the drain. A link's backlog therefore holds the charges of its MSDUs
+in flight, recomputed with the current words, and stays bounded while the link keeps up. The link delay and loss
+averages use the same weights and samples as the words. Division rounds toward zero. IN_FLIGHT saturates at 0 and
+at 65535.
 
 Link k is degraded while its delay average, a signed value, exceeds ``DELAY_THRESHOLD``, taken as unsigned (so a
 negative average never degrades a link), or its loss average exceeds
@@ -377,11 +411,15 @@ during the S5 cycle.
 Time
 ~~~~
 
-The TSF domain holds a 32-bit count of ``tsf_clk`` cycles (10 ns) and its Gray code, both registers, loaded at
-the same edge so that they always agree. The core
-samples the Gray code at each edge of ``clk`` through a two-flop synchronizer, converts it to binary in the next
-register and forms ``now`` = (count · 5) >> 4 modulo 2^18 in a fourth, so ``now`` during cycle *n* reflects the Gray
-code as it stood at edge *n* − 4. ``now`` counts in 32 ns units.
+The TSF domain holds a 22-bit count of ``tsf_clk`` cycles (10 ns) and its Gray code, both registers, loaded at
+the same edge so that they always agree. The core samples the Gray code at each edge of ``clk`` through a two-flop
+synchronizer, converts it to binary in the next register and forms ``now`` = (count · 5) >> 4 modulo 2^18 in a
+fourth, so ``now`` during cycle *n* reflects the Gray code as it stood at edge *n* − 4. ``now`` counts in 32 ns
+units.
+
+Twenty-two bits are the fewest that ``now`` needs. The count wraps after 2^22 ticks, which is exactly 5 · 2^18
+units of ``now``, so ``now`` passes from 2^18 − 1 (count 2^22 − 1) to 0 (count 0) as it does at any other carry,
+and the Gray code still changes in one bit. A narrower count would make ``now`` jump at its wrap.
 
 Range tracking
 ~~~~~~~~~~~~~~
@@ -404,8 +442,9 @@ A delivered, failed or moved completion whose tag is live and newer than the old
 the end of its cycle t + 1. It retires every tag older than its own, except that it never retires the tag of a
 range whose move-out has been written at S6 and whose move-end has not yet been taken, nor any tag after that one.
 The block holds from the cycle after the move-out's S6 cycle to the end of cycle t + 1 of its move-end, and the
-oldest such range that is still live is the one that stops retirement. The block is kept by tag, so a blocked tag
-that retired before its move-out reached S6 and was allocated again blocks its new range until the move-end.
+oldest blocked range is the one that stops retirement. A range that is no longer live at the start of the cycle
+after its move-out's S6 cycle has nothing left to move and is not blocked, even if its tag is allocated again
+before the move-end.
 Other tags (255, tags no longer live, and every move-end) retire nothing. "Newer" and "older" count positions in
 the allocation order from the oldest live tag. The newest range retires only when a newer one completes, so
 LIVE_RANGES stays at 1 or more once a link has been used.
@@ -415,8 +454,8 @@ Rebalancer
 
 A pass for link k becomes pending at the end of the first cycle in which ``LINK_STATE`` shows k degraded after a
 cycle in which it did not. Passes run one at a time while ``REBALANCE_CTRL`` bit 0 is set. At the end of a cycle in
-which no pass is active and a pass is pending, the lowest pending link's pass becomes active and its pending bit
-clears.
+which no pass is active, a pass is pending and every move-out of the earlier passes was answered by the start of
+the cycle, the lowest pending link's pass becomes active and its pending bit clears.
 
 A pass on link s first loads ranges into its flop entries. It starts at the link's load mark (the first tag that no
 earlier pass of s has loaded), or at the oldest live tag when the mark is not live, and takes tags in order. It
@@ -429,19 +468,20 @@ load mark moves past the last tag loaded. A pass that loads no entry ends at the
 stops.
 
 In the cycle after the last entry loads (or at once when none loaded), the pass requests a move-out slot for the
-first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T and
-fewer than four move-outs of its link are unanswered, and ends at the end of the cycle in which its last move-out
-enters T. A move-out is unanswered from the cycle after it enters T until the end of the cycle in which its move-in
-enters T, or until the end of the cycle t + 1 of a move-end that reports no moved MSDU, or until the end of its S5
-cycle when it finds no destination. Clearing the enable bit lets an active pass
-finish; passes still become pending while it is clear, and none becomes active until it is set again.
+first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T,
+and ends at the end of the cycle in which its last move-out enters T. Every move-out of a pass can therefore be
+unanswered at once. A move-out is answered at the end of the cycle in which its move-in enters T, at the end of
+cycle t + 1 of a move-end that reports no moved MSDU, or at the end of its S6 cycle when it found no destination.
+Clearing the enable bit lets an active pass finish. Passes still become pending while it is clear, and none becomes
+active until it is set again.
 
 A move-out whose destination exists is written to the source's queue. The source MAC then completes the range's
-unsent MSDUs as moved and sends the move-end. A move-end that reports at least one moved MSDU makes a move-in
-request for the destination, with the moved sequence numbers (first to first + count − 1). Each link has a
-four-entry move-in request buffer, which never overflows because at most four move-outs of a link are unanswered.
-Move-in slots are served before any other slot, the lowest source link first. A move-end that reports no moved
-MSDU has bits 11:0 free and makes no request.
+unsent MSDUs as moved and sends the move-end. Move-ends of the pass's link answer its written move-outs in entry
+order. A move-end that reports at least one moved MSDU turns its entry into a move-in request for the
+destination, with the moved sequence numbers (first to first + count − 1). The entry holds the request until the
+move-in enters T, so every unanswered move-out has room for its answer and ``cplk_ready`` never waits for it.
+Move-in slots are served before any other slot, in entry order. A move-end that reports no moved MSDU has bits
+11:0 free and makes no request.
 
 Because the destination's record is sent only after the source has finished with the whole range, the
 destination never completes a moved MSDU before the source has reported it moved, so its in-flight count and
@@ -455,7 +495,7 @@ mode the synchronized resets follow ``rst_n`` and ``tsf_rst_n`` directly.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles while ``clk`` runs. While the core is in reset and until it
 has initialized, ``host_tready`` and every ``cplk_ready`` are low and every ``asgk_valid`` is low. Reset empties
-the ingress buffer, the pipeline, the queues, range tracking, the rebalancer and the move-in buffers, and returns
+the ingress buffer, the pipeline, the queues, range tracking and the rebalancer with its entries, and returns
 every register to its reset value. After release the core writes the reset word into all 128 addresses of the six
 statistics memories and the reset value into all 64 client-table words, which takes 128 cycles, and then raises
 ``host_tready`` and ``cplk_ready``. A core reset alone leaves the TSF count running.
@@ -487,6 +527,8 @@ assignments, moves and read responses on one     in the order in which their slo
 stream
 completions and moves of one range               source completions, then moved completions and move-end at the move-out's
                                                  place, then the move-in on the destination
+pass pending while move-outs of an earlier pass  it becomes active only after every one of them is answered
+are unanswered
 last-used link read and written in one cycle     the read forwards the write of the slot ahead
 completions of three links in one cycle          each link's drains and counts add in the same loop cycle
 two links moving MSDUs to one destination in     both charges are added to the destination in that cycle

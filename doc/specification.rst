@@ -36,8 +36,8 @@ their addresses are listed in the interface document, section "Configuration reg
 A short example shows the normal flow. A descriptor for client 4, TID 5 (video) arrives with a length of 1500
 bytes and a mask of links 1 and 2. Suppose link 1 has a backlog of 1000 units (32 ns each) and a prediction of 300
 units for this MSDU, and link 2 has a backlog of 200 units and a prediction of 900 units. The predicted deliveries
-are 1300 and 1100 units, so link 2 is chosen. Link 2's backlog grows by the MSDU's charge (its airtime only, not
-the delay term), and the record is stamped with the current time plus 200 units plus that charge.
+are 1300 and 1100 units, so link 2 is chosen. Link 2's backlog grows by the MSDU's charge (its predicted airtime,
+not the delay term), and the record is stamped with the current time plus 200 units plus that charge.
 
 Pipeline
 --------
@@ -100,25 +100,27 @@ Link-choice loop
 ----------------
 
 The loop holds an 18-bit backlog B[k] for each link in 32 ns units, and an in-flight count. S4 hands it two values
-per link. The charge A[k] is the MSDU's airtime on that link (length times the averaged effective airtime per
-byte). The prediction C[k] is the charge plus the link's delay average for the client and access category. In one
-cycle the loop
+per link. The charge A[k] is the MSDU's predicted airtime on that link (length times the averaged effective
+airtime per byte). The prediction C[k] is the charge plus the link's delay average for the client and access
+category. In one cycle the loop
 
 - takes base[k] = B[k], or 0 when nothing is in flight on link k, so prediction errors cannot build up,
 - forms P[k] = base[k] + C[k] for each allowed link and picks the smallest, the lowest link on a tie,
 - writes back base[k] + A[k] − D[k] on the chosen link and base[k] − D[k] elsewhere, clamped to 18 bits, where D[k]
   is the signed drain registered from the completions of that cycle.
 
-Only airtime is charged, because airtime is all that completions drain. The assignment is stamped with now +
-base[j] + A[j], without the delay term, and a completion's delay sample is its lateness against that stamp. The
-delay average therefore measures the whole error of the prediction, and adding it to the charge in C corrects the
-next prediction. The formulas and widths are in the interface document, section "Link-choice loop".
+Only the charge goes into the backlog, because a completion drains a charge and nothing else (see "Statistics
+and drains"). The assignment is stamped with now + base[j] + A[j], without the delay term, and a completion's delay
+sample is its lateness against that stamp. The delay average therefore measures the whole error of the
+prediction, and adding it to the charge in C corrects the next prediction. The formulas and widths are in the
+interface document, section "Link-choice loop".
 
 Each pairwise compare is one signed sum B[i] + C[i] − B[j] − C[j]. The four operands are reduced by a 4:2
 carry-save compressor (two full-adder levels) to one carry tree that yields only the sign. With B up to 2^18 − 1, A
 up to 2^18 − 1 and the delay average between −2^17 and 2^17 − 1, the difference of two predictions reaches
-±786,429, so the compare is 21 bits wide. The three compares form their own module, which synthesis keeps, so that
-their sum and carry vectors stay named nets for the hysteresis ECO. Both write-back values of every link are formed
+±786,429, so the compare is 21 bits wide. The three compares form their own module, which synthesis keeps, and each
+carry tree with its sign is a kept module inside it. Their sum and carry vectors therefore stay named nets and are
+the only path from the operands to the signs, so the hysteresis ECO can put a carry-save level between them. Both write-back values of every link are formed
 in parallel with the compare, and the choice only selects between them.
 
 Loop cycle budget
@@ -164,9 +166,24 @@ Stamps and ``now`` are 18 bits, so a lateness is exact only within ±2^17 units 
 gives an aliased sample. The backlog is not drained while a link holds its MSDUs, so it keeps steering new MSDUs
 away from such a link meanwhile.
 
-A delivered or failed MSDU drains its reported airtime. A moved MSDU drains its charge from the source link and adds
-the same charge to the destination, because it will be sent and drained there. A link counts as degraded while its
-delay average is above ``DELAY_THRESHOLD`` or its loss average is above ``LOSS_THRESHOLD``.
+Every delivered, failed or moved completion drains its charge, bytes times the eff of its word as the word stands
+before the completion is folded, the same product that priced the MSDU. A moved MSDU also adds that charge to the
+destination, because it will be sent and drained there. The reported airtime only feeds the apb sample. The backlog
+is then the sum of the charges of the link's MSDUs in flight, and it stays bounded while the link keeps up. Any
+difference between the charge and the real airtime shows up as lateness, and the delay average takes it into the
+next prediction.
+
+We used to drain the reported airtime, but nothing makes the charges add up to the airtimes, and whatever they
+differ by stays in the backlog for as long as the link has MSDUs in flight. Two effects make the charges too large.
+The loss factor in eff adds loss / 256 of the airtime to each charge (a fifth at 20% failures), which no completion
+reports. And apb is an average of ratios, so with a fixed overhead per MSDU the charges of a mix of lengths exceed
+the airtimes. For example, with 30 units of overhead and 0.25 units a byte, MSDUs of 64 and 1500 bytes take 46 and
+405 units, their apb samples are 736 and 276 (in 2^−10 units a byte), and at their mean of 506 they are charged 31
+and 741 units, 321 more than the pair took. Under steady traffic either effect pushes the backlog to its clamp,
+and a drop in a link's real airtime per byte does the same for as long as the averages lag.
+
+A link counts as degraded while its delay average is above ``DELAY_THRESHOLD`` or its loss average is above
+``LOSS_THRESHOLD``.
 
 Range tracking, rebalancer and moves
 ------------------------------------
@@ -182,9 +199,16 @@ the move-out's place.
 When a link degrades, the rebalancer starts a pass for it. The pass first loads up to ``REBALANCE_ENTRIES`` (16)
 closed ranges of the link into flop entries, reading the range memory only in cycles without a write. After four
 refused reads in a row it asks for a bubble slot, which guarantees a free cycle. It then sends one move-out slot down
-the pipeline for each entry, holding back while four move-outs of the link are unanswered. The move-out reads the client's current mask at T, and S5 picks as destination the
-allowed link with the least backlog that is neither degraded nor the source. A range with no such destination stays
-where it is.
+the pipeline for each entry as fast as the source queue takes them. The move-out reads the client's current mask
+at T, and S5 picks as destination the allowed link with the least backlog that is neither degraded nor the source.
+A range with no such destination stays where it is.
+
+Every move-out of a pass can be unanswered at once, and this is what makes a pass move its full size. A MAC sends
+in record order and answers a move-out only when it reaches the record, after completing everything queued ahead
+of it. On a degraded link that is most of its queue, so the first move-end comes late. The MAC gives up a range's
+unsent MSDUs as soon as it takes the move-out, so a move-out is useful only if it reaches the MAC while the range
+is still queued. A limit below the pass size would hold the later move-outs back until move-ends came, and by then
+their ranges would be sent.
 
 A move is two-phase, so that the destination never sends an MSDU that the source has already sent and never
 completes an MSDU before the source has handed it over:
@@ -192,9 +216,10 @@ completes an MSDU before the source has handed it over:
 #. The move-out record goes to the source link's queue.
 #. The source MAC gives up the range's MSDUs that it has not started to send. It completes them as moved, in
    sequence order, at the place of the move-out record, and then sends a move-end with the count.
-#. A move-end with at least one moved MSDU makes a move-in request. Each link has a four-entry request buffer, and
-   move-in slots take T ahead of everything else. A move-out counts as unanswered until its move-in takes T, so
-   the buffer never overflows.
+#. A move-end with at least one moved MSDU turns the move-out's entry in the rebalancer into a move-in request
+   with the moved sequence numbers and the destination. Move-in slots take T ahead of everything else. The entry
+   stays until its move-in takes T, so every unanswered move-out has a place for its answer and completions never
+   wait. The entries also hold the tags that stop retirement.
 #. The move-in record goes to the destination. The moved MSDUs close the destination's open range and become its
    new open range with a fresh tag, so they can be moved again by a later pass. The stamp is now + base of the
    destination.
@@ -204,6 +229,17 @@ move-out picks link 2. By the time MAC 0 reaches the move-out, it has sent 200 t
 then 210 to 231 as moved (22 completions naming link 2), then a move-end with first 210 and count 22. Each moved
 completion shifts its charge from B[0] to B[2] and one in-flight MSDU from link 0 to link 2. The move-end becomes a
 move-in for link 2 with sequence numbers 210 to 231.
+
+A new pass starts only when every move-out of the last pass is answered, because its entries are still in use
+until then. A second link that degrades during a pass therefore waits until the first link's MAC has reached its
+last move-out and the move-ins have gone out. Giving each pass its own entries would avoid the wait at the cost of a
+second set of entries and a link field and search in each of them, and two links rarely degrade at the same time.
+
+An entry holds the tag and range record (40 bits), the moved last sequence number and destination written by the
+move-end (14 bits) and three state bits, which is 912 flops for 16 entries. The entries replace the three four-entry
+move-in buffers (35 bits an entry) and the lists of four blocked tags in range tracking, so the block loses flops
+overall. Generic Yosys synthesis of the rebalancer and the three range units gives 1,252 flops and 8,706 cells
+against 1,522 and 9,631 before.
 
 Moves never change a client's last-used link and are not charged again when the move-in goes out. A move-in
 goes to the destination chosen at its move-out, even if the client's mask or the destination's state has changed
@@ -224,10 +260,15 @@ both           shift     10.0 ns      scan shift, ``scan_en`` and ``test_mode`` 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV derates. Setup is signed off at SS, hold at SS
 and at FF (0.77 V, 0 C).
 
-The TSF domain holds only a 32-bit count of 10 ns ticks, its Gray code and a reset state. The core samples the Gray
+The TSF domain holds only a 22-bit count of 10 ns ticks, its Gray code and a reset state. The core samples the Gray
 code through a two-flop synchronizer, converts it to binary and scales it to ``now`` in 32 ns units. Only one Gray
 bit changes per ``tsf_clk`` edge, so a sample is never torn. Every crossing and every asynchronous input is bounded
 by a maximum delay of one core period (1111 ps) and has no hold check.
+
+The width of the count comes from ``now``, which is (count · 5) >> 4 modulo 2^18. Bits 21:0 of the count reach it,
+and 2^22 ticks are exactly 5 · 2^18 units of ``now``, so a 22-bit count wraps (every 41.9 ms) just as ``now``
+wraps, and ``now`` runs on without a jump. With any narrower count ``now`` would jump at the wrap. Since 2^22 is a
+power of two, the Gray code changes in one bit at the wrap as well.
 
 Each domain has its own reset, asserted asynchronously and released through a two-stage reset synchronizer. Every
 other flop is reset synchronously, because the kit's scan flops have no asynchronous reset. In test mode the
@@ -462,9 +503,12 @@ Test
 ----
 
 Every flop except the synchronizer stages is a mux-D scan flop. There are eight chains on ``clk`` and one on
-``tsf_clk``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The chains are stitched by location after global placement.
+``tsf_clk``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The chains are first stitched by location after global
+placement, and once the clock tree is built they are ordered again by clock leaf: the flops of one leaf buffer follow
+each other, and a chain steps to the nearest branch next. A hop between two leaves sees their skew as hold time, so
+this order keeps hold buffers off most scan hops.
 With about 9,000 core flops, each ``clk`` chain holds about 1,100 flops and takes 11 us to load at 100 MHz. The
-``tsf_clk`` chain holds the TSF count, its Gray code and the reset state, about 65 flops. Synchronizer stages are
+``tsf_clk`` chain holds the TSF count, its Gray code and the reset state, 45 flops. Synchronizer stages are
 not scan flops, so no chain can end on one. The kit's scan flop has only an inverted output, so the data alternates
 polarity along a chain.
 
@@ -478,7 +522,7 @@ Clock tree
 ----------
 
 Each clock gets a tree of LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx12f at the root), built after the
-chains are stitched. Sinks are clustered 20 at a time within 40 um. We estimate clock wires as M5 wires and route
+chains are first stitched. Sinks are clustered 20 at a time within 40 um. We estimate clock wires as M5 wires and route
 them on M4 to M6, below the reserved M7 tracks, at default width and spacing.
 
 The 40 clock gates of the queue and rebalancer entries are sinks of the top tree, and each gated branch gets a
@@ -487,8 +531,10 @@ delay buffers ahead of the register tree.
 
 The macros are clocked at the registers' depth. The tree builder would put them on a tree of their own with a
 different latency, so their clock pins leave the clock net before the tree is built. Afterwards each macro gets a
-BUFx8 beside its clock pins, fed from the net that feeds the nearest leaf buffer. Its clock then arrives with the
-registers around it, and its clock pins (two on each register file) do not load a leaf.
+buffer beside its clock pins, fed from the net that feeds the nearest leaf buffer. Its clock then arrives with the
+registers around it, and its clock pins (two on each register file) do not load a leaf. The buffer's size (BUFx4
+to BUFx16f) is the one that brings the macro's arrival nearest the registers' mean at SS and FF, because the
+register files' read clocks otherwise arrive last and set the skew.
 
 ==================================  ============  =============================================================
 Target                              Limit         Checked by
@@ -518,18 +564,49 @@ within the limit, and the budgets above need it nowhere.
 Hysteresis revision
 -------------------
 
-With hysteresis, an MSDU leaves its client's last-used link only for a link whose predicted delivery is earlier by
-at least a margin. The margin is an 8-bit value in 32 ns units in ``HYST_MARGIN`` at address 0x0104. The base
-decodes that address as reserved.
+With hysteresis, an MSDU stays on its client's last-used link unless another allowed link is predicted to deliver
+it earlier by a margin. The margin is an 8-bit value in 32 ns units in ``HYST_MARGIN`` at address 0x0104, reset to
+0. The base decodes that address as reserved, reads 0 from it and ignores writes to it. The exact rules are in the
+interface document, section "Hysteresis revision".
 
-The change sits inside the loop's compare. Each pairwise compare gains a fifth operand, the margin gated by whether
-one side of the pair is the client's last-used link. That gating comes from registers (the last-used link is read
-at S4 and forwarded from the loop's previous choice), so it runs beside the base gating and adds no level. Five
-operands need one more carry-save level than four, which costs 94 ps in LVT or 75 ps in SLVT by the budget above,
-and the base loop keeps 150 ps at SS for it.
+We chose the rule so that the margin only shifts the ranking. Every allowed link other than the held link ranks as
+if the margin were added to its prediction, and the loop then takes the smallest value, the lowest link on a tie,
+as the base does. A margin of 0 therefore changes nothing, and at margin 0 the two revisions agree cycle for cycle.
+The held link is the client's last-used link unless the client has none yet or that link is degraded. A degraded
+link holds nothing because the rebalancer is emptying it. A held link that the admitted mask leaves out adds the
+same margin to every allowed link, which leaves the base choice. For example, take client 4 last on link 1, with
+predictions of 1000 units on link 0 and 1040 on link 1. At a margin of 50, link 0 ranks at 1050 and the MSDU stays
+on link 1. At a margin of 40 the two tie and link 0, the lower link, takes it.
+
+The change sits inside the loop's compare. Each pairwise compare i < j gains a fifth operand, plus the margin when
+link i is held and minus the margin when link j is held, in a third carry-save level behind the kept sum and carry
+nets. Minus the margin is its complement, with the +1 in the free low bit of the new carry vector. Bit 0 of the
+level meets the constant low carry bit and takes two gates, and bits 1 to 20 are kit full adders (``FAx1``) behind
+a wrapper, so that the level stays one cell a bit through synthesis. The held flags come from registers (the
+last-used link is read at S4 and forwarded from the loop's previous choice, and the degraded flags are registers),
+and the margin enters the last of the three levels, so its gating is off the critical path. The new level costs
+94 ps in LVT or 75 ps in SLVT by the budget above, and the base loop keeps 150 ps at SS for it.
 
 The ECO is a script on the routed base. SRAM placement, pins and the clock tree stay frozen. It adds at most 150
-cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. Counted against
-the kept compare module, the patch is about 133 cells: a row of 21 full adders for each of the three compares (63),
-the margin gating, the 8-bit margin register with its decode and read-back. About 17 cells remain for hold
+cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. The ECO places
+the new level between each compare's kept sum and carry nets and its carry tree, so the base netlist's carry trees
+must read those nets alone. Counted that way, the patch is about 136 cells, which leaves about 14 for hold
 buffers. The result is proved equivalent to the patched RTL and signed off to the same targets.
+
+====================================================================  =====
+Part                                                                  Cells
+====================================================================  =====
+full adders, bits 1 to 20 of the three compares                       60
+bit 0 of the three compares                                           6
+margin gating, bits 0 to 7 of the three compares                      24
+margin in true polarity (the scan flop has only an inverted output)   8
+held flags                                                            3
+margin register: 8 flops, next state, address decode, read-back       35
+**Total**                                                             **136**
+====================================================================  =====
+
+Synthesis by the base flow gives other figures, because it maps the whole module again (``make hyst_cells``,
+against base commit 7bc19a9). The compare falls from 1064 to 756 cells, since the full adders keep the mapper from
+merging the compressor into the carry trees, the configuration registers grow from 953 to 1019 cells and the rest
+of the loop by 3. Units that the patch does not touch move by up to 120 cells, because their mapping depends on
+the order in which the design is read.

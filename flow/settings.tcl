@@ -18,7 +18,7 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHL
 set synth_vt {L R}
 # Synthesis maps plain flops, and the floorplan swaps them for their scan twins
 set synth_dont_use {SDF*}
-set synth_keep_modules {tse_loop_compare}
+set synth_keep_modules {tse_loop_compare tse_loop_sign}
 set synth_split_units {steer}
 set synth_clock_period 1111
 set synth_driver BUFx2_ASAP7_75t_L

@@ -1,6 +1,7 @@
 -- Range moves between the engine and the lower MACs, one message at a time
 
--- Tags, range length, queue and move-in buffer are scaled down from 255, 2048, 9 and 4. One client and one
+-- Tags, range length and queue are scaled down from 255, 2048 and 9. The pass has one move, whose entry holds
+-- the move-in request until it takes T, so the request buffer has one place. One client and one
 -- TID send sequence numbers 0 to MSDUS - 1 in order, so ranges split only on a link change or the length limit.
 const
   LINKS: 3;

@@ -40,6 +40,7 @@ type
     started: boolean;
     given: size_t;
     sent: size_t;
+    blocks: boolean;
   end;
 
   pass_t: enum { IDLE, LOADING, ISSUING };
@@ -388,6 +389,19 @@ ruleset host: 0..2; action: 0..2; arrive: 0..MOVEIN_SIZE; start: 0..1; other: 0.
       mac[next_unstarted()].started := true;
     end;
 
+    -- a move-out blocks only while the range it names is live, checked from the cycle after its S6 cycle
+    for m := 0 to MAC_DEPTH - 1 do
+      if m < mac_count then
+        if mac[m].kind = GIVE_UP then
+          if !in_window(mac[m].range.tag) then
+            mac[m].blocks := false;
+          elsif !same(current(mac[m].range.tag), mac[m].range) then
+            mac[m].blocks := false;
+          end;
+        end;
+      end;
+    end;
+
     -- retirement by the completion taken last cycle
     next_free := (oldest + live) % TAGS;
     full := live = TAGS;
@@ -399,7 +413,7 @@ ruleset host: 0..2; action: 0..2; arrive: 0..MOVEIN_SIZE; start: 0..1; other: 0.
           if j < distance then
             for m := 0 to MAC_DEPTH - 1 do
               if m < mac_count then
-                if mac[m].kind = GIVE_UP & mac[m].range.tag = (oldest + j) % TAGS then
+                if mac[m].kind = GIVE_UP & mac[m].range.tag = (oldest + j) % TAGS & mac[m].blocks then
                   distance := j;
                 end;
               end;
@@ -485,6 +499,7 @@ ruleset host: 0..2; action: 0..2; arrive: 0..MOVEIN_SIZE; start: 0..1; other: 0.
       e.range := s6.range;
       e.given := given;
       e.sent := 0;
+      e.blocks := true;
       mac_append(e);
     end;
 

@@ -252,9 +252,8 @@ module tse_model #(
   range_t      open_range [0:2];
   int          oldest [0:2];
   int          live [0:2];
-  logic [7:0]  block_tag [0:11];
-  int          block_head [0:2];
-  int          block_count [0:2];
+  logic        stop_valid;
+  logic [7:0]  stop_tag;
 
   // rebalancer
   int          pass_phase;
@@ -267,9 +266,15 @@ module tse_model #(
   int          pass_refused;
   logic        bubble_request;
   int          load_mark [0:2];
-  int          unanswered [0:2];
+  int          pass_resolved;
   logic [31:0] entry_record [0:REBALANCE_ENTRIES-1];
   logic [7:0]  entry_tag [0:REBALANCE_ENTRIES-1];
+  request_t    entry_moved [0:REBALANCE_ENTRIES-1];
+  logic [REBALANCE_ENTRIES-1:0] entry_written;
+  logic [REBALANCE_ENTRIES-1:0] entry_blocking;
+  logic [REBALANCE_ENTRIES-1:0] entry_movein;
+  logic        fresh_valid;
+  int          fresh_index;
 
   // pipeline, buffers and queues
   slot_t       slot_s1;
@@ -280,9 +285,6 @@ module tse_model #(
   slot_t       slot_s6;
   logic [127:0] ingress [0:1];
   int          ingress_count;
-  request_t    requests [0:11];
-  int          request_head [0:2];
-  int          request_count [0:2];
   logic [95:0] queue [0:26];
   int          queue_head [0:2];
   int          queue_count [0:2];
@@ -304,7 +306,6 @@ module tse_model #(
   int          live_start [0:2];
   range_t      open_start [0:2];
   logic [15:0] fence_start [0:2];
-  int          unanswered_start [0:2];
   logic [17:0] now_cycle;
   logic        seen_cycle;
   int          drain [0:2];
@@ -318,10 +319,8 @@ module tse_model #(
   logic        write_now;
   logic [15:0] write_address;
   logic [63:0] write_data;
-  request_t    request_new [0:2];
-  logic [2:0]  request_push;
-  logic [2:0]  block_push;
-  logic [7:0]  block_new [0:2];
+  logic        written_push;
+  logic        moves_open;
   slot_t       slot_at_t;
 
   // register reads
@@ -400,8 +399,8 @@ module tse_model #(
     open_range[link] = range;
   endtask
 
-  // Retirement stops at the oldest live range with a written, unanswered move-out. Every blocking entry is checked
-  // rather than only the head, because a range can retire before its move-out reaches S6 and leave a dead head.
+  // Retirement stops at the oldest range of the pass with a written, unanswered move-out that was still live in the
+  // cycle after its S6 cycle. Those ranges stay live and in tag order, so the first of them is the oldest.
   task automatic retire(input int link, input logic [7:0] tag);
     int position;
     int blocked;
@@ -409,8 +408,8 @@ module tse_model #(
     position = (int'(tag) - oldest_start[link] + 255) % 255;
     if (tag != 8'd255 && position >= 1 && position < live_start[link]) begin
       stop = position;
-      for (int i = 0; i < block_count[link]; i++) begin
-        blocked = (int'(block_tag[link * 4 + (block_head[link] + i) % 4]) - oldest_start[link] + 255) % 255;
+      if (stop_valid && link == int'(pass_link)) begin
+        blocked = (int'(stop_tag) - oldest_start[link] + 255) % 255;
         if (blocked < stop) stop = blocked;
       end
       oldest[link] = (oldest_start[link] + stop) % 255;
@@ -419,7 +418,8 @@ module tse_model #(
   endtask
 
   // The averages change in cycle t + 10 with the weights of cycle t + 9, which fold_weights still holds. Copy B
-  // holds the word after every earlier completion, which is what the forwarding in the update gives.
+  // holds the word after every earlier completion, which is what the forwarding in the update gives, so the
+  // charge to drain is taken from it before this completion's own update.
   task automatic fold_completion(input int link, inout completion_t entry);
     logic [63:0] word;
     logic [63:0] data;
@@ -440,6 +440,7 @@ module tse_model #(
     loss = int'(word[41:34]);
     eff = word[57:42];
     bytes = int'(data[48:35]);
+    entry.charge = 18'(clamp((bytes * int'(eff)) >>> 10, MAX_18));
 
     if (status == DELIVERED || status == FAILED) begin
       if (status == DELIVERED) begin
@@ -462,8 +463,6 @@ module tse_model #(
       stats_b[link * 128 + int'(entry.address)] = word;
       entry.word = word;
       entry.write = 1'b1;
-    end else if (status == MOVED) begin
-      entry.charge = 18'(clamp((bytes * int'(eff)) >>> 10, MAX_18));
     end
   endtask
 
@@ -492,11 +491,6 @@ module tse_model #(
       oldest[k] = 0;
       live[k] = 0;
       load_mark[k] = 0;
-      unanswered[k] = 0;
-      block_head[k] = 0;
-      block_count[k] = 0;
-      request_head[k] = 0;
-      request_count[k] = 0;
       queue_head[k] = 0;
       queue_count[k] = 0;
       out_data[k] = 96'd0;
@@ -510,6 +504,12 @@ module tse_model #(
     pass_loaded = 0;
     pass_next = 0;
     pass_refused = 0;
+    pass_resolved = 0;
+    entry_written = '0;
+    entry_blocking = '0;
+    entry_movein = '0;
+    fresh_valid = 1'b0;
+    stop_valid = 1'b0;
     bubble_request = 1'b0;
     slot_s1 = '0;
     slot_s2 = '0;
@@ -570,7 +570,6 @@ module tse_model #(
       live_start[k] = live[k];
       open_start[k] = open_range[k];
       fence_start[k] = fence[k];
-      unanswered_start[k] = unanswered[k];
       pending[k] = 0;
     end
     for (int stage = 2; stage <= 6; stage++) begin
@@ -588,6 +587,7 @@ module tse_model #(
     phase_start = pass_phase;
     pass_pending_start = pass_pending;
     bubble_start = bubble_request;
+    moves_open = pass_resolved != pass_next || entry_written != '0 || entry_movein != '0;
 
     // initialization after reset
     if (!init_done) begin
@@ -710,7 +710,6 @@ module tse_model #(
       end
       slot.has_dest = best >= 0;
       slot.choice = best >= 0 ? 2'(best) : 2'd0;
-      if (!slot.has_dest) unanswered[slot.link] = unanswered[slot.link] - 1;
     end else if (slot.kind == SLOT_MOVE_IN) begin
       slot.stamp = now_cycle + 18'(base[slot.link]);
     end
@@ -722,7 +721,7 @@ module tse_model #(
       if (entry.valid) begin
         data = entry.data;
         if (data[63:62] == DELIVERED || data[63:62] == FAILED) begin
-          drain[k] = drain[k] + int'(data[61:49]);
+          drain[k] = drain[k] + int'(entry.charge);
           flight_delta[k] = flight_delta[k] - 1;
         end else if (data[63:62] == MOVED) begin
           drain[k] = drain[k] + int'(entry.charge);
@@ -750,7 +749,7 @@ module tse_model #(
 
     // S6: records and range tracking
     range_write = 3'd0;
-    block_push = 3'd0;
+    written_push = 1'b0;
     slot = slot_s6;
     packet = slot.packet;
     record = 96'd0;
@@ -787,9 +786,9 @@ module tse_model #(
           record[74:67] = slot.tag;
           record[95:94] = 2'b01;
           queue_push(int'(slot.link), record);
-          block_push[slot.link] = 1'b1;
-          block_new[slot.link] = slot.tag;
+          written_push = 1'b1;
         end
+        pass_resolved = pass_resolved + 1;
       end
       SLOT_MOVE_IN: begin
         link = int'(slot.link);
@@ -818,33 +817,27 @@ module tse_model #(
     bubble_taken = 1'b0;
     slot_at_t = '0;
     if (slot_s1.kind == SLOT_NONE || admitted) begin
-      // A move takes T only when its link can admit it at S1 in the next cycle.
+      // A move takes T only when its link can admit it at S1 in the next cycle. Move-ins leave in entry order.
       link = -1;
-      for (int k = 2; k >= 0; k--) begin
-        if (request_count[k] > 0) begin
-          request = requests[k * 4 + request_head[k]];
-          if (occupancy[request.dest] + pending[request.dest] < 8) link = k;
-        end
+      for (int i = REBALANCE_ENTRIES - 1; i >= 0; i--) begin
+        if (entry_movein[i]) link = i;
       end
       slot = '0;
-      if (link >= 0) begin
-        request = requests[link * 4 + request_head[link]];
-        request_head[link] = (request_head[link] + 1) % 4;
-        request_count[link] = request_count[link] - 1;
-        // The move-out that made this request is answered once its move-in takes T.
-        if (unanswered[link] > 0) unanswered[link] = unanswered[link] - 1;
+      if (link >= 0 && occupancy[entry_moved[link].dest] + pending[entry_moved[link].dest] < 8) begin
+        request = entry_moved[link];
+        data[31:0] = entry_record[link];
+        entry_movein[link] = 1'b0;
         slot.kind = SLOT_MOVE_IN;
         slot.link = request.dest;
-        slot.peer = 2'(link);
-        slot.client = request.client;
-        slot.tid = request.tid;
+        slot.peer = pass_link;
+        slot.client = data[4:0];
+        slot.tid = data[8:5];
         slot.first = request.first;
         slot.count = request.count;
       end else if (bubble_start) begin
         slot.kind = SLOT_BUBBLE;
         bubble_taken = 1'b1;
-      end else if (phase_start == PASS_MOVE && occupancy[pass_link] + pending[pass_link] < 8
-                   && unanswered_start[pass_link] < 4) begin
+      end else if (phase_start == PASS_MOVE && occupancy[pass_link] + pending[pass_link] < 8) begin
         data[31:0] = entry_record[pass_next];
         slot.kind = SLOT_MOVE_OUT;
         slot.link = pass_link;
@@ -853,7 +846,6 @@ module tse_model #(
         slot.first = data[20:9];
         slot.count = {3'd0, data[31:21]} + 14'd1;
         slot.tag = entry_tag[pass_next];
-        unanswered[pass_link] = unanswered[pass_link] + 1;
         pass_next = pass_next + 1;
         if (pass_next >= pass_loaded) pass_phase = PASS_IDLE;
       end else if (ingress_count > 0) begin
@@ -884,28 +876,25 @@ module tse_model #(
       slot_at_t = slot;
     end
 
-    // completions at t + 1: retirement, delay sample, fence, move-end requests
-    request_push = 3'd0;
+    // completions at t + 1: retirement, delay sample, fence, move-ends
     for (int k = 0; k < 3; k++) begin
       entry = completions[k * 16 + ((cycle - 1) & 15)];
       if (entry.valid) begin
         data = entry.data;
         if (data[63:62] == MOVE_END) begin
-          if (block_count[k] > 0) begin
-            block_head[k] = (block_head[k] + 1) % 4;
-            block_count[k] = block_count[k] - 1;
+          // A move-end answers the first written entry of the pass. One naming link 3 breaks the MAC rules and
+          // makes no request.
+          link = -1;
+          for (int i = REBALANCE_ENTRIES - 1; i >= 0; i--) begin
+            if (entry_written[i]) link = i;
           end
-          // A move-end naming link 3 breaks the MAC rules and makes no request.
-          if (data[48:35] != 14'd0 && data[50:49] != 2'd3) begin
-            request.dest = data[50:49];
-            request.first = data[11:0];
-            request.count = data[48:35];
-            request.tid = data[29:26];
-            request.client = data[34:30];
-            request_new[k] = request;
-            request_push[k] = 1'b1;
-          end else if (unanswered[k] > 0) begin
-            unanswered[k] = unanswered[k] - 1;
+          if (k == int'(pass_link) && link >= 0) begin
+            entry_written[link] = 1'b0;
+            entry_blocking[link] = 1'b0;
+            entry_moved[link].dest = data[50:49];
+            entry_moved[link].first = data[11:0];
+            entry_moved[link].count = data[48:35];
+            entry_movein[link] = data[48:35] != 14'd0 && data[50:49] != 2'd3;
           end
         end else begin
           retire(k, data[25:18]);
@@ -972,7 +961,7 @@ module tse_model #(
     // rebalancer: pending passes and activation
     rise = degraded & ~degraded_prev;
     pass_pending = pass_pending_start | rise;
-    if (phase_start == PASS_IDLE && pass_pending_start != 3'd0 && rebalance_enable) begin
+    if (phase_start == PASS_IDLE && pass_pending_start != 3'd0 && rebalance_enable && !moves_open) begin
       link = pass_pending_start[0] ? 0 : pass_pending_start[1] ? 1 : 2;
       pass_pending[link] = rise[link];
       pass_phase = PASS_LOAD;
@@ -980,6 +969,7 @@ module tse_model #(
       pass_first = 1'b1;
       pass_loaded = 0;
       pass_next = 0;
+      pass_resolved = 0;
       pass_refused = 0;
     end
     degraded_prev = degraded;
@@ -1006,16 +996,22 @@ module tse_model #(
       ingress[ingress_count] = host_tdata;
       ingress_count = ingress_count + 1;
     end
+    // A move-out whose range retired by the end of its S6 cycle has nothing left to move and never blocks.
+    if (fresh_valid && !live_tag(int'(pass_link), int'(entry_tag[fresh_index]))) entry_blocking[fresh_index] = 1'b0;
+    if (written_push) begin
+      entry_written[pass_resolved - 1] = 1'b1;
+      entry_blocking[pass_resolved - 1] = 1'b1;
+      fresh_index = pass_resolved - 1;
+    end
+    fresh_valid = written_push;
+    stop_valid = 1'b0;
+    for (int i = REBALANCE_ENTRIES - 1; i >= 0; i--) begin
+      if (entry_blocking[i]) begin
+        stop_valid = 1'b1;
+        stop_tag = entry_tag[i];
+      end
+    end
     for (int k = 0; k < 3; k++) begin
-      if (request_push[k]) begin
-        if (request_count[k] >= 4) $error("tse_model: move-in request buffer %0d overflow", k);
-        requests[k * 4 + (request_head[k] + request_count[k]) % 4] = request_new[k];
-        request_count[k] = request_count[k] + 1;
-      end
-      if (block_push[k]) begin
-        block_tag[k * 4 + (block_head[k] + block_count[k]) % 4] = block_new[k];
-        block_count[k] = block_count[k] + 1;
-      end
       entry = '0;
       entry.valid = cpl_take[k];
       entry.data = cpl_data[k];

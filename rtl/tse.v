@@ -147,18 +147,12 @@ module tse #(
   wire [2:0]   degraded;
 
   wire [2:0]   me_valid;
-  wire [4:0]   me0_client;
-  wire [3:0]   me0_tid;
   wire [11:0]  me0_first;
   wire [13:0]  me0_count;
   wire [1:0]   me0_dest;
-  wire [4:0]   me1_client;
-  wire [3:0]   me1_tid;
   wire [11:0]  me1_first;
   wire [13:0]  me1_count;
   wire [1:0]   me1_dest;
-  wire [4:0]   me2_client;
-  wire [3:0]   me2_tid;
   wire [11:0]  me2_first;
   wire [13:0]  me2_count;
   wire [1:0]   me2_dest;
@@ -179,6 +173,8 @@ module tse #(
   wire [2:0]   range_write;
   wire [2:0]   moveout_written;
   wire [2:0]   moveout_stayed;
+  wire [2:0]   block_valid;
+  wire [7:0]   block_tag;
   wire [2:0]   range_read_request;
   wire [7:0]   range_read_tag;
   wire [31:0]  range_read_data0;
@@ -362,18 +358,18 @@ module tse #(
     .status_link_loss2   (status_link_loss2),
     .degraded            (degraded),
     .me_valid            (me_valid),
-    .me0_client          (me0_client),
-    .me0_tid             (me0_tid),
+    .me0_client          (),
+    .me0_tid             (),
     .me0_first           (me0_first),
     .me0_count           (me0_count),
     .me0_dest            (me0_dest),
-    .me1_client          (me1_client),
-    .me1_tid             (me1_tid),
+    .me1_client          (),
+    .me1_tid             (),
     .me1_first           (me1_first),
     .me1_count           (me1_count),
     .me1_dest            (me1_dest),
-    .me2_client          (me2_client),
-    .me2_tid             (me2_tid),
+    .me2_client          (),
+    .me2_tid             (),
     .me2_first           (me2_first),
     .me2_count           (me2_count),
     .me2_dest            (me2_dest),
@@ -422,11 +418,10 @@ module tse #(
     .s6_last      (slot_payload[23:12]),
     .s6_tag       (range_tag0),
     .range_write  (range_write[0]),
-    .s6_block     (moveout_written[0]),
-    .s6_block_tag (slot_payload[74:67]),
+    .block_valid  (block_valid[0]),
+    .block_tag    (block_tag),
     .ret_valid    (ret_valid[0]),
     .ret_tag      (ret0_tag),
-    .me_valid     (me_valid[0]),
     .read_request (range_read_request[0]),
     .read_tag     (range_read_tag),
     .read_data    (range_read_data0),
@@ -452,11 +447,10 @@ module tse #(
     .s6_last      (slot_payload[23:12]),
     .s6_tag       (range_tag1),
     .range_write  (range_write[1]),
-    .s6_block     (moveout_written[1]),
-    .s6_block_tag (slot_payload[74:67]),
+    .block_valid  (block_valid[1]),
+    .block_tag    (block_tag),
     .ret_valid    (ret_valid[1]),
     .ret_tag      (ret1_tag),
-    .me_valid     (me_valid[1]),
     .read_request (range_read_request[1]),
     .read_tag     (range_read_tag),
     .read_data    (range_read_data1),
@@ -482,11 +476,10 @@ module tse #(
     .s6_last      (slot_payload[23:12]),
     .s6_tag       (range_tag2),
     .range_write  (range_write[2]),
-    .s6_block     (moveout_written[2]),
-    .s6_block_tag (slot_payload[74:67]),
+    .block_valid  (block_valid[2]),
+    .block_tag    (block_tag),
     .ret_valid    (ret_valid[2]),
     .ret_tag      (ret2_tag),
-    .me_valid     (me_valid[2]),
     .read_request (range_read_request[2]),
     .read_tag     (range_read_tag),
     .read_data    (range_read_data2),
@@ -528,22 +521,20 @@ module tse #(
     .range_read_data1     (range_read_data1),
     .range_read_data2     (range_read_data2),
     .me_valid             (me_valid),
-    .me0_client           (me0_client),
-    .me0_tid              (me0_tid),
     .me0_first            (me0_first),
     .me0_count            (me0_count),
     .me0_dest             (me0_dest),
-    .me1_client           (me1_client),
-    .me1_tid              (me1_tid),
     .me1_first            (me1_first),
     .me1_count            (me1_count),
     .me1_dest             (me1_dest),
-    .me2_client           (me2_client),
-    .me2_tid              (me2_tid),
     .me2_first            (me2_first),
     .me2_count            (me2_count),
     .me2_dest             (me2_dest),
+    .moveout_written      (moveout_written),
     .moveout_stayed       (moveout_stayed),
+    .moveout_s6_tag       (slot_payload[74:67]),
+    .block_valid          (block_valid),
+    .block_tag            (block_tag),
     .movein_request       (movein_request),
     .movein_client        (movein_client),
     .movein_tid           (movein_tid),

@@ -3,7 +3,8 @@
 // For each pair i < j the difference base[j] + C[j] - base[i] - C[i] is compressed from four operands to a
 // named sum and carry vector by two carry-save levels, with the +2 of the two negations placed in the free
 // low carry bits. Only the sign of the 21-bit difference is needed, so a 20-bit carry tree and two XORs
-// finish each compare. The module is kept through synthesis so that its sum and carry nets stay visible.
+// finish each compare. The module and each sign are kept through synthesis, so that the sum and carry nets stay
+// the only way from the operands to the signs and a later carry-save level can be put between them.
 (* keep_hierarchy *)
 module tse_loop_compare (
   input  [53:0] base,
@@ -37,6 +38,41 @@ module tse_loop_compare (
     end
   endfunction
 
+  // Compressed differences
+  (* keep *) wire [20:0] sum01;
+  (* keep *) wire [20:0] carry01;
+  (* keep *) wire [20:0] sum02;
+  (* keep *) wire [20:0] carry02;
+  (* keep *) wire [20:0] sum12;
+  (* keep *) wire [20:0] carry12;
+
+  assign {carry01, sum01} = compress(base[17:0], prediction[19:0], base[35:18], prediction[39:20]);
+  assign {carry02, sum02} = compress(base[17:0], prediction[19:0], base[53:36], prediction[59:40]);
+  assign {carry12, sum12} = compress(base[35:18], prediction[39:20], base[53:36], prediction[59:40]);
+
+  // Sign of each difference, set when the higher link is strictly smaller
+  wire negative01;
+  wire negative02;
+  wire negative12;
+
+  tse_loop_sign sign01 (.sum (sum01), .carry (carry01), .negative (negative01));
+  tse_loop_sign sign02 (.sum (sum02), .carry (carry02), .negative (negative02));
+  tse_loop_sign sign12 (.sum (sum12), .carry (carry12), .negative (negative12));
+
+  assign lower01 = ~negative01;
+  assign lower02 = ~negative02;
+  assign lower12 = ~negative12;
+
+endmodule
+
+// Sign of sum + carry, a 21-bit two's-complement value
+(* keep_hierarchy *)
+module tse_loop_sign (
+  input  [20:0] sum,
+  input  [20:0] carry,
+  output        negative
+);
+
   // Carry out of a 20-bit add as a five-level generate/propagate tree, padded with propagating bits
   function carry_tree;
     input [19:0] a;
@@ -58,25 +94,6 @@ module tse_loop_compare (
     end
   endfunction
 
-  // Compressed differences
-  (* keep *) wire [20:0] sum01;
-  (* keep *) wire [20:0] carry01;
-  (* keep *) wire [20:0] sum02;
-  (* keep *) wire [20:0] carry02;
-  (* keep *) wire [20:0] sum12;
-  (* keep *) wire [20:0] carry12;
-
-  assign {carry01, sum01} = compress(base[17:0], prediction[19:0], base[35:18], prediction[39:20]);
-  assign {carry02, sum02} = compress(base[17:0], prediction[19:0], base[53:36], prediction[59:40]);
-  assign {carry12, sum12} = compress(base[35:18], prediction[39:20], base[53:36], prediction[59:40]);
-
-  // Sign of each difference, set when the higher link is strictly smaller
-  wire negative01 = sum01[20] ^ carry01[20] ^ carry_tree(sum01[19:0], carry01[19:0]);
-  wire negative02 = sum02[20] ^ carry02[20] ^ carry_tree(sum02[19:0], carry02[19:0]);
-  wire negative12 = sum12[20] ^ carry12[20] ^ carry_tree(sum12[19:0], carry12[19:0]);
-
-  assign lower01 = ~negative01;
-  assign lower02 = ~negative02;
-  assign lower12 = ~negative12;
+  assign negative = sum[20] ^ carry[20] ^ carry_tree(sum[19:0], carry[19:0]);
 
 endmodule

@@ -1,8 +1,8 @@
 // Each link keeps its open range in flops and its closed ranges in the range memory at their tag. At S6 an
 // assignment either extends the open range or closes it and opens a new one with the next free tag, and a move-in
 // always closes it and opens the moved range. Live tags form one window in allocation order, and a completion
-// retires every live tag older than its own at the end of its cycle t + 1, stopping at the oldest live tag whose
-// written move-out has not had its move-end yet.
+// retires every live tag older than its own at the end of its cycle t + 1, stopping at the tag that the
+// rebalancer blocks for a move-out that has not had its move-end yet.
 module tse_range (
   input  wire        clk,
   input  wire        rst_n,
@@ -23,14 +23,13 @@ module tse_range (
   output wire [7:0]  s6_tag,
   output wire        range_write,
 
-  // move-out written at S6
-  input  wire        s6_block,
-  input  wire [7:0]  s6_block_tag,
+  // oldest blocked tag
+  input  wire        block_valid,
+  input  wire [7:0]  block_tag,
 
   // completion in cycle t + 1
   input  wire        ret_valid,
   input  wire [7:0]  ret_tag,
-  input  wire        me_valid,
 
   // rebalancer read port
   input  wire        read_request,
@@ -82,48 +81,6 @@ module tse_range (
   assign s6_tag = extend ? open_tag : new_tag;
   assign range_write = start && open_valid && (open_tag != TAG_UNTRACKED);
 
-  // Blocked tags
-  // Tags of written move-outs wait here from the end of their S6 cycle to the end of cycle t + 1 of their
-  // move-end. Move-ends come back in move-out order, so the list is a FIFO. It never holds more than four
-  // entries, because a link never has more than four move-outs unanswered.
-  reg  [3:0]  block_valid;
-  reg  [7:0]  block_tag0;
-  reg  [7:0]  block_tag1;
-  reg  [7:0]  block_tag2;
-  reg  [7:0]  block_tag3;
-  reg  [1:0]  block_write_ptr;
-  reg  [1:0]  block_read_ptr;
-
-  wire        block_pop = me_valid && block_valid[block_read_ptr];
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      block_valid <= 4'd0;
-      block_write_ptr <= 2'd0;
-      block_read_ptr <= 2'd0;
-    end else begin
-      if (block_pop) begin
-        block_valid[block_read_ptr] <= 1'b0;
-        block_read_ptr <= block_read_ptr + 2'd1;
-      end
-      if (s6_block) begin
-        block_valid[block_write_ptr] <= 1'b1;
-        block_write_ptr <= block_write_ptr + 2'd1;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (s6_block) begin
-      case (block_write_ptr)
-        2'd0: block_tag0 <= s6_block_tag;
-        2'd1: block_tag1 <= s6_block_tag;
-        2'd2: block_tag2 <= s6_block_tag;
-        default: block_tag3 <= s6_block_tag;
-      endcase
-    end
-  end
-
   // Retirement
   // The window test uses two compares against its ends rather than a distance, to keep the path short. The
   // tags left live after a retirement are those from the stop tag up to next_tag, which also holds for a full
@@ -153,48 +110,11 @@ module tse_range (
     end
   endfunction
 
-  wire [31:0] block_tags = {block_tag3, block_tag2, block_tag1, block_tag0};
-  wire [7:0]  ret_position = position(ret_tag, oldest_tag);
-  wire [3:0]  block_before;
-  wire [31:0] block_position;
-  wire [31:0] block_remaining;
-
-  genvar entry;
-  generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : block_entry
-      assign block_position[entry * 8 +: 8] = position(block_tags[entry * 8 +: 8], oldest_tag);
-      assign block_remaining[entry * 8 +: 8] = remaining(block_tags[entry * 8 +: 8], next_tag);
-      assign block_before[entry] = block_valid[entry] && (block_position[entry * 8 +: 8] < ret_position);
-    end
-  endgenerate
-
-  // Earliest blocking entry, the lower entry on a tie
-  // Every pair is compared in parallel rather than in a chain, to keep the retirement path short.
-  reg  [3:0]  block_first;
-  integer     i;
-  integer     j;
-
-  always @* begin
-    for (i = 0; i < 4; i = i + 1) begin
-      block_first[i] = block_before[i];
-      for (j = 0; j < 4; j = j + 1) begin
-        if (j < i && block_before[j] && (block_position[j * 8 +: 8] <= block_position[i * 8 +: 8]))
-          block_first[i] = 1'b0;
-        if (j > i && block_before[j] && (block_position[j * 8 +: 8] < block_position[i * 8 +: 8]))
-          block_first[i] = 1'b0;
-      end
-    end
-  end
-
-  wire       blocked = (block_before != 4'd0);
-  wire [7:0] stop_tag = blocked ? (({8{block_first[0]}} & block_tag0) | ({8{block_first[1]}} & block_tag1)
-                                   | ({8{block_first[2]}} & block_tag2) | ({8{block_first[3]}} & block_tag3))
-                                : ret_tag;
-  wire [7:0] stop_remaining = blocked ? (({8{block_first[0]}} & block_remaining[7:0])
-                                         | ({8{block_first[1]}} & block_remaining[15:8])
-                                         | ({8{block_first[2]}} & block_remaining[23:16])
-                                         | ({8{block_first[3]}} & block_remaining[31:24]))
-                                      : remaining(ret_tag, next_tag);
+  wire [7:0] ret_position = position(ret_tag, oldest_tag);
+  wire [7:0] block_position = position(block_tag, oldest_tag);
+  wire       blocked = block_valid && (block_position < ret_position);
+  wire [7:0] stop_tag = blocked ? block_tag : ret_tag;
+  wire [7:0] stop_remaining = blocked ? remaining(block_tag, next_tag) : remaining(ret_tag, next_tag);
 
   // A blocked oldest tag stops retirement altogether
   wire       retire = ret_older && (stop_tag != oldest_tag);

@@ -1,7 +1,7 @@
-// A rebalance pass becomes pending when a link turns degraded and starts when no other pass runs. It loads
-// closed ranges from the link's range memory into flop entries, one read a cycle in tag order, and then requests
-// one move-out slot for each entry, holding back while four move-outs of the link are unanswered. Move-ends that
-// report moved MSDUs queue move-in requests, which are served lowest source link first.
+// A rebalance pass becomes pending when a link turns degraded and starts when no other pass runs and every move
+// of the last pass is answered. It loads closed ranges from the link's range memory into flop entries, one read a
+// cycle in tag order, and then requests one move-out slot for each entry. An entry stays until its move-in takes
+// T: its move-end turns it into a move-in request, and until then its tag holds back retirement on the link.
 module tse_rebalancer #(
   parameter REBALANCE_ENTRIES = 16
 ) (
@@ -39,33 +39,33 @@ module tse_rebalancer #(
 
   // move-ends in cycle t + 1
   input  wire [2:0]  me_valid,
-  input  wire [4:0]  me0_client,
-  input  wire [3:0]  me0_tid,
   input  wire [11:0] me0_first,
   input  wire [13:0] me0_count,
   input  wire [1:0]  me0_dest,
-  input  wire [4:0]  me1_client,
-  input  wire [3:0]  me1_tid,
   input  wire [11:0] me1_first,
   input  wire [13:0] me1_count,
   input  wire [1:0]  me1_dest,
-  input  wire [4:0]  me2_client,
-  input  wire [3:0]  me2_tid,
   input  wire [11:0] me2_first,
   input  wire [13:0] me2_count,
   input  wire [1:0]  me2_dest,
 
   // move-outs leaving S6, by source link
+  input  wire [2:0]  moveout_written,
   input  wire [2:0]  moveout_stayed,
+  input  wire [7:0]  moveout_s6_tag,
+
+  // retirement stop of each link
+  output wire [2:0]  block_valid,
+  output wire [7:0]  block_tag,
 
   // slot requests
   output wire        movein_request,
-  output reg  [4:0]  movein_client,
-  output reg  [3:0]  movein_tid,
-  output reg  [11:0] movein_first,
-  output reg  [11:0] movein_last,
-  output reg  [1:0]  movein_source,
-  output reg  [1:0]  movein_dest,
+  output wire [4:0]  movein_client,
+  output wire [3:0]  movein_tid,
+  output wire [11:0] movein_first,
+  output wire [11:0] movein_last,
+  output wire [1:0]  movein_source,
+  output wire [1:0]  movein_dest,
   input  wire        movein_taken,
   output reg         bubble_request,
   input  wire        bubble_taken,
@@ -85,6 +85,7 @@ module tse_rebalancer #(
 );
 
   localparam [5:0] ENTRIES = REBALANCE_ENTRIES;
+  localparam       INDEX_BITS = (REBALANCE_ENTRIES > 32) ? 6 : (REBALANCE_ENTRIES > 16) ? 5 : 4;
 
   // A tag is live when it lies in the window from the oldest tag up to, but not including, the next free tag
   function is_live;
@@ -123,6 +124,9 @@ module tse_rebalancer #(
   reg  [7:0] scan_tag;
   reg  [5:0] reads;
   reg  [5:0] filled;
+  reg  [5:0] issued;
+  reg  [5:0] resolved;
+  wire       moves_open;
   reg        read_wait;
   reg  [7:0] read_tag_q;
   reg  [1:0] refusals;
@@ -130,7 +134,7 @@ module tse_rebalancer #(
   reg  [7:0] load_mark1;
   reg  [7:0] load_mark2;
 
-  wire       activate = cfg_rebalance_enable && !pass_active && (pass_pending != 3'd0);
+  wire       activate = cfg_rebalance_enable && !pass_active && (pass_pending != 3'd0) && !moves_open;
   wire [1:0] first_pending = pass_pending[0] ? 2'd0 : (pass_pending[1] ? 2'd1 : 2'd2);
   wire [2:0] activate_mask = activate ? (3'd1 << first_pending) : 3'd0;
 
@@ -185,7 +189,8 @@ module tse_rebalancer #(
 
   // Issue phase
   wire       issue_cycle = pass_active && !loading;
-  wire       shift = moveout_taken;
+  wire       issue = moveout_taken;
+  wire       resolve = ((moveout_written | moveout_stayed) & pass_select) != 3'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -199,6 +204,8 @@ module tse_rebalancer #(
       scan_tag <= 8'd0;
       reads <= 6'd0;
       filled <= 6'd0;
+      issued <= 6'd0;
+      resolved <= 6'd0;
       read_wait <= 1'b0;
       read_tag_q <= 8'd0;
       refusals <= 2'd0;
@@ -216,6 +223,8 @@ module tse_rebalancer #(
         first_load <= 1'b1;
         reads <= 6'd0;
         filled <= 6'd0;
+        issued <= 6'd0;
+        resolved <= 6'd0;
         refusals <= 2'd0;
       end
 
@@ -250,13 +259,15 @@ module tse_rebalancer #(
       end
 
       // move-outs
-      if (shift) begin
-        filled <= filled - 6'd1;
-        if (filled == 6'd1) begin
+      if (issue) begin
+        issued <= issued + 6'd1;
+        if (issued + 6'd1 == filled) begin
           pass_active <= 1'b0;
           loading <= 1'b1;
         end
       end
+      if (resolve)
+        resolved <= resolved + 6'd1;
     end
   end
 
@@ -275,44 +286,94 @@ module tse_rebalancer #(
     end
   end
 
-  // Unanswered move-outs
-  // A move-out counts on its source link from the cycle after it takes T. It is answered when its move-in takes
-  // T, at the end of cycle t + 1 of a move-end that makes no move-in request, or at the end of its S5 cycle when
-  // the loop finds no destination. The loop result is only registered for S6, so the S5 answer is taken off the
-  // count during S6 and the register follows one cycle later.
-  wire [2:0] moveout_taken_links = moveout_taken ? pass_select : 3'd0;
-  wire [2:0] movein_taken_links;
-  wire [2:0] moveend_answered = me_valid & {(me2_count == 14'd0) || (me2_dest == 2'd3),
-                                            (me1_count == 14'd0) || (me1_dest == 2'd3),
-                                            (me0_count == 14'd0) || (me0_dest == 2'd3)};
-  wire [2:0] moveout_limit;
+  assign moveout_request = issue_cycle && ((pass_select & link_room) != 3'd0);
 
-  genvar link;
-  generate
-    for (link = 0; link < 3; link = link + 1) begin : outstanding
-      reg  [2:0] count;
-      wire [2:0] held = (moveout_stayed[link] && (count != 3'd0)) ? (count - 3'd1) : count;
-      wire [2:0] entered = held + {2'd0, moveout_taken_links[link]};
-      wire [2:0] moved_in = (movein_taken_links[link] && (entered != 3'd0)) ? (entered - 3'd1) : entered;
-      wire [2:0] ended = (moveend_answered[link] && (moved_in != 3'd0)) ? (moved_in - 3'd1) : moved_in;
+  // Move-end of the pass link
+  wire        answer_valid = (me_valid & pass_select) != 3'd0;
+  wire [11:0] answer_first = ({12{pass_select[0]}} & me0_first) | ({12{pass_select[1]}} & me1_first)
+                             | ({12{pass_select[2]}} & me2_first);
+  wire [13:0] answer_count = ({14{pass_select[0]}} & me0_count) | ({14{pass_select[1]}} & me1_count)
+                             | ({14{pass_select[2]}} & me2_count);
+  wire [1:0]  answer_dest = ({2{pass_select[0]}} & me0_dest) | ({2{pass_select[1]}} & me1_dest)
+                            | ({2{pass_select[2]}} & me2_dest);
+  wire [11:0] answer_last = answer_first + answer_count[11:0] - 12'd1;
+  // A move-end that names no link breaks the MAC rules and makes no request
+  wire        answer_moves = (answer_count != 14'd0) && (answer_dest != 2'd3);
 
-      always @(posedge clk) begin
-        if (!rst_n)
-          count <= 3'd0;
-        else
-          count <= ended;
-      end
+  // Entry states
+  // An entry is written from its move-out's S6 cycle to its move-end, and blocking over the same time unless its
+  // range was no longer live in the cycle after S6. Such a range has nothing left to move, so it must not block,
+  // even when its tag is allocated again. An entry holds a move-in request from its move-end until T.
+  reg  [REBALANCE_ENTRIES-1:0] written;
+  reg  [REBALANCE_ENTRIES-1:0] blocking;
+  reg  [REBALANCE_ENTRIES-1:0] movein;
+  reg                          fresh_valid;
+  reg  [INDEX_BITS-1:0]        fresh_index;
+  reg  [7:0]                   fresh_tag;
 
-      assign moveout_limit[link] = (held >= 3'd4);
+  wire [2:0] fresh_live_each = {is_live(fresh_tag, oldest_tag2, next_tag2, live_ranges2),
+                                is_live(fresh_tag, oldest_tag1, next_tag1, live_ranges1),
+                                is_live(fresh_tag, oldest_tag0, next_tag0, live_ranges0)};
+  wire       fresh_live = |(pass_select & fresh_live_each);
+  wire       written_s6 = (moveout_written & pass_select) != 3'd0;
+
+  reg  [REBALANCE_ENTRIES-1:0] answer_here;
+  reg  [REBALANCE_ENTRIES-1:0] written_here;
+  reg  [REBALANCE_ENTRIES-1:0] retired_here;
+  reg  [REBALANCE_ENTRIES-1:0] movein_head;
+  reg  [REBALANCE_ENTRIES-1:0] written_next;
+  reg  [REBALANCE_ENTRIES-1:0] blocking_next;
+  reg  [REBALANCE_ENTRIES-1:0] movein_next;
+  reg                          answer_seen;
+  reg                          movein_seen;
+  integer                      n;
+
+  always @* begin
+    answer_seen = 1'b0;
+    movein_seen = 1'b0;
+    for (n = 0; n < REBALANCE_ENTRIES; n = n + 1) begin
+      answer_here[n] = answer_valid && written[n] && !answer_seen;
+      answer_seen = answer_seen || written[n];
+      movein_head[n] = movein[n] && !movein_seen;
+      movein_seen = movein_seen || movein[n];
+      written_here[n] = written_s6 && (resolved[INDEX_BITS-1:0] == n[INDEX_BITS-1:0]);
+      retired_here[n] = fresh_valid && (fresh_index == n[INDEX_BITS-1:0]) && !fresh_live;
+      written_next[n] = (written[n] && !answer_here[n]) || written_here[n];
+      blocking_next[n] = (blocking[n] && !answer_here[n] && !retired_here[n]) || written_here[n];
+      movein_next[n] = (movein[n] && !(movein_taken && movein_head[n])) || (answer_here[n] && answer_moves);
     end
-  endgenerate
+  end
 
-  assign moveout_request = issue_cycle && ((pass_select & link_room & ~moveout_limit) != 3'd0);
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      written <= {REBALANCE_ENTRIES{1'b0}};
+      blocking <= {REBALANCE_ENTRIES{1'b0}};
+      movein <= {REBALANCE_ENTRIES{1'b0}};
+      fresh_valid <= 1'b0;
+    end else begin
+      written <= written_next;
+      blocking <= blocking_next;
+      movein <= movein_next;
+      fresh_valid <= written_s6;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (written_s6) begin
+      fresh_index <= resolved[INDEX_BITS-1:0];
+      fresh_tag <= moveout_s6_tag;
+    end
+  end
+
+  assign moves_open = (resolved != issued) || (written != {REBALANCE_ENTRIES{1'b0}})
+                      || (movein != {REBALANCE_ENTRIES{1'b0}});
 
   // Entries
-  // Entry 0 is the head. Loads fill the entries in order, and each move-out shifts them down by one.
+  // Loads fill the entries in order. A move-end replaces the entry's first sequence number with the first moved
+  // one, since the move-out has already taken the range's own.
   wire [39:0] load_entry = {read_tag_q, link_read_data};
   wire [40*REBALANCE_ENTRIES-1:0] entry_flat;
+  wire [14*REBALANCE_ENTRIES-1:0] moved_flat;
 
   genvar index;
   generate
@@ -321,138 +382,91 @@ module tse_rebalancer #(
       wire        entry_clk;
       wire        load_here = read_wait && (filled == POSITION);
       reg  [39:0] data;
+      reg  [13:0] moved;
 
       tse_clock_gate gate (
         .clk         (clk),
-        .enable      (load_here || shift),
+        .enable      (load_here || answer_here[index]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
-      if (index == REBALANCE_ENTRIES - 1) begin : last
-        always @(posedge entry_clk)
+      always @(posedge entry_clk) begin
+        if (load_here) begin
           data <= load_entry;
-      end else begin : inner
-        always @(posedge entry_clk)
-          data <= load_here ? load_entry : entry_flat[(index + 1) * 40 +: 40];
+        end else begin
+          data[20:9] <= answer_first;
+          moved <= {answer_dest, answer_last};
+        end
       end
 
       assign entry_flat[index * 40 +: 40] = data;
+      assign moved_flat[index * 14 +: 14] = moved;
     end
   endgenerate
 
-  // Head entry: tag, then the range record (count, first, tid, client)
-  assign moveout_tag = entry_flat[39:32];
-  assign moveout_count = entry_flat[31:21];
-  assign moveout_first = entry_flat[20:9];
-  assign moveout_tid = entry_flat[8:5];
-  assign moveout_client = entry_flat[4:0];
+  // Move-out of the next entry: tag, then the range record (count, first, tid, client)
+  wire [39:0] issue_entry = entry_flat[issued[INDEX_BITS-1:0] * 40 +: 40];
+
+  assign moveout_tag = issue_entry[39:32];
+  assign moveout_count = issue_entry[31:21];
+  assign moveout_first = issue_entry[20:9];
+  assign moveout_tid = issue_entry[8:5];
+  assign moveout_client = issue_entry[4:0];
   assign moveout_source = pass_link;
 
-  // Move-in request buffers
-  wire [2:0]  movein_pending;
-  wire [4:0]  head_client0;
-  wire [4:0]  head_client1;
-  wire [4:0]  head_client2;
-  wire [3:0]  head_tid0;
-  wire [3:0]  head_tid1;
-  wire [3:0]  head_tid2;
-  wire [11:0] head_first0;
-  wire [11:0] head_first1;
-  wire [11:0] head_first2;
-  wire [11:0] head_last0;
-  wire [11:0] head_last1;
-  wire [11:0] head_last2;
-  wire [1:0]  head_dest0;
-  wire [1:0]  head_dest1;
-  wire [1:0]  head_dest2;
-  // A move-in waits while its destination queue could not admit it at S1 in the next cycle
-  wire [2:0]  movein_ready = movein_pending & {has_room(head_dest2), has_room(head_dest1), has_room(head_dest0)};
-  wire [1:0]  movein_select = movein_ready[0] ? 2'd0 : (movein_ready[1] ? 2'd1 : 2'd2);
-
-  assign movein_taken_links = movein_taken ? (3'd1 << movein_select) : 3'd0;
-
-  tse_movein_buffer movein0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .me_valid    (me_valid[0]),
-    .me_client   (me0_client),
-    .me_tid      (me0_tid),
-    .me_first    (me0_first),
-    .me_count    (me0_count),
-    .me_dest     (me0_dest),
-    .request     (movein_pending[0]),
-    .head_client (head_client0),
-    .head_tid    (head_tid0),
-    .head_first  (head_first0),
-    .head_last   (head_last0),
-    .head_dest   (head_dest0),
-    .taken       (movein_taken_links[0])
-  );
-
-  tse_movein_buffer movein1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .me_valid    (me_valid[1]),
-    .me_client   (me1_client),
-    .me_tid      (me1_tid),
-    .me_first    (me1_first),
-    .me_count    (me1_count),
-    .me_dest     (me1_dest),
-    .request     (movein_pending[1]),
-    .head_client (head_client1),
-    .head_tid    (head_tid1),
-    .head_first  (head_first1),
-    .head_last   (head_last1),
-    .head_dest   (head_dest1),
-    .taken       (movein_taken_links[1])
-  );
-
-  tse_movein_buffer movein2 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .me_valid    (me_valid[2]),
-    .me_client   (me2_client),
-    .me_tid      (me2_tid),
-    .me_first    (me2_first),
-    .me_count    (me2_count),
-    .me_dest     (me2_dest),
-    .request     (movein_pending[2]),
-    .head_client (head_client2),
-    .head_tid    (head_tid2),
-    .head_first  (head_first2),
-    .head_last   (head_last2),
-    .head_dest   (head_dest2),
-    .taken       (movein_taken_links[2])
-  );
-
-  assign movein_request = (movein_ready != 3'd0);
+  // Retirement stop
+  // The blocking entries are live and in tag order, so the first of them is the oldest. The pick is registered
+  // from the next state, so a move-out blocks from the cycle after its S6 cycle.
+  reg        stop_valid;
+  reg  [7:0] stop_tag;
+  reg  [7:0] stop_pick;
+  reg        stop_seen;
 
   always @* begin
-    movein_source = movein_select;
-    case (movein_select)
-      2'd0: begin
-        movein_client = head_client0;
-        movein_tid = head_tid0;
-        movein_first = head_first0;
-        movein_last = head_last0;
-        movein_dest = head_dest0;
-      end
-      2'd1: begin
-        movein_client = head_client1;
-        movein_tid = head_tid1;
-        movein_first = head_first1;
-        movein_last = head_last1;
-        movein_dest = head_dest1;
-      end
-      default: begin
-        movein_client = head_client2;
-        movein_tid = head_tid2;
-        movein_first = head_first2;
-        movein_last = head_last2;
-        movein_dest = head_dest2;
-      end
-    endcase
+    stop_pick = 8'd0;
+    stop_seen = 1'b0;
+    for (n = 0; n < REBALANCE_ENTRIES; n = n + 1) begin
+      if (blocking_next[n] && !stop_seen)
+        stop_pick = entry_flat[n * 40 + 32 +: 8];
+      stop_seen = stop_seen || blocking_next[n];
+    end
   end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      stop_valid <= 1'b0;
+    else
+      stop_valid <= stop_seen;
+  end
+
+  always @(posedge clk)
+    stop_tag <= stop_pick;
+
+  assign block_valid = stop_valid ? pass_select : 3'd0;
+  assign block_tag = stop_tag;
+
+  // Move-in request of the first answered entry
+  reg  [39:0] movein_entry;
+  reg  [13:0] movein_moved;
+
+  always @* begin
+    movein_entry = 40'd0;
+    movein_moved = 14'd0;
+    for (n = 0; n < REBALANCE_ENTRIES; n = n + 1) begin
+      movein_entry = movein_entry | ({40{movein_head[n]}} & entry_flat[n * 40 +: 40]);
+      movein_moved = movein_moved | ({14{movein_head[n]}} & moved_flat[n * 14 +: 14]);
+    end
+  end
+
+  assign movein_client = movein_entry[4:0];
+  assign movein_tid = movein_entry[8:5];
+  assign movein_first = movein_entry[20:9];
+  assign movein_last = movein_moved[11:0];
+  assign movein_dest = movein_moved[13:12];
+  assign movein_source = pass_link;
+
+  // A move-in waits while its destination queue could not admit it at S1 in the next cycle
+  assign movein_request = (movein != {REBALANCE_ENTRIES{1'b0}}) && has_room(movein_dest);
 
 endmodule

@@ -3,9 +3,9 @@
 // A completion taken in cycle t is decoded in t+1, where it drives the retire and move-end outputs, forms
 // its delay sample and meets the fence. Its apb sample is divided out by t+9 while the rest waits in a delay
 // line. The word is read from copy B in t+8, averaged in t+9 with forwarding from the three updates still in
-// flight, given its new eff in t+10 and written to both copies at the end of t+11. A moved completion takes
-// eff from the same forwarded word, and its charge is multiplied out in t+10 and t+11 to drain the loop in
-// t+13.
+// flight, given its new eff in t+10 and written to both copies at the end of t+11. Every delivered, failed or
+// moved completion takes eff from the same forwarded word before its own update, and its charge is multiplied
+// out in t+10 and t+11 to drain the loop in t+13.
 module tse_stats (
   input             clk,
   input             rst_n_core,
@@ -125,9 +125,9 @@ module tse_stats (
   wire        writer = delivered | failed;
   wire [17:0] delay_sample = now - stamp;
 
-  // Delay line, t+2 to t+9
+  // Delay line, t+2 to t+9, with the destination of a moved completion in the airtime field's low bits
   localparam FLAG_BITS = 5;
-  localparam DATA_BITS = 38;
+  localparam DATA_BITS = 27;
 
   reg [8*FLAG_BITS-1:0] flag_line;
   reg [8*DATA_BITS-1:0] data_line;
@@ -137,7 +137,7 @@ module tse_stats (
       flag_line <= {8*FLAG_BITS{1'b0}};
     else
       flag_line <= {flag_line[7*FLAG_BITS-1:0], moved, apb_fold, delay_fold, failed, writer};
-    data_line <= {data_line[7*DATA_BITS-1:0], airtime, delay_sample, client, access_category};
+    data_line <= {data_line[7*DATA_BITS-1:0], airtime[1:0], delay_sample, client, access_category};
   end
 
   wire [15:0] apb_sample;
@@ -246,7 +246,7 @@ module tse_stats (
   wire        e_apb_fold = e_flags[3];
   wire        e_moved = e_flags[4];
   wire [17:0] e_sample = e_data[24:7];
-  wire [12:0] e_airtime = e_data[37:25];
+  wire [1:0]  e_dest = e_data[26:25];
 
   wire [17:0] delay_average;
   wire [15:0] apb_average;
@@ -286,7 +286,7 @@ module tse_stats (
   reg        f_delay_fold;
   reg        f_moved;
   reg [17:0] f_sample;
-  reg [12:0] f_airtime;
+  reg [1:0]  f_dest;
   reg [13:0] f_bytes;
   reg [15:0] f_charge_eff;
 
@@ -306,7 +306,7 @@ module tse_stats (
     f_apb <= e_apb_fold ? apb_average : source_apb;
     f_loss <= e_writer ? loss_average : source_loss;
     f_sample <= e_sample;
-    f_airtime <= e_airtime;
+    f_dest <= e_dest;
     f_bytes <= e_bytes;
     f_charge_eff <= source_eff;
   end
@@ -352,7 +352,7 @@ module tse_stats (
     end
   end
 
-  // Moved charge, t+10 and t+11
+  // Charge to drain, t+10 and t+11
   wire [17:0] w_charge;
 
   tse_charge_multiply charge_multiply (
@@ -363,7 +363,7 @@ module tse_stats (
   );
 
   reg        w_moved;
-  reg [12:0] w_airtime;
+  reg [1:0]  w_dest;
 
   always @(posedge clk) begin
     if (!rst_n_core) begin
@@ -375,7 +375,7 @@ module tse_stats (
     end
     w_addr <= f_addr;
     w_word <= {f_eff, f_loss, f_apb, f_delay};
-    w_airtime <= f_airtime;
+    w_dest <= f_dest;
   end
 
   // Write in t+11, drain out in t+12
@@ -387,8 +387,8 @@ module tse_stats (
       drain_own <= w_writer | w_moved;
       drain_moved <= w_moved;
     end
-    drain_dest <= w_airtime[1:0];
-    drain_amount <= w_moved ? w_charge : {5'd0, w_airtime};
+    drain_dest <= w_dest;
+    drain_amount <= w_charge;
     h_word <= w_word;
   end
 

@@ -186,7 +186,7 @@ module tse_steer (
   end
 
   // Time
-  wire [31:0] tsf_gray;
+  wire [21:0] tsf_gray;
   wire        tsf_reset_state;
   wire [17:0] now;
   wire        tsf_seen;

@@ -3,11 +3,13 @@
 // The reset state is set while the synchronized TSF reset is asserted. The count clears one cycle after the
 // state is set and counts again from the edge after it clears. The Gray register is loaded from the next
 // count at the same edge as the count, so the two always agree and the core sees one bit change at a time.
+// The count is 22 bits, the fewest that now uses. It wraps at 2^22 ticks, which scale to exactly 5 * 2^18
+// units of now, so now runs on through the wrap and the Gray code still changes one bit there.
 module tse_tsf (
   input             tsf_clk,
   input             tsf_rst_n,
   input             test_mode,
-  output reg [31:0] tsf_gray,
+  output reg [21:0] tsf_gray,
   output reg        tsf_reset_state
 );
 
@@ -20,13 +22,13 @@ module tse_tsf (
     .sync_rst_n (tsf_rst_n_sync)
   );
 
-  reg  [31:0] count;
-  wire [31:0] count_next = tsf_reset_state ? 32'd0 : count + 32'd1;
+  reg  [21:0] count;
+  wire [21:0] count_next = tsf_reset_state ? 22'd0 : count + 22'd1;
 
   always @(posedge tsf_clk) begin
     tsf_reset_state <= ~tsf_rst_n_sync;
     count <= count_next;
-    tsf_gray <= count_next ^ {1'b0, count_next[31:1]};
+    tsf_gray <= count_next ^ {1'b0, count_next[21:1]};
   end
 
 endmodule
