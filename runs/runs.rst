@@ -68,9 +68,42 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 78,196
      - 10,076
+   * - E1
+     - 4f600bf on R2's routed database
+     - ECO stage, fill, sign-off slack and electrical
+     - +18.6 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - 0 markers; DRC not run
+     - 78,197
+     - not recorded
+   * - C1
+     - e60bc17 on R2's placement
+     - clock tree, global route (first version)
+     - −3.4
+     - −8.1
+     - +5.0
+     - 0
+     - not run
+     - 74,057 after the tree
+     - not recorded
+   * - P4
+     - working tree of fc21fa9
+     - placement
+     - +2.1
+     - 0
+     - +19.0
+     - 0
+     - not run
+     - 70,192
+     - 9,125
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
 the DR-9 margin), ``r1_first_route.rst`` (first pass to GDS and sign-off; grid, hold and configuration fixes), ``r2_release.rst`` (clean build to GDS and
 sign-off of the base revision). ``signoff.csv`` holds R2's main figures, written by ``signoff run --record``, and
-``layout.png`` is R2's routed layout.
+``layout.png`` is R2's routed layout. ``e1_eco_trial.rst`` is the first run of the routed-database ECO stage and
+``c1_scan_clock_trial.rst`` the first run of the chains ordered by clock leaf with sized macro clock buffers, both on
+R2's databases. P4 placed the RTL of the second freeze in a scratch build to check the loop's margin after each
+sign became a kept module: 152.9 ps at SS from ``flow/loop_slack.tcl`` (P3: 155.0 ps).
