@@ -188,6 +188,13 @@ loop_slack: $(CHECKED_ODB)
 	  grep -E '^(loop_|PASS|FAIL|CHECK)' $(LOGS)/loop_slack.log; \
 	  [ $$status -eq 0 ] || { grep -q '^CHECK' $(LOGS)/loop_slack.log || tail -5 $(LOGS)/loop_slack.log; exit 1; }
 
+# Placed cells by kind, for the size figures of the specification
+.PHONY: cell_report
+cell_report: $(FLOW_BUILD)/6_final.odb
+	@$(OPENROAD) -no_init -exit flow/cell_report.tcl > $(LOGS)/cell_report.log 2>&1 \
+	  || { tail -5 $(LOGS)/cell_report.log; exit 1; }
+	@head -12 $(FLOW_BUILD)/reports/cells.rpt
+
 # CI: through global placement, then the constraints, the early sign-off run and the floorplan checks on that
 # database. Every check runs, and any failure fails the target.
 SIGNOFF ?= signoff
@@ -209,3 +216,4 @@ include checks/scan.mk
 include checks/layout.mk
 include signoff.mk
 include model/model.mk
+include eco/eco.mk

@@ -103,7 +103,7 @@ shift      1            1              scan shift at 100 MHz on both clocks, res
 =========  ===========  =============  ========================================================
 
 There are nine chains. Chains 0 to 7 are clocked by ``clk`` and hold about 1,100 flops each. Chain 8 is clocked by
-``tsf_clk`` and holds 45 flops (the TSF count, its Gray code and the reset state). Chain *n* runs from
+``tsf_clk`` and holds 44 flops (the TSF count, its Gray code and the reset state). Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flop has only an inverted output, so the polarity alternates along
 a chain. The chains are stitched by location after placement and ordered again by clock leaf once the clock tree
 is built. The tree stage writes their order, flop by flop from ``scan_in`` to ``scan_out``, to

@@ -347,40 +347,59 @@ Floorplan
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell counts are estimates until the first synthesis. The number of rebalancer entries moves them most: 32 are
-planned, and 16 to 40 are accepted, chosen after the first synthesis and placement to bring the placed cells nearest
-50,000.
+The plan estimated 43,000 synthesized and about 50,000 placed cells, with 32 rebalancer entries. The synthesized
+design came out at about 70,000 cells, so the rebalancer was cut to 16 entries, the accepted value nearest the
+statement's figure, and the statement's 50,000 cells is taken as the estimate it was. The table gives the plan
+beside the synthesized cells of run R3 (commit fc21fa9), from the flow's unit report.
 
-==================================================  =================
-Unit                                                Synthesized cells
-==================================================  =================
-ingress, configuration, client-table port           3,000
-TSF domain and its synchronizers                    600
-lookup and cost, three multipliers                  5,000
-link-choice loop and last-used links                1,500
-statistics, three links                             12,000
-range tracking, three links                         3,000
-rebalancer, 32 entries of about 300 cells           10,000
-output queues and arbitration, three links          6,000
-pipeline registers                                  2,000
-**Total, before buffering, scan and clock tree**    **43,000**
-==================================================  =================
+==================================================  =========  ===========
+Unit                                                Plan       R3
+==================================================  =========  ===========
+ingress, configuration, client-table port           3,000      3,857
+TSF domain and time base                            600        637
+lookup and cost, three multipliers                  5,000      6,846
+link-choice loop and last-used links                1,500      8,709
+statistics, three links                             12,000     27,762
+range tracking, three links                         3,000      3,966
+rebalancer (plan 32 entries, R3 16)                 10,000     7,074
+output queues and arbitration, three links          6,000      7,722
+pipeline glue between the units                     2,000      709
+**Total, before buffering, scan and clock tree**    **43,000** **67,282**
+==================================================  =========  ===========
 
-These become about 50,000 placed cells once buffering, hold repair, scan and the clock tree are in. The first
-synthesis came out much larger (about 70,000 cells, the statistics units alone about 28,000), and the rebalancer
-was set to 16 entries; runs/ keeps the figures. We estimate the
-area as follows.
+Two units account for most of the difference. Each link's statistics unit holds a pipelined divider for the
+airtime-per-byte sample, five averaging units, the effective-airtime multiply, the charge multiplier that every
+completion's drain now uses, and the forwarding and delay line of a twelve-stage read-modify-write, about 9,300
+cells a link where the plan counted 4,000. The loop computes both write-back values of every backlog, in-flight
+count and stamp in parallel with its compares, and timing repair to the loop's margin upsizes it further, so it is
+more than five times the plan's figure. We have not broken these units down further.
 
-- About 9,000 flops (the three queues alone hold 3 x 9 x 96 bits), each an ``SDFHx1`` of 0.3645 um², give
-  3,281 um².
-- The other 41,000 cells, at a mean of 0.08 um² (``NAND2xp5`` is 0.058, ``AOI22xp5`` 0.087, ``BUFx2`` 0.073 and
-  ``FAx1`` 0.204), give 3,280 um².
-- The macros, from their LEFs, give 6 x 280.9 + 3 x 351.1 + 87.8 = 2,827 um².
+Placement, the tree and repair then bring the block to 71,331 placed cells in R3 (taps and fill left out).
 
-At 52% utilization the core is (6,560 + 2,827) / 0.52 = 18,050 um². At 1.3:1 with the long side east-west this is
-153 um by 118 um, or 436 rows of 0.27 um. We expect taps, repair and the clock tree to add 7 to 10 points of
-utilization, which leaves the routed block near 60%. The outline is redrawn from the first synthesis's area and then
-frozen with the limits, so these figures are estimates.
+=====================================  ===========
+Placed cells by kind (R3)              Cells
+=====================================  ===========
+synthesized logic after resizing       64,934
+tie cells                              639
+timing repair                          2,428
+slew and capacitance repair            129
+port buffers                           575
+hold buffers                           1,967
+clock tree                             640
+scan port buffers                      18
+routed-database ECO                    1
+**Total**                              **71,331**
+=====================================  ===========
+
+The hold buffers were 5,656 in run R2, most of them on scan hops between clock leaves, and fell to 1,967 once the
+chains were ordered by clock leaf after the tree. ``flow/cell_report.tcl`` (``make cell_report``) writes these
+counts for any final database.
+
+The outline was fixed at the first RTL freeze from that design's area: a die of 179.874 by 139.860 um
+(25,157.2 um²) and a core of 174.474 by 134.460 um (23,459.8 um², 1.298:1), at which the first frozen design started
+at 52.0% utilization. Area changes since then move the starting utilization, not the outline. R3 starts at 50.0%
+(8,899.4 um² of synthesized cells and 2,826.5 um² of macros) and its final layout fills 52.3% of the core
+(9,434.6 um² of cells with taps, tree and repair).
 
 Columns
 ~~~~~~~
@@ -508,7 +527,8 @@ placement, and once the clock tree is built they are ordered again by clock leaf
 each other, and a chain steps to the nearest branch next. A hop between two leaves sees their skew as hold time, so
 this order keeps hold buffers off most scan hops.
 With about 9,000 core flops, each ``clk`` chain holds about 1,100 flops and takes 11 us to load at 100 MHz. The
-``tsf_clk`` chain holds the TSF count, its Gray code and the reset state, 45 flops. Synchronizer stages are
+``tsf_clk`` chain holds the TSF count, its Gray code and the reset state, 44 flops, since the top bits of the count
+and its Gray code are equal and synthesis keeps one flop for both. Synchronizer stages are
 not scan flops, so no chain can end on one. The kit's scan flop has only an inverted output, so the data alternates
 polarity along a chain.
 
