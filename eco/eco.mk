@@ -1,0 +1,115 @@
+# Hysteresis revision: the base sources patched in a copy, and the bench on them under the sign-off command
+
+HYST_BUILD ?= build/hyst
+HYST_SRC = $(HYST_BUILD)/src
+HYST_PATCHES = eco/hysteresis_rtl.patch eco/hysteresis_model.patch eco/hysteresis_bench.patch
+HYST_CORES ?= 2
+
+.PHONY: hyst_sources hyst_bench hyst_synth hyst_cells
+
+# A reject or a hunk that needs fuzz fails the target
+hyst_sources:
+	rm -rf $(HYST_SRC)
+	mkdir -p $(HYST_SRC)
+	cp -r rtl model tb design.json $(HYST_SRC)/
+	for file in $(HYST_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(HYST_SRC) -i $(abspath $$file) || exit 1; \
+	done
+	sed 's/^module tse_model /module tse_base_model /' model/tse_model.sv > $(HYST_SRC)/model/tse_base_model.sv
+	$(PYTHON) -c 'import json; \
+	  design = json.load(open("$(HYST_SRC)/design.json")); \
+	  prefix = lambda files: ["$(HYST_SRC)/" + name for name in files]; \
+	  design["files"] = prefix(design["files"]); \
+	  design["model"] = prefix([design["model"]])[0]; \
+	  design["bench"]["files"] = prefix(design["bench"]["files"]); \
+	  design["bench"]["inc"] = prefix(design["bench"]["inc"]); \
+	  json.dump(design, open("$(HYST_BUILD)/design.json", "w"), indent=2)'
+
+# The base configuration with the patched design, for the design and bench checks only
+hyst_bench: hyst_sources
+	sed 's|^design = .*|design = "$(HYST_BUILD)/design.json"|' signoff/tse.toml > $(HYST_BUILD)/tse_hyst.toml
+	@$(SIGNOFF) run $(HYST_BUILD)/tse_hyst.toml --only design,bench -j $(HYST_CORES) --out $(HYST_BUILD)/signoff \
+	  > $(HYST_BUILD)/bench.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SIGNOFF)|^figures' $(HYST_BUILD)/bench.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SIGNOFF PARTIAL' $(HYST_BUILD)/bench.log; then exit 1; fi
+
+# Synthesis of the patched RTL by the base flow, for its cell count
+HYST_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(name for name in json.load(open("$(HYST_BUILD)/design.json"))["files"] if "/models/" not in name))')
+
+hyst_synth: hyst_sources
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(HYST_BUILD)/flow RTL_FILES="$(HYST_RTL)"
+
+# Cells by unit, base against patched
+hyst_cells: hyst_synth synth
+	@awk 'FNR == 1 { next } FNR == NR { base[$$1] = $$3; next } \
+	  { printf "%-24s %8d %8d %+6d\n", $$1, base[$$1], $$3, $$3 - base[$$1]; total += $$3 - base[$$1] } \
+	  END { printf "%-24s %8s %8s %+6d\n", "total", "", "", total }' \
+	  $(FLOW_BUILD)/reports/synth_units.rpt $(HYST_BUILD)/flow/reports/synth_units.rpt
+
+# ECO of the revision on the base's routed database
+# The stages below read the base's databases and netlist as files and never remake them, so they are named in the
+# recipes and not as prerequisites. The base's own ECO and final stages then run in the revision's folder.
+HYST_FLOW = $(HYST_BUILD)/flow
+HYST_START ?= $(FLOW_BUILD)/6_eco.odb
+HYST_BASE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+HYST_BASE_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
+HYST_LIBERTY = $(shell echo 'source flow/settings.tcl; source flow/kit.tcl; foreach file [kit_liberty SS] { \
+  foreach vt $$synth_vt { if {[string match *_[kit_vt_name $$vt]_* $$file] && ![string match *SEQ* $$file]} { puts $$file } } }' | tclsh)
+HYST_DONT_USE = $(shell echo 'source flow/settings.tcl; puts $$flow_dont_use' | tclsh)
+
+.PHONY: hyst_patch hyst_route hyst_eco hyst_final hyst_scan hyst_macros hyst_macros_broken hyst_signoff hyst_loop_slack
+
+hyst_patch:
+	@test -f $(HYST_BASE_NETLIST) && test -f $(HYST_FLOW)/1_synth.v || { echo "hyst_patch: run synth and hyst_synth first"; exit 1; }
+	$(PYTHON) eco/hysteresis_patch.py --base $(HYST_BASE_NETLIST) --patched $(HYST_FLOW)/1_synth.v \
+	  --liberty $(HYST_LIBERTY) --dont-use $(foreach cell,$(HYST_DONT_USE),'$(cell)') --out $(HYST_FLOW)/hysteresis_patch.tcl
+
+hyst_route: hyst_patch
+	@test -f $(HYST_START) || { echo "hyst_route: $(HYST_START) does not exist"; exit 1; }
+	@mkdir -p $(HYST_FLOW)/logs
+	FLOW_BUILD=$(HYST_FLOW) HYST_START=$(HYST_START) HYST_CHAINS=$(HYST_BASE_CHAINS) \
+	  $(OPENROAD) -no_init -exit eco/hysteresis.tcl > $(HYST_FLOW)/logs/6_hysteresis.log 2>&1 \
+	  || { tail -20 $(HYST_FLOW)/logs/6_hysteresis.log; exit 1; }
+	@cat $(HYST_FLOW)/reports/hysteresis.rpt
+
+# The base's timing ECO and fill on the revision's routed database
+hyst_eco:
+	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/eco.tcl > $(HYST_FLOW)/logs/6_eco.log 2>&1 \
+	  || { tail -20 $(HYST_FLOW)/logs/6_eco.log; exit 1; }
+
+hyst_final:
+	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/final.tcl > $(HYST_FLOW)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(HYST_FLOW)/logs/6_final.log; exit 1; }
+	$(MAKE) --no-print-directory FLOW_BUILD=$(HYST_FLOW) $(HYST_FLOW)/6_final.gds -o $(HYST_FLOW)/6_final.odb
+
+# Scan shift through the revision's chains
+HYST_NETLIST ?= $(HYST_FLOW)/6_final.v
+hyst_scan:
+	$(MAKE) --no-print-directory scan_shift FLOW_BUILD=$(HYST_FLOW) SCAN_NETLIST=$(HYST_NETLIST) \
+	  SCAN_CHAINS=$(HYST_FLOW)/reports/scan_chains.txt
+
+# Every macro in the base's place and orientation, and the check seen to fail on a macro shifted by 1 nm
+HYST_ODB ?= $(HYST_FLOW)/6_final.odb
+hyst_macros:
+	@HYST_BASE_ODB=$(HYST_START) HYST_ODB=$(HYST_ODB) $(OPENROAD) -no_init -exit eco/check_macros.tcl \
+	  > $(HYST_FLOW)/logs/check_macros.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(HYST_FLOW)/logs/check_macros.log; exit $$status
+
+hyst_macros_broken:
+	@HYST_BASE_ODB=$(HYST_START) HYST_ODB=$(HYST_ODB) HYST_SHIFT_MACRO=1 $(OPENROAD) -no_init -exit \
+	  eco/check_macros.tcl > $(HYST_FLOW)/logs/check_macros_broken.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_macros)' $(HYST_FLOW)/logs/check_macros_broken.log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ]; then echo "FAIL hyst_macros_broken: the shifted macro passed"; exit 1; fi; \
+	  echo "PASS hyst_macros_broken: the check fails on the shifted macro"
+
+# Sign-off of the revision against the base's routed database
+HYST_SIGNOFF_ONLY ?= frozen,equiv
+hyst_signoff:
+	$(SIGNOFF) run signoff/tse_hyst.toml --only $(HYST_SIGNOFF_ONLY) -j $(HYST_CORES) --out $(HYST_BUILD)/signoff_run
+
+# Loop slack of the revision at SS through a SPEF. The base's loop_slack target would remake its database, so the
+# script runs here on the named file alone.
+hyst_loop_slack:
+	@FLOW_BUILD=$(HYST_FLOW) FLOW_ODB=$(HYST_ODB) $(OPENROAD) -no_init -exit flow/loop_slack.tcl \
+	  > $(HYST_FLOW)/logs/loop_slack.log 2>&1; status=$$?; \
+	  grep -E '^(loop_|PASS|FAIL|CHECK)' $(HYST_FLOW)/logs/loop_slack.log; exit $$status
