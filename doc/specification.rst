@@ -600,33 +600,23 @@ on link 1. At a margin of 40 the two tie and link 0, the lower link, takes it.
 
 The change sits inside the loop's compare. Each pairwise compare i < j gains a fifth operand, plus the margin when
 link i is held and minus the margin when link j is held, in a third carry-save level behind the kept sum and carry
-nets. Minus the margin is its complement, with the +1 in the free low bit of the new carry vector. Bit 0 of the
-level meets the constant low carry bit and takes two gates, and bits 1 to 20 are kit full adders (``FAx1``) behind
-a wrapper, so that the level stays one cell a bit through synthesis. The held flags come from registers (the
-last-used link is read at S4 and forwarded from the loop's previous choice, and the degraded flags are registers),
-and the margin enters the last of the three levels, so its gating is off the critical path. The new level costs
-94 ps in LVT or 75 ps in SLVT by the budget above, and the base loop keeps 150 ps at SS for it.
+nets. Minus the margin is its complement, with the +1 in the free low bit of the new carry vector. The level is
+made of kit cells named in the patched RTL, one ``FAx1`` a bit for all 21 bits of the three compares and one
+``AO22x1`` a bit for the margin gating, so that it stays one cell a bit through synthesis and the ECO copies it as
+written. The full adders' outputs are inverted, so the level holds the difference minus one and each sign module
+then gives the pair's lower flag directly, which removes the base's three inverters. The held flags come from
+registers (the last-used link is read at S4 and forwarded from the loop's previous choice, and the degraded flags
+are registers). The new level was budgeted at 94 ps in LVT or 75 ps in SLVT, and the base loop keeps 150 ps at SS
+for it. The first trial of the ECO on the base's tree database missed that budget: each held flag drives 44 gating
+cells, and the path from ``s5_last_used`` through that flag and a full adder read −103.6 ps of loop slack at SS on
+placement estimates. That is open.
 
 The ECO is a script on the routed base. SRAM placement, pins and the clock tree stay frozen. It adds at most 150
 cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. The ECO places
 the new level between each compare's kept sum and carry nets and its carry tree, so the base netlist's carry trees
-must read those nets alone. Counted that way, the patch is about 136 cells, which leaves about 14 for hold
-buffers. The result is proved equivalent to the patched RTL and signed off to the same targets.
+must read those nets alone, and since the second freeze each sign is a kept module fed only by them. The first
+trial of the ECO added 145 cells and removed 3.
 
-====================================================================  =====
-Part                                                                  Cells
-====================================================================  =====
-full adders, bits 1 to 20 of the three compares                       60
-bit 0 of the three compares                                           6
-margin gating, bits 0 to 7 of the three compares                      24
-margin in true polarity (the scan flop has only an inverted output)   8
-held flags                                                            3
-margin register: 8 flops, next state, address decode, read-back       35
-**Total**                                                             **136**
-====================================================================  =====
-
-Synthesis by the base flow gives other figures, because it maps the whole module again (``make hyst_cells``,
-against base commit 7bc19a9). The compare falls from 1064 to 756 cells, since the full adders keep the mapper from
-merging the compressor into the carry trees, the configuration registers grow from 953 to 1019 cells and the rest
-of the loop by 3. Units that the patch does not touch move by up to 120 cells, because their mapping depends on
-the order in which the design is read.
+Synthesis of the patched RTL by the base flow maps the whole design again, so the counts of units that the
+patch does not touch move by up to 120 cells with the order in which the design is read. ``make hyst_cells``
+compares the two syntheses by module.

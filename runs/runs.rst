@@ -98,12 +98,33 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - not run
      - 70,192
      - 9,125
+   * - R3
+     - fc21fa9
+     - GDS, sign-off in both modes
+     - +18.1 (sign-off)
+     - 0
+     - +0.9 (sign-off, SS)
+     - 0
+     - 0
+     - 71,331
+     - 9,331
+   * - H1
+     - 89d83dd on R3's databases
+     - hysteresis ECO to detailed route (script stopped in its report)
+     - loop −103.6 (estimates)
+     - not run
+     - not run
+     - 0
+     - 0 markers; DRC not run
+     - 145 added, 3 removed
+     - not recorded
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
 the DR-9 margin), ``r1_first_route.rst`` (first pass to GDS and sign-off; grid, hold and configuration fixes), ``r2_release.rst`` (clean build to GDS and
-sign-off of the base revision). ``signoff.csv`` holds R2's main figures, written by ``signoff run --record``, and
-``layout.png`` is R2's routed layout. ``e1_eco_trial.rst`` is the first run of the routed-database ECO stage and
+sign-off of the base revision). ``signoff.csv`` holds R3's main figures, written by ``signoff run --record``, and
+``layout.png`` is R3's routed layout. ``e1_eco_trial.rst`` is the first run of the routed-database ECO stage and
 ``c1_scan_clock_trial.rst`` the first run of the chains ordered by clock leaf with sized macro clock buffers, both on
 R2's databases. P4 placed the RTL of the second freeze in a scratch build to check the loop's margin after each
-sign became a kept module: 152.9 ps at SS from ``flow/loop_slack.tcl`` (P3: 155.0 ps).
+sign became a kept module: 152.9 ps at SS from ``flow/loop_slack.tcl`` (P3: 155.0 ps). ``r3_release.rst`` is the
+clean build of the second freeze and ``h1_hysteresis_trial.rst`` the first trials of the hysteresis ECO.

@@ -437,6 +437,7 @@ module tse_tb;
   longint backlog_worst;
   longint trigger_cyc [LINKS];
   int pass_moveouts [LINKS];
+  longint last_moveout_cyc [LINKS];
   longint moveend_cycles [LINKS][64];
   int pass_moveends [LINKS];
   int moveouts_by_client [32];
@@ -1181,8 +1182,10 @@ module tse_tb;
     if (range_moved[k][tag]) n_moved_again++;
     if (trigger_cyc[k] >= 0) begin
       longint since;
-      since = (pass_moveouts[k] < 4) ? trigger_cyc[k] : moveend_cycles[k][(pass_moveouts[k] - 4) % 64];
+      // Every move-out of a pass may be unanswered, so each can leave once the one before it has
+      since = (pass_moveouts[k] == 0) ? trigger_cyc[k] : last_moveout_cyc[k];
       if (asg_valid_since[k] - since > moveout_worst) moveout_worst = asg_valid_since[k] - since;
+      last_moveout_cyc[k] = asg_valid_since[k];
       pass_moveouts[k]++;
     end
 

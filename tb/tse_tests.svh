@@ -338,10 +338,10 @@
     poll_period = 12;
     step(400);
 
-    // First pass: link 0. At most four move-outs are unanswered, and a move-end comes only after every
-    // record ahead of its move-out, so only the first four find unsent MSDUs.
+    // First pass: link 0. Every move-out of the pass may be unanswered, and a move-end comes only after
+    // every record ahead of its move-out, so the pass is judged once all eleven are answered.
     degrade_link(0);
-    while (pass_moveouts[0] < 11 && cyc - trigger_cyc[0] < 20000) step(10);
+    while (pass_moveends[0] < 11 && cyc - trigger_cyc[0] < 20000) step(10);
     step(200);
     $display("pass on link 0: %0d move-outs, %0d MSDUs moved, %0d onto an open range, worst move-out %0d, worst move-in %0d",
              n_moveouts, n_moved_msdus, n_onto_open, moveout_worst, movein_worst);
