@@ -273,7 +273,8 @@ and MC-2 from the model checks and the reference model, LR-1 to LR-5 from the fi
        retirement, which replaces the move-in buffers and the blocked-tag lists of range tracking. A new pass
        starts only when the last pass is fully answered. The change removes 270 of 1,522 flops and 925 of 9,631
        cells from the rebalancer and the three range units (Yosys generic synthesis of the RTL, before and after).
-     - bench run test=moveout_pass
+     - bench run test=rebalance (a pass on link 0 moves 64 MSDUs, 22 before); the directed run of 16 loaded
+       ranges with a prompt MAC (test=moveout_pass) is not yet in the bench
    * - BR-2 Backlog creeps to the clamp while its link keeps up
      - Bench run test=random seed 2: backlogs climbed while their links kept up (worst polled 112,258 units),
        because a delivered or failed completion drained its reported airtime and not the charge that it had
@@ -286,7 +287,8 @@ and MC-2 from the model checks and the reference model, LR-1 to LR-5 from the fi
      - high
      - Every delivered, failed or moved completion drains its charge, min(2^18 − 1, (bytes · eff) >> 10) with eff
        of its word before its own update, from the multiplier that moved charges already used. The airtime feeds
-       only the apb sample, and the delay average still takes in the whole prediction error. The backlog is the
-       sum of the in-flight charges. Worst polled backlogs fell from 112,258 to 40,740 in test=random seed 2 and
+       only the apb sample, and the delay average still takes in the whole prediction error. The backlog then stays
+       near the sum of the in-flight charges, off by what eff moved while they were in flight. Worst polled backlogs fell from 112,258 to 40,740 in test=random seed 2 and
        from 223,534 to 75,467 in seed 1. The drain stays at cycle t + 13.
-     - bench run test=creep
+     - worst polled backlog of bench runs test=random seed 2 (112,258 to 40,740) and test=sustained (23,082 to
+       14,823); the directed run (test=creep) is not yet in the bench

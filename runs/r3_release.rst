@@ -57,7 +57,12 @@ loop slack at SS through the SPEF (DR-9)    159.6 ps        175.1 ps
 IR drop per rail                            1.56%           1.56%
 power (workload)                            72.6 mW         71.0 mW
 scan flops                                  9,037           8,420
+scan wire, pin to pin along the chains      17,203 um       24,593 um
+hops between clock leaves                   5,146           529
 ==========================================  ==============  ==============
+
+The chains were stitched by location after placement (16,325 um pin to pin in R3) and ordered again by clock leaf
+after the tree, which made them 51% longer and cut the hops between leaves to 529 (``reports/scan_chains.rpt``).
 
 Clock skew from ``make check_clock`` at SS, TT and FF is 41.6, 35.4 and 31.5 ps for ``clk`` (insertion 285.2 to
 326.8, 202.1 to 237.4 and 157.6 to 189.1 ps) and 3.4, 3.0 and 2.9 ps for ``tsf_clk``, the same in func and shift.
@@ -79,3 +84,12 @@ multiplier, which rest on random cycles.
 The ECO stage read the worst hold slack at SS and TT about 10 ps higher than sign-off did (11.8 and 11.2 ps against
 0.9 and 2.5 ps); at FF the two agree within 1.3 ps (2.4 against 1.1 ps). The difference was not traced in this
 run. Until it is, the stage's hold figures at SS and TT are not a stand-in for sign-off's.
+
+The whole command then ran at commit 4304287 (the bench's rebalance test judged for the new move-out rule; RTL,
+flow and constraints as at fc21fa9) on the same database, with ``--record``, beside ``make own_checks``:
+``SIGNOFF PASS tse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` in 32 minutes on 8
+jobs. Bench 12 of 12 runs, gatesim 24 of 24, coverage 99.9% of lines and 99.7% of branches, mutants 29 of 30 and
+19 of 20 (survivors: ``init.init_active`` stuck at 1 in ``rtl/tse_init.v`` and ``rst_n_core`` of a statistics unit
+stuck at 1 in ``rtl/tse_stats.v``). Every own check passed: scan shift through 9 chains of 8,420 flops, the reset
+check, SLVT 1.13%, the M7 reservation, clock skew at every corner and mode, the floorplan checks and the loop slack
+of 175.1 ps. The own target ``sustained_run`` was not run and stays in ``signoff/pending``.

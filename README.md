@@ -9,69 +9,106 @@ project's own Tcl flow.
 
 ![Routed tse](runs/layout.png)
 
-*Routed layout of run R2, commit cda3a54, signal metals M2 (blue) to M7 (cyan); the fake SRAMs have no layout and show as gaps (runs/runs.rst).*
+*Routed layout of run R3, commit fc21fa9, signal metals M2 (blue) to M7 (cyan); the fake SRAMs have no layout and show as gaps (runs/runs.rst).*
 
 ## Status
 
-The base revision runs from RTL to a routed GDS with `make signoff`, which also runs the sign-off command in both
-modes and the project's own checks. It is not signed off: run R2 at commit cda3a54 ends SIGNOFF FAIL with 26 checks passed and two failed (slack and electrical), with every
-failing item in `signoff/pending`. The RTL is frozen at commit 96915dc (see below). The hysteresis ECO is not
-started.
+The base revision runs from RTL to a routed GDS with `make signoff`: the flow with its routed-database ECO stage,
+the sign-off command in both modes at SS, TT and FF, and the project's own checks. Run R3 builds the RTL of the
+second freeze (commit fc21fa9) in an empty build folder. The sign-off command ends **SIGNOFF PASS** for
+`tse` on R3's database (28 checks passed; frozen, antenna, rebuilt, levels, faults and record have nothing to judge
+here), and every own check passes on it. The base is still not fully closed: `sustained_run` stands in
+`signoff/pending`, because no run of the sustained workload over 5 ms has passed yet, and the bench tests written
+for this freeze have not landed (see Open items). `make final` ran at commit fc21fa9 in an empty build folder; the
+command (with `--record`) and `make own_checks` then ran on that database at commit 4304287, which changes only
+the bench's rebalance test, documents and configuration, not the RTL, flow or constraints.
+
+The hysteresis revision is in progress (see Open items): its patches, ECO script and sign-off configuration are
+in eco/ and `signoff/tse_hyst.toml`, and it is not signed off.
 
 ## Targets and results
 
-Figures of R2 come from `make final` at commit cda3a54 in a clean build, `signoff run signoff/tse.toml` on its
+Figures of R3 come from `make final` at commit fc21fa9 in an empty build folder, the sign-off command on its
 database (report under `build/signoff/tse`, figures in `runs/signoff.csv`) and `make own_checks`.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | R2 sign-off (bench) | cda3a54 |
-| Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 pass, RTL and both netlists (gatesim) | R2 sign-off | cda3a54 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | R2 sign-off | cda3a54 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% | R2 sign-off | cda3a54 |
-| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +18.6 ps (worst of both modes and all corners) | R2 sign-off | cda3a54 |
-| Hold at SS, TT, FF, both modes | no violation | **one scan hop misses at FF by 0.7 ps**, elsewhere met (TT +5.5 ps, SS +7.8 ps) | R2 sign-off | cda3a54 |
-| Loop setup slack at SS (DR-9) | at least 150 ps | 159.6 ps | R2 `make loop_slack` | cda3a54 |
-| Static IR drop | at most 3% per rail | 1.56% (VDD), 1.56% (VSS), at the client table | R2 sign-off | cda3a54 |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | R2 sign-off | cda3a54 |
-| Clock-pin slew at TT | at most 60 ps | 54.4 ps | R2 sign-off | cda3a54 |
-| Clock skew, every corner and mode | 60 ps (own target) | 59.6 ps at SS, 48.3 at TT, 42.3 at FF; port skew 17.7 ps (sign-off) | R2 `make check_clock` | cda3a54 |
-| Placed cells | about 50,000 | **78,196, over** | R2 | cda3a54 |
-| Utilization at floorplan | 52% | 52.0% | R2 | cda3a54 |
-| Outline | about 1.3:1, long side east-west | 1.298 | R2 | cda3a54 |
-| Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on reserved tracks | R2 `make check_floorplan check_m7` | cda3a54 |
-| SLVT share | at most 25% | 1.45% | R2 `make check_vt` | cda3a54 |
-| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9,037 flops | R2 `make scan_shift` | cda3a54 |
-| Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | R2 `make reset_x` | cda3a54 |
+| Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | R3 sign-off (bench) | 4304287 |
+| Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 pass, RTL and both netlists (gatesim 24 of 24) | R3 sign-off | 4304287 |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 19 of 20 (two survivors listed below) | R3 sign-off | 4304287 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% | R3 sign-off | 4304287 |
+| Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | **not run; `sustained_run` pending** | none | none |
+| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +18.1 ps (worst of both modes and all corners) | R3 sign-off | fc21fa9 |
+| Hold at SS, TT, FF, both modes | no violation | met, worst +0.9 ps at SS (TT +2.5 ps, FF +1.1 ps) | R3 sign-off | fc21fa9 |
+| Loop setup slack at SS (DR-9) | at least 150 ps | 175.1 ps | R3 `make loop_slack` | fc21fa9 |
+| Static IR drop | at most 3% per rail | 1.56% per rail | R3 sign-off | fc21fa9 |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | R3 sign-off | fc21fa9 |
+| Slew, capacitance | Liberty's and the SDC's limits | met at every corner | R3 sign-off | fc21fa9 |
+| Clock-pin slew at TT | at most 60 ps | 51.6 ps | R3 sign-off | fc21fa9 |
+| Clock skew, every corner and mode | 60 ps (own target) | 41.6 ps at SS, 35.4 at TT, 31.5 at FF; port skew 15.2 ps (sign-off) | R3 `make check_clock` | fc21fa9 |
+| Outline | fixed at the first freeze, die at most 25,160 um² | 179.874 x 139.860 um, 25,157.2 um², 1.298:1 | R3 sign-off (goal) and `make check_floorplan` | fc21fa9 |
+| Placed cells | about 50,000 (statement's estimate) | 71,331 | R3 | fc21fa9 |
+| Utilization at floorplan | starting figure of the fixed outline | 50.0% (52.3% routed) | R3 | fc21fa9 |
+| Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on reserved tracks | R3 `make check_floorplan check_m7` | fc21fa9 |
+| SLVT share | at most 25% | 1.13% | R3 `make check_vt` | fc21fa9 |
+| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 8,420 flops | R3 `make scan_shift` | fc21fa9 |
+| Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | R3 `make reset_x` | fc21fa9 |
+| Power on the workload | none stated | 71.0 mW | R3 sign-off | fc21fa9 |
+
+The statement's 50,000 placed cells was an estimate made before synthesis. The specification's section
+"Outline and utilization" gives the measured counts by unit and by kind, and why the statistics units and the loop
+came out larger than planned. Neither function nor padding was changed to move the count.
 
 ## Open items
 
-- Sign-off of R2 fails two checks, both listed in `signoff/pending`: hold at FF on one scan hop inside the loop
-  (`steer.loop.base[37]_reg` to `steer.loop.base[47]_reg/SI`, −0.7 ps, in func and shift) and slew at SS on one
-  net (`_056495_/Y` 353.6 ps and its load 358 ps, against 320 ps). Both want a small ECO on the routed database,
-  which the flow does not have yet. The full command has not been run again with these rows in place; a run of
-  its slack and electrical checks with them is in runs/r2_release.rst.
-- The clock skew of 59.6 ps at SS is within the project's own 60 ps target by 0.4 ps.
-- The block is about 56% over the planned cell count (78,196 placed cells against about 50,000), mostly in the
-  statistics units and the loop. R2's repair added 5,656 hold buffers (927 at placement, 4,299 after the clock
-  tree, most of them on scan hops, and 430 at global route).
-- The sustained bench run covers 0.70 ms of traffic, not several milliseconds, within the 40 s bench budget.
-- Weaknesses seen in bench runs, not yet fixed: with at most four unanswered move-outs and in-order MACs, only
-  the first four move-outs of a pass find unsent MSDUs; a backlog can creep up when a MAC's real airtime per byte
-  is below the charge's (reached the clamp in test=random seed 2, cause not confirmed); the move-in stamp biases
-  the destination's delay average (design review SP-8). TSF count bits 31:22, their Gray code and their
-  synchronizer flops reach no port.
-- A repair stage on the routed database was tried and dropped (its incremental routing reran the router over the
-  whole block), so the last violations are not yet fixed by ECO.
-- The abstract LEF of `make views` has not been checked for open reserved M7 tracks, and `make views` has not
-  been run on R2.
+- The base revision is not signed off while `sustained_run` stands in `signoff/pending`: no run of the sustained
+  workload over 5 ms against the reference model has passed yet. A make target for it was written twice and not
+  landed. One build with the kit's own sequential-cell models (for the clock-gate cell) failed at cycle 139 on
+  `host_tready`, where the bench under the sign-off command passes, and the other was never run.
+- Bench tests asked for with this freeze are written but not landed, because they have not yet run against the
+  frozen RTL: a directed run for the backlog creep (test=creep), a pass of 16 loaded ranges on a degraded link with
+  a MAC that gives up unsent MSDUs at once (test=moveout_pass), an assertion that every uncontended descriptor
+  reaches its stream within eight cycles of its host transfer (shown to fail with a planted nine-cycle delay), and
+  a bound on the move-in stamp bias of design-review finding SP-8 (a moved MSDU's sample is never below minus the
+  sum of the move-in's charges). Against the RTL of the first freeze the first two fail as they should. The creep
+  run's bound (the sum of in-flight charges) is also broken by test=sustained there, through the start-up excess
+  of the airtime-per-byte averages, so whether the new drain rule keeps within it is still to be seen.
+- The fixes of the freeze are shown so far by figures, not by those tests: with the new drain rule the worst
+  polled backlog of test=random seed 2 fell from 112,258 to 40,740 units and of test=sustained from 23,082 to
+  14,823, and a pass on link 0 of test=rebalance moves 64 MSDUs instead of 22.
+- SP-8 (move-in stamp bias) stays open as listed in the design review.
+- The routed-database ECO stage reads the worst hold at SS and TT about 10 ps higher than sign-off (R3: 11.8 ps
+  against 0.9 ps at SS), and agrees at FF within 1.3 ps. The cause has not been traced.
+- The ECO stage's router still spends about ten minutes on pin access and two passes over the whole block for a
+  change of one or two nets (R3: 654 s for two nets).
+- Hysteresis revision: the patches, the ECO script, `signoff/tse_hyst.toml` and the SRAM place check are in eco/
+  and signoff/, but the revision is not signed off. Its first trials (runs/h1_hysteresis_trial.rst) added 145 cells
+  and moved none, passed the frozen and equivalence checks and the scan shift on the tree database, and routed
+  clean, but the loop misses at SS by 103.6 ps on placement estimates (a held flag drives 44 gating cells ahead of
+  the new adders), and the script stops in its report section after routing. `make views` has not been run for
+  either revision, and whether the abstract LEF leaves the reserved M7 tracks open is unchecked.
+- Two mutants survive and want better tests: `init.init_active` stuck at 1 as the condition in `rtl/tse_init.v`
+  line 15, and `steer.link[0].stats.rst_n_core` stuck at 1 in `rtl/tse_stats.v` line 369.
+- The rtl check's proof leaves 93 points of the charge multiplier to 20,000 random cycles (a note of the command).
+- The macros have typical timing views only, so paths through them are estimates at SS and FF.
 
 ## RTL freeze
 
-The RTL is frozen at commit 96915dc, the last commit that changed `rtl/` or `design.json`. Runs R1 and R2 called
-for no RTL change: their misses were in the power grid, the flow and the sign-off configuration. From here an RTL
-change needs a reason from a report, a review or a failing test, and a restructured link-choice loop must keep
-every output identical cycle for cycle to this RTL, shown by the bench's trace run (test=trace).
+The RTL is frozen at commit fc21fa9, the second freeze. The first (96915dc) was reopened for one batch of changes,
+each with its reason and its bench test:
+
+- Completions drain their charge, not their reported airtime (design review BR-2). The drain and the charge
+  differed by the loss factor and by a lagging or ratio-biased airtime-per-byte average, so a busy link's backlog
+  climbed to the clamp. Its directed bench run is not landed yet (see Open items).
+- Every move-out of a rebalance pass can be unanswered at once, and each rebalancer entry holds its move-end until
+  its move-in leaves (BR-1). With four unanswered move-outs and in-order MACs, only the first four move-outs of a
+  pass found unsent MSDUs. Bench run test=rebalance now moves 64 MSDUs in a pass on link 0, where it moved 22.
+- The TSF count, its Gray code and its crossing keep only the 22 bits that `now` uses.
+- Each carry tree and sign of the loop's compares is a kept module of its own (DR-10). The sum and carry nets had
+  kept their names but were not a cut, so the hysteresis ECO could not put its carry-save level between them. The
+  outputs are the same cycle for cycle, as the bench's trace run (test=trace) shows against the reference model.
+
+From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Test command
 
@@ -81,7 +118,8 @@ every output identical cycle for cycle to this RTL, shown by the bench's trace r
 lock,design,bench,mutants,coverage`, the flow through global placement with its own checks, `signoff run --early`
 on the placed database and the floorplan check, in about 20 minutes.
 
-Other targets: `make signoff` (the flow to GDS, `signoff run` in both modes and the own checks, about two and a half
+Other targets: `make eco` (the routed-database ECO stage, run by `make final`), `make cell_report` (placed cells by
+kind), the `hyst_*` targets of eco/eco.mk (hysteresis revision, in progress), `make signoff` (the flow to GDS, `signoff run` in both modes and the own checks, about two and a half
 hours on 8 threads), `make final` (flow to GDS), `make own_checks`, `make views` (hand-off views), `make model`
 (Murphi model checks of the move protocol and the range pipeline; both pass). Each own check has a target that
 plants a fault and asserts that the check fails: `check_demo_vt`, `check_demo_m7`, `check_demo_clock`,
