@@ -1,5 +1,5 @@
-# Sign-off of the base revision: the flow to GDS, the sign-off command in both modes, then the hand-off views and
-# the project's own checks
+# Sign-off: the flow to GDS, the sign-off command in both modes, then the hand-off views and the project's own
+# checks, for the base revision and for the hysteresis revision built on it
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -9,9 +9,26 @@ SIGNOFF_FLAGS ?=
 FINAL_ODB = $(FLOW_BUILD)/6_final.odb
 FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
 
-.PHONY: signoff signoff_run own_checks
+.PHONY: signoff signoff_base signoff_run own_checks
 
+# Both revisions: the base to GDS, then its sign-off and own checks beside the hysteresis revision's ECO on the
+# base's routed database, with its sign-off and own checks (eco/eco.mk). The two halves write to their own folders
+# (build/flow and build/signoff/tse, build/hyst and build/signoff/tse_hyst), and each keeps its output in a file,
+# shown when both have ended. The base's sign-off runs on SIGNOFF_BESIDE cores while the revision's flow takes its
+# FLOW_THREADS.
+SIGNOFF_BESIDE ?= 6
 signoff: final
+	@mkdir -p $(LOGS); status=0; \
+	( s=0; $(MAKE) --no-print-directory signoff_run SIGNOFF_CORES=$(SIGNOFF_BESIDE) || s=1; \
+	  $(MAKE) --no-print-directory own_checks || s=1; exit $$s ) > $(LOGS)/signoff_base.out 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff_hyst > $(LOGS)/signoff_hyst.out 2>&1 || status=1; \
+	wait $$base || status=1; \
+	echo "== base revision ($(LOGS)/signoff_base.out)"; cat $(LOGS)/signoff_base.out; \
+	echo "== hysteresis revision ($(LOGS)/signoff_hyst.out)"; cat $(LOGS)/signoff_hyst.out; \
+	exit $$status
+
+# The base revision alone
+signoff_base: final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \

@@ -72,9 +72,10 @@ hyst_route: hyst_patch
 	  || { tail -20 $(HYST_FLOW)/logs/6_hysteresis.log; exit 1; }
 	@cat $(HYST_FLOW)/reports/hysteresis.rpt
 
-# The base's timing ECO and fill on the revision's routed database
+# The base's timing ECO and fill on the revision's routed database. It repairs real misses only (hold margin 0):
+# the base's run of it left its hold margin, and every cell added here counts against the revision's budget.
 hyst_eco:
-	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/eco.tcl > $(HYST_FLOW)/logs/6_eco.log 2>&1 \
+	FLOW_BUILD=$(HYST_FLOW) ECO_HOLD_MARGIN=0 $(OPENROAD) -no_init -exit flow/eco.tcl > $(HYST_FLOW)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $(HYST_FLOW)/logs/6_eco.log; exit 1; }
 
 hyst_final:

@@ -46,14 +46,21 @@ foreach {corner library_corner} {slow SS typical TT fast FF} {
     read_liberty -corner $corner $file
   }
 }
+# The SDC ties the port delays to the register nearest the mean clock arrival, which it finds as it is read, so
+# the parasitics come first, as in sign-off; read before them, R4's reference was a different register and this
+# stage read an input's hold 3.3 ps better than sign-off at FF. The SPEF is read again after the SDC, since the
+# timer keeps the reduced nets that it had when the SDC asked for arrivals and the SDC's loads would miss them.
+# With the three corners loaded, the register is the one nearest the mean at all of them, and sign-off's, a corner
+# at a time, can differ: the hold margin below covers that (0.2 ps on the same input at FF in R4).
 set ::clock_tree_built 1
+set block [ord::get_db_block]
+read_parasitics $spef_before
 read_sdc $flow_sdc
+read_parasitics $spef_before
 kit_set_rc
 set_dont_use $flow_dont_use
 set_routing_layers -signal $floorplan_min_layer-$floorplan_max_layer -clock $cts_min_layer-$cts_max_layer
 set_global_routing_layer_adjustment $floorplan_min_layer-$floorplan_max_layer $groute_adjustment
-set block [ord::get_db_block]
-read_parasitics $spef_before
 
 # Clock wires and placement before the repair
 # A clock net is one of the CLOCK type or one that the tree builder named. Each wire is kept as a checksum of its
@@ -124,10 +131,20 @@ proc slacks {} {
   return $figures
 }
 
-# Failing endpoints of one check, as a dictionary from pin name to slack
-proc failing_ends {corner min_max} {
+# Hold margin in ps
+# An end whose hold slack is under the margin at any corner, in either mode, is repaired although it meets hold:
+# sign-off's own extraction reads a path up to about 1 ps apart from this stage's, and a later ECO on this database
+# moves the wires beside it. R4 left one end at +0.5 ps at FF, which the hysteresis revision took to -0.4 ps
+# without touching it. ECO_HOLD_MARGIN gives another margin; the revision's run of this stage sets 0, since its
+# cell budget is counted from the base and a hold miss there is a real one.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? double($::env(ECO_HOLD_MARGIN)) : 3.0}]
+# An end that meets hold but has less setup slack than this at SS keeps its timing and is reported
+set hold_setup_guard 25.0
+
+# Endpoints of one check with slack under a limit, as a dictionary from pin name to slack
+proc failing_ends {corner min_max {limit 0}} {
   set found [dict create]
-  foreach end [find_timing_paths -path_delay $min_max -scenes $corner -slack_max 0 -group_path_count 10000 \
+  foreach end [find_timing_paths -path_delay $min_max -scenes $corner -slack_max $limit -group_path_count 10000 \
                  -endpoint_path_count 1] {
     set name [get_full_name [$end pin]]
     set slack [sta::time_sta_ui [$end slack]]
@@ -150,15 +167,15 @@ proc limit_misses {check} {
   return $found
 }
 
-proc failures {} {
+proc failures {{hold_limit 0}} {
   set found [dict create]
   dict set found setup [failing_ends slow max]
   foreach corner {slow typical fast} {
-    dict set found hold_func_$corner [failing_ends $corner min]
+    dict set found hold_func_$corner [failing_ends $corner min $hold_limit]
   }
   set_case_analysis 1 [get_ports {scan_en test_mode}]
   foreach corner {slow typical fast} {
-    dict set found hold_shift_$corner [failing_ends $corner min]
+    dict set found hold_shift_$corner [failing_ends $corner min $hold_limit]
   }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   dict set found slew [limit_misses max_slew]
@@ -167,11 +184,11 @@ proc failures {} {
 }
 
 set slacks_before [slacks]
-set failed [failures]
+set failed [failures $hold_margin]
 set report [open $build/reports/eco.rpt w]
 puts $report "Timing ECO on [file tail $build/6_route.odb], extracted parasitics read from a SPEF for each corner"
 puts $report ""
-puts $report "Failing before the repair"
+puts $report [format "Failing before the repair, hold counted under a margin of %.1f ps" $hold_margin]
 set hold_pins [dict create]
 set setup_pins {}
 set limit_pins {}
@@ -304,7 +321,6 @@ dict for {net_name net} $limit_nets {
 # uses here, since the delay cells (HB*xp67) are on the flow's dont-use list. A buffer is added until the pin
 # clears the margin in both modes at every corner, at most three a pin.
 set hold_cell BUFx2_ASAP7_75t_R
-set hold_margin 3.0
 proc worst_hold {pin} {
   set worst ""
   foreach mode {0 1} {
@@ -322,11 +338,27 @@ proc worst_hold {pin} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   return $worst
 }
+proc worst_setup {pin} {
+  set ends [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
 set added [dict create]
+set kept [dict create]
 set index 0
 set units [$block getDbUnitsPerMicron]
 dict for {pin_name slack} $hold_pins {
   set pin [get_pins $pin_name]
+  if {$slack >= 0} {
+    set setup [worst_setup $pin]
+    if {$setup ne "" && $setup < $hold_setup_guard} {
+      dict set kept $pin_name [list $slack $setup]
+      puts [format "eco: %s meets hold by %.1f ps and has %.1f ps setup slack, kept" $pin_name $slack $setup]
+      continue
+    }
+  }
   set iterm [$block findITerm [string map {\\ {}} $pin_name]]
   if {$iterm eq "NULL"} {
     set iterm [sta::sta_to_db_pin $pin]
@@ -470,6 +502,11 @@ dict for {name change} $added {
   lassign [dict get $cells_after $name] master x y orient
   puts $report [format "  %-20s %-24s before %-45s at %.3f %.3f um" $name $master $pin_name \
     [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+puts $report ""
+puts $report [format "Ends under the hold margin kept for their setup slack (under %.1f ps at SS)" $hold_setup_guard]
+dict for {pin_name figures} $kept {
+  puts $report [format "  %-50s hold %6.1f ps  setup %6.1f ps" $pin_name {*}$figures]
 }
 puts $report ""
 puts $report "Cells resized"
