@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index 0d09443..7a82e4d 100644
 --- a/design.json
 +++ b/design.json
 @@ -60,6 +60,7 @@
@@ -10,7 +8,7 @@ index 0d09443..7a82e4d 100644
        "tb/tse_tb.sv"
      ],
      "inc": [
-@@ -72,7 +73,7 @@
+@@ -72,13 +73,13 @@
        "+test=workload",
        "+test=sustained",
        "+test=random +seed=1",
@@ -19,11 +17,16 @@ index 0d09443..7a82e4d 100644
        "+test=stall",
        "+test=rebalance",
        "+test=narrow,tags,registers",
-diff --git a/tb/tse_tb.sv b/tb/tse_tb.sv
-index d95395d..e387d99 100644
+       "+test=resets",
+       "+test=tsf",
+-      "+test=trace",
++      "+test=trace +margin_zero",
+       "+test=creep",
+       "+test=moveout_pass"
+     ]
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
-@@ -219,6 +219,45 @@ module tse_tb;
+@@ -219,6 +219,45 @@
      .scan_out(mdl_scan_out)
    );
  
@@ -69,15 +72,18 @@ index d95395d..e387d99 100644
    // ---------------------------------------------------------------------------------------------
    // Run state
    // ---------------------------------------------------------------------------------------------
-@@ -265,6 +304,7 @@ module tse_tb;
+@@ -265,6 +304,10 @@
    int seq_jump_pct;
    int poll_period;
    int poll_next;
 +  bit margin_random;
++  // +margin_zero: the margin stays 0 in the whole run, so every compared cycle is compared with the base model too
++  bit margin_zero;
++  longint n_base_skipped;
    logic [15:0] poll_addr [$];
    int client_pool [$];
  
-@@ -423,6 +463,9 @@ module tse_tb;
+@@ -423,6 +466,9 @@
    logic [11:0] sh_weights;
    logic [3:0] sh_high_water;
    logic [13:0] sh_rebalance;
@@ -87,7 +93,7 @@ index d95395d..e387d99 100644
  
    // Counters
    longint n_host;
-@@ -603,6 +646,8 @@ module tse_tb;
+@@ -603,6 +649,8 @@
      sh_weights = 12'h444;
      sh_high_water = 4'd8;
      sh_rebalance = {6'(REBALANCE_ENTRIES), 8'h01};
@@ -96,7 +102,7 @@ index d95395d..e387d99 100644
      for (int k = 0; k < LINKS; k++) begin
        mac_size[k] = 0;
        give_size[k] = 0;
-@@ -655,6 +700,20 @@ module tse_tb;
+@@ -655,6 +703,20 @@
      end
    endfunction
  
@@ -117,18 +123,19 @@ index d95395d..e387d99 100644
    // Stream rules seen from the engine side
    function automatic void check_streams(bit in_reset, bit reset_first);
      for (int k = 0; k < LINKS; k++) begin
-@@ -697,6 +756,10 @@ module tse_tb;
+@@ -697,6 +759,11 @@
          end
          A_HIGH_WATER: sh_high_water = data[3:0];
          A_REBALANCE_CTRL: sh_rebalance = {data[13:8], 7'd0, data[0]};
 +        A_HYST_MARGIN: begin
 +          sh_margin = data[7:0];
 +          if (data[7:0] != 8'd0) base_same = 1'b0;
++          if (data[7:0] != 8'd0 && margin_zero) fail($sformatf("margin %0d written under +margin_zero", data[7:0]));
 +        end
          default: ;
        endcase
      end
-@@ -710,7 +773,7 @@ module tse_tb;
+@@ -710,7 +777,7 @@
        A_LOSS_THRESHOLD: return 64'(sh_loss_thr);
        A_AVG_WEIGHTS: return 64'(sh_weights);
        A_HIGH_WATER: return 64'(sh_high_water);
@@ -137,7 +144,7 @@ index d95395d..e387d99 100644
        A_REBALANCE_CTRL: return 64'(sh_rebalance);
        default: ;
      endcase
-@@ -838,7 +901,10 @@ module tse_tb;
+@@ -838,7 +905,10 @@
          2: addr = A_AVG_WEIGHTS;
          3: addr = A_HIGH_WATER;
          4: begin addr = A_REBALANCE_CTRL; data[13:8] = 6'($urandom_range(32, 0)); end
@@ -149,39 +156,53 @@ index d95395d..e387d99 100644
        endcase
        p.data = pack_config(2'b01, addr, data);
      end else if (pick < 97) begin
-@@ -1766,6 +1832,7 @@ module tse_tb;
+@@ -1766,6 +1836,8 @@
                       read_expect.size()));
      if (in_reset && cyc >= 3) compare_on = 1'b1;
      if (compare_on) compare_outputs();
 +    if (compare_on && base_same) compare_base();
++    if (compare_on && !base_same) n_base_skipped++;
      if (compare_on) check_streams(in_reset, reset_first);
  
      // Reset ends
-@@ -2083,6 +2150,7 @@ module tse_tb;
+@@ -2083,6 +2155,8 @@
               test_name, n_reads, n_changed, n_tag255, movein_worst, moveout_worst, backlog_worst);
      $display("summary %s: %0d TSF edges moved by 1 ps off a clk edge, clk period %0d ps", test_name, tsf_nudges,
               clk_period_ps);
-+    $display("summary %s: %0d cycles compared with the base model at margin 0", test_name, n_base_cycles);
++    $display("summary %s: %0d cycles compared with the base model at margin 0, %0d compared with the patched model alone",
++             test_name, n_base_cycles, n_base_skipped);
      if (latency_checked == 0)
        $display("summary %s: latency: no descriptor met the no-contention conditions, none checked", test_name);
      else
-@@ -2227,6 +2295,7 @@ module tse_tb;
+@@ -2097,6 +2171,9 @@
+ 
+   task automatic pass();
+     if (failed) return;
++    if (margin_zero && (n_base_skipped != 0 || n_base_cycles == 0))
++      fail($sformatf("+margin_zero: %0d cycles compared with the base model, %0d not", n_base_cycles, n_base_skipped));
++    if (failed) return;
+     summary();
+     passed = 1'b1;
+     $display("BENCH PASS");
+@@ -2227,6 +2304,8 @@
      n_changed = 0;
      n_reads = 0;
      n_drops = 0;
 +    n_base_cycles = 0;
++    n_base_skipped = 0;
      last_cpl_cyc = 0;
      read_ids = 0;
      movein_worst = 0;
-@@ -2241,6 +2310,7 @@ module tse_tb;
+@@ -2241,6 +2320,8 @@
      ready_rise_cyc = -1;
      first_host_after_reset = -1;
      poll_next = 0;
-+    margin_random = 1'b1;
++    margin_zero = $test$plusargs("margin_zero");
++    margin_random = !margin_zero;
      tsf_count = 0;
      clear_core_state();
      defaults();
-@@ -2288,6 +2358,7 @@ module tse_tb;
+@@ -2288,6 +2369,7 @@
        "tags": test_tags();
        "trace": test_trace();
        "registers": test_registers();
@@ -189,11 +210,9 @@ index d95395d..e387d99 100644
        "creep": test_creep();
        "moveout_pass": test_moveout_pass();
        default: fail($sformatf("unknown test %s", test_name));
-diff --git a/tb/tse_tests.svh b/tb/tse_tests.svh
-index 8b35b97..2d12eaf 100644
 --- a/tb/tse_tests.svh
 +++ b/tb/tse_tests.svh
-@@ -1114,3 +1114,206 @@
+@@ -1121,3 +1121,206 @@
      end
      check_quiet();
    endtask

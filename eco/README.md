@@ -37,7 +37,16 @@ of the write must use the new margin and the one four slots ahead the old one. I
 
 `tse_base_model` is the base's `model/tse_model.sv` under another module name. In every run the engine is compared
 with it, cycle for cycle on every output, for as long as no non-zero margin has been written since the last core
-reset. The hysteresis run fails if its margin-0 traffic was not compared.
+reset. The hysteresis run fails if its margin-0 traffic was not compared. Each run's summary gives the cycles
+compared with the base model and those compared with the patched model alone.
+
+`test=trace` runs with `+margin_zero`: the margin stays 0 for the whole run, so the revision is compared with the
+base model at every compared cycle of the base's own trace (the same stimulus: 272,792 cycles, 8,406 host packets and
+8,173 descriptors in either bench). Under `+margin_zero` a write of a non-zero margin fails the run, and so does a
+compared cycle that the base model did not see; `+test=hysteresis +margin_zero` was run once to see it fail
+(`BENCH FAIL cycle 142: margin 255 written under +margin_zero`). Without the plusarg the random configuration
+writes of `test=trace` also write the margin, and the base model is then compared only up to the first non-zero
+write (16,627 of 272,790 cycles).
 
 Each new check was seen to fail once, on a copy of the patched sources with one fault put in (RTL alone, or RTL and
 model alike so that only the bench's own expectation can catch it):
