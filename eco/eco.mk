@@ -159,4 +159,14 @@ signoff_hyst:
 	status=0; \
 	$(MAKE) --no-print-directory hyst_signoff || status=1; \
 	$(MAKE) --no-print-directory hyst_own_checks || status=1; \
+	echo "== trace_comparison"; $(MAKE) --no-print-directory trace_comparison || status=1; \
 	exit $$status
+
+# The trace comparison of both revisions from the sign-off command's runs of test=trace (eco/trace_comparison.py),
+# written to runs/ with the run's name and commit. The base's run folder must hold a whole run of the command.
+RUN_NAME ?= $(notdir $(CURDIR))
+TRACE_BASE_RUN ?= $(SIGNOFF_OUT)
+.PHONY: trace_comparison
+trace_comparison:
+	@$(PYTHON) eco/trace_comparison.py --base $(TRACE_BASE_RUN) --hyst $(HYST_SIGNOFF_OUT) --run $(RUN_NAME) \
+	  --commit $$(git rev-parse --short HEAD) --out runs/trace_comparison.rst

@@ -24,7 +24,8 @@ in the specification, section of the same name.
 | `hyst_signoff` | `signoff run signoff/tse_hyst.toml`, every check unless `HYST_SIGNOFF_ONLY` names some (a trial in another `HYST_BUILD` names its own configuration in `HYST_TOML`) |
 | `hyst_views` | the hand-off views of the revision, by the base's rules, in `build/hyst/flow/views` |
 | `hyst_own_checks` | every own check of the base on the revision, the loop slack held above 0 ps, and the long sustained run on the patched sources |
-| `signoff_hyst` | the chain from `hyst_synth` to `hyst_final`, then `hyst_signoff` and `hyst_own_checks` |
+| `signoff_hyst` | the chain from `hyst_synth` to `hyst_final`, then `hyst_signoff`, `hyst_own_checks` and `trace_comparison`; `make signoff` runs it beside the base's sign-off |
+| `trace_comparison` | `runs/trace_comparison.rst` from both configurations' runs of `test=trace` (RTL, synthesized and final netlists): one stimulus, every run passing, every run of the revision compared with the base model at every cycle (`eco/trace_comparison.py`; fails on a missing or failing run) |
 
 ## Bench
 
