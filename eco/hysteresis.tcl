@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The incremental global route starts before the netlist changes, as in the base's ECO stage, so that it follows
+# every net that the patch makes. Started after them, it gave the new nets no guides, and the detailed router left
+# all 208 of them without a wire while it reported no violation (trial H2 on R4's database).
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+}
+
 # References of the patch
 # A reference is a new net, an existing flop pin, a port, a tie, or the net on a flop's D pin.
 set new_nets [dict create]
@@ -628,8 +636,6 @@ foreach iterm [$scan_enable getITerms] {
 puts "hysteresis: $scan_branches scan-enable branch nets routed again"
 set route_seconds 0
 if {$routed} {
-  remove_fillers
-  global_route -start_incremental
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -707,6 +713,17 @@ if {$routed} {
   set route_seconds [expr {[clock seconds] - $begin}]
 }
 
+# Every signal net with more than one pin has a wire
+set unrouted {}
+if {$routed} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+}
+
 write_db $build/6_route.odb
 write_verilog $build/6_route.v
 
@@ -729,6 +746,7 @@ foreach entry $resized {
 }
 puts $report [format "Cells moved: %d of %d" [llength $moved] [dict size $placed_before]]
 puts $report "Nets rerouted: [expr {$routed ? [dict size $nets] : 0}] ([dict size $nets] touched), detailed route $route_seconds s"
+puts $report "Signal nets of more than one pin without a wire: [llength $unrouted] [lrange $unrouted 0 19]"
 puts $report ""
 puts $report "New flops: clock leaf and the chain's flop after them"
 foreach entry $joined {
@@ -736,3 +754,6 @@ foreach entry $joined {
 }
 close $report
 puts "hysteresis: [llength $added] cells added, [llength $swept] removed, [llength $moved] moved, [dict size $nets] nets touched"
+if {[llength $unrouted]} {
+  error "hysteresis: [llength $unrouted] signal nets without a wire, among them [lrange $unrouted 0 9]"
+}

@@ -378,11 +378,17 @@ dict for {pin_name slack} $hold_pins {
 }
 
 # Setup
-# No setup miss was seen on a routed database so far. Should one appear, timing repair may size cells on the
-# failing paths only, and adds no buffers.
+# The base met setup on every routed database so far. A miss, as in a revision's ECO, lets timing repair size
+# cells on the failing paths, on the extracted wires, with a margin of 5 ps for sign-off's own extraction. It adds
+# no buffers, and flops keep their cells, since a resized flop's clock net would be rerouted and the clock tree is
+# frozen.
+set setup_margin 5
 if {[llength $setup_pins]} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
-    -skip_last_gasp
+  set registers [all_registers]
+  set_dont_touch $registers
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_last_gasp
+  unset_dont_touch $registers
 }
 
 # Cells that the repair added or resized
