@@ -98,3 +98,8 @@ The hold miss lies on a base path that the change does not touch, and the ECO st
 it, since it repairs only what reads below 0. Its hold repair needs a margin at FF, as the base already showed
 (+0.5 ps in R4). That is the next step, before the revision's whole sign-off.
 
+
+Correction from H3: the final trial's database had 208 signal nets without a wire, every net that the patch made.
+The router had not been given them (the incremental global route started after the netlist changes), so "0
+violations" covered only the rerouted old nets, and the loop's +77.6 ps was read with the new nets at zero
+length. Routed in full, the same change missed the loop by 93.7 ps at SS (runs/h3_hysteresis_trials.rst).
