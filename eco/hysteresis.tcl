@@ -86,7 +86,22 @@ proc resolve {reference} {
       set net [[[$block findInst $name] findITerm D] getNet]
     }
     port {
+      # A port's own net feeds only its input buffer (and hold buffers ahead of it), so a new gate takes the net
+      # after the last of them. On the port's own net it met the port with no buffer between, which sign-off's
+      # port_buffers item fails (rst_n in trial H3a).
       set net [[$block findBTerm $name] getNet]
+      for {set depth 0} {$depth < 4} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getFirstOutput] eq "NULL"} break
+        set net [[$inst getFirstOutput] getNet]
+      }
     }
     tie {
       if {![dict exists $ties $name]} {
