@@ -64,12 +64,22 @@ hyst_patch:
 	$(PYTHON) eco/hysteresis_patch.py --base $(HYST_BASE_NETLIST) --patched $(HYST_FLOW)/1_synth.v \
 	  --liberty $(HYST_LIBERTY) --dont-use $(foreach cell,$(HYST_DONT_USE),'$(cell)') --out $(HYST_FLOW)/hysteresis_patch.tcl
 
+# A stop on a pin without an access point (DRT-1231) writes that pin's net to a file, and the ECO runs again from the
+# base's database with those nets routed from the start, at most four times. Each attempt keeps its log.
+HYST_ACCESS_NETS = $(HYST_FLOW)/hysteresis_access_nets.txt
+HYST_ATTEMPTS ?= 4
 hyst_route: hyst_patch
 	@test -f $(HYST_START) || { echo "hyst_route: $(HYST_START) does not exist"; exit 1; }
-	@mkdir -p $(HYST_FLOW)/logs
-	FLOW_BUILD=$(HYST_FLOW) HYST_START=$(HYST_START) HYST_CHAINS=$(HYST_BASE_CHAINS) \
-	  $(OPENROAD) -no_init -exit eco/hysteresis.tcl > $(HYST_FLOW)/logs/6_hysteresis.log 2>&1 \
-	  || { tail -20 $(HYST_FLOW)/logs/6_hysteresis.log; exit 1; }
+	@mkdir -p $(HYST_FLOW)/logs; rm -f $(HYST_ACCESS_NETS) $(HYST_FLOW)/logs/6_hysteresis*.log
+	@for attempt in $$(seq 1 $(HYST_ATTEMPTS)); do \
+	  echo "hyst_route: attempt $$attempt"; \
+	  FLOW_BUILD=$(HYST_FLOW) HYST_START=$(HYST_START) HYST_CHAINS=$(HYST_BASE_CHAINS) HYST_ACCESS_NETS=$(HYST_ACCESS_NETS) \
+	    $(OPENROAD) -no_init -exit eco/hysteresis.tcl > $(HYST_FLOW)/logs/6_hysteresis.log 2>&1 && break; \
+	  cp $(HYST_FLOW)/logs/6_hysteresis.log $(HYST_FLOW)/logs/6_hysteresis_attempt$$attempt.log; \
+	  grep -q '^hysteresis: DRT-1231 on .* written to' $(HYST_FLOW)/logs/6_hysteresis.log \
+	    && [ $$attempt -lt $(HYST_ATTEMPTS) ] || { tail -20 $(HYST_FLOW)/logs/6_hysteresis.log; exit 1; }; \
+	  grep '^hysteresis: DRT-1231' $(HYST_FLOW)/logs/6_hysteresis.log; \
+	done
 	@cat $(HYST_FLOW)/reports/hysteresis.rpt
 
 # The base's timing ECO and fill on the revision's routed database. It repairs real misses only (hold margin 0):

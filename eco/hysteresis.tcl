@@ -649,7 +649,29 @@ foreach iterm [$scan_enable getITerms] {
   }
 }
 puts "hysteresis: $scan_branches scan-enable branch nets routed again"
+
+# Nets of pins that had no access point in an earlier attempt
+# The router can stop with DRT-1231 on a pin of an untouched net (R5: a scan-in pin). Rerouting that net in the same
+# session after the stop left 685 violations that 64 passes did not clear, so the script instead writes the pin's
+# net to HYST_ACCESS_NETS and fails, and make runs it again from the start with those nets routed with the rest.
+set access_file [expr {[info exists ::env(HYST_ACCESS_NETS)] ? $::env(HYST_ACCESS_NETS) : ""}]
+set access_nets {}
+if {$access_file ne "" && [file exists $access_file]} {
+  set channel [open $access_file]
+  set access_nets [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "hysteresis: net $name of an earlier DRT-1231 is not found"
+  }
+  dict set nets $name $net
+}
+puts "hysteresis: [llength $access_nets] nets of earlier DRT-1231 stops routed again"
+
 set route_seconds 0
+set markers 0
 if {$routed} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -657,16 +679,10 @@ if {$routed} {
     }
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/hysteresis_congestion.rpt
-
-  # The router can stop with DRT-1231 on a pin of an untouched net next to the change. That net's wire is then
-  # destroyed as well and the route runs again, at most three times. The pin's name is read from this session's log.
   set begin [clock seconds]
-  set log $build/logs/6_hysteresis.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/reports/hysteresis_drc.rpt -drc_report_iter_step 10 -verbose 1} error]} {
-      break
-    }
+  if {[catch {detailed_route -output_drc $build/reports/hysteresis_drc.rpt -drc_report_iter_step 10 -verbose 1} error]} {
     set pin ""
+    set log $build/logs/6_hysteresis.log
     if {[string match *DRT-1231* $error] && [file exists $log]} {
       set channel [open $log]
       foreach line [split [read $channel] \n] {
@@ -674,8 +690,8 @@ if {$routed} {
       }
       close $channel
     }
-    if {$pin eq "" || $attempt == 3} {
-      error "hysteresis: detailed route failed on attempt $attempt: $error"
+    if {$pin eq "" || $access_file eq ""} {
+      error "hysteresis: detailed route failed: $error"
     }
     set iterm [$block findITerm [string map {\\ {}} $pin]]
     set plain [string map {\\ {}} $pin]
@@ -685,47 +701,16 @@ if {$routed} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "hysteresis: DRT-1231 on $pin, which is not found"
     }
-    # New or resized cells within 2 um of the pin's cell move away from it, and their nets and the pin's net are
-    # routed again
-    set victim [$iterm getInst]
-    lassign [$victim getLocation] victim_x victim_y
-    set near {}
-    foreach name [dict keys $touched] {
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] x y
-      if {abs($x - $victim_x) < 2 * $units && abs($y - $victim_y) < $units} {
-        lappend near $inst
-      }
-    }
-    puts "hysteresis: DRT-1231 on $pin, [llength $near] new or resized cells beside it placed again"
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {$inst ni $near && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set again [get_cells [lmap inst $near {string map {\\ {}} [$inst getName]}]]
-    set_placement_padding -instances $again -left [expr {3 * $hyst_padding}] -right [expr {3 * $hyst_padding}]
-    detailed_placement
-    set_placement_padding -instances $again -left 0 -right 0
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    global_route -start_incremental
-    foreach inst [concat $near [list $victim]] {
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* [$net getName]]} continue
-        dict set nets [$net getName] $net
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    global_route -end_incremental -allow_congestion
+    set channel [open $access_file a]
+    puts $channel [[$iterm getNet] getName]
+    close $channel
+    puts "hysteresis: DRT-1231 on $pin, net [[$iterm getNet] getName] written to $access_file"
+    error "hysteresis: DRT-1231 on $pin; run again with its net routed from the start"
   }
   set route_seconds [expr {[clock seconds] - $begin}]
+  foreach category [$block getMarkerCategories] {
+    incr markers [$category getMarkerCount]
+  }
 }
 
 # Every signal net with more than one pin has a wire
@@ -762,6 +747,8 @@ foreach entry $resized {
 puts $report [format "Cells moved: %d of %d" [llength $moved] [dict size $placed_before]]
 puts $report "Nets rerouted: [expr {$routed ? [dict size $nets] : 0}] ([dict size $nets] touched), detailed route $route_seconds s"
 puts $report "Signal nets of more than one pin without a wire: [llength $unrouted] [lrange $unrouted 0 19]"
+puts $report "Router markers after the route: $markers"
+puts $report "Nets routed again for an earlier DRT-1231: [llength $access_nets] $access_nets"
 puts $report ""
 puts $report "New flops: clock leaf and the chain's flop after them"
 foreach entry $joined {
@@ -771,4 +758,7 @@ close $report
 puts "hysteresis: [llength $added] cells added, [llength $swept] removed, [llength $moved] moved, [dict size $nets] nets touched"
 if {[llength $unrouted]} {
   error "hysteresis: [llength $unrouted] signal nets without a wire, among them [lrange $unrouted 0 9]"
+}
+if {$markers} {
+  error "hysteresis: $markers router markers after the route"
 }
