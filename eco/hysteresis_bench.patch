@@ -13,14 +13,14 @@
        "+test=sustained",
        "+test=random +seed=1",
 -      "+test=random +seed=2",
-+      "+test=hysteresis +seed=2",
++      "+test=random,hysteresis +seed=2 +margin_zero=random",
        "+test=stall",
        "+test=rebalance",
        "+test=narrow,tags,registers",
        "+test=resets",
        "+test=tsf",
 -      "+test=trace",
-+      "+test=trace +margin_zero",
++      "+test=trace +margin_zero=trace",
        "+test=creep",
        "+test=moveout_pass"
      ]
@@ -72,18 +72,20 @@
    // ---------------------------------------------------------------------------------------------
    // Run state
    // ---------------------------------------------------------------------------------------------
-@@ -265,6 +304,10 @@
+@@ -265,6 +304,12 @@
    int seq_jump_pct;
    int poll_period;
    int poll_next;
 +  bit margin_random;
-+  // +margin_zero: the margin stays 0 in the whole run, so every compared cycle is compared with the base model too
++  // +margin_zero=TESTS: in the tests named (comma-separated) the margin stays 0, so every compared cycle of them is
++  // compared with the base model too
++  string margin_zero_tests;
 +  bit margin_zero;
 +  longint n_base_skipped;
    logic [15:0] poll_addr [$];
    int client_pool [$];
  
-@@ -423,6 +466,9 @@
+@@ -423,6 +468,9 @@
    logic [11:0] sh_weights;
    logic [3:0] sh_high_water;
    logic [13:0] sh_rebalance;
@@ -93,7 +95,7 @@
  
    // Counters
    longint n_host;
-@@ -603,6 +649,8 @@
+@@ -603,6 +651,8 @@
      sh_weights = 12'h444;
      sh_high_water = 4'd8;
      sh_rebalance = {6'(REBALANCE_ENTRIES), 8'h01};
@@ -102,7 +104,7 @@
      for (int k = 0; k < LINKS; k++) begin
        mac_size[k] = 0;
        give_size[k] = 0;
-@@ -655,6 +703,20 @@
+@@ -655,6 +705,20 @@
      end
    endfunction
  
@@ -123,19 +125,20 @@
    // Stream rules seen from the engine side
    function automatic void check_streams(bit in_reset, bit reset_first);
      for (int k = 0; k < LINKS; k++) begin
-@@ -697,6 +759,11 @@
+@@ -697,6 +761,12 @@
          end
          A_HIGH_WATER: sh_high_water = data[3:0];
          A_REBALANCE_CTRL: sh_rebalance = {data[13:8], 7'd0, data[0]};
 +        A_HYST_MARGIN: begin
 +          sh_margin = data[7:0];
 +          if (data[7:0] != 8'd0) base_same = 1'b0;
-+          if (data[7:0] != 8'd0 && margin_zero) fail($sformatf("margin %0d written under +margin_zero", data[7:0]));
++          if (data[7:0] != 8'd0 && margin_zero)
++            fail($sformatf("margin %0d written in test %s under +margin_zero", data[7:0], test_name));
 +        end
          default: ;
        endcase
      end
-@@ -710,7 +777,7 @@
+@@ -710,7 +780,7 @@
        A_LOSS_THRESHOLD: return 64'(sh_loss_thr);
        A_AVG_WEIGHTS: return 64'(sh_weights);
        A_HIGH_WATER: return 64'(sh_high_water);
@@ -144,7 +147,7 @@
        A_REBALANCE_CTRL: return 64'(sh_rebalance);
        default: ;
      endcase
-@@ -838,7 +905,10 @@
+@@ -838,7 +908,10 @@
          2: addr = A_AVG_WEIGHTS;
          3: addr = A_HIGH_WATER;
          4: begin addr = A_REBALANCE_CTRL; data[13:8] = 6'($urandom_range(32, 0)); end
@@ -156,7 +159,7 @@
        endcase
        p.data = pack_config(2'b01, addr, data);
      end else if (pick < 97) begin
-@@ -1766,6 +1836,8 @@
+@@ -1766,6 +1839,8 @@
                       read_expect.size()));
      if (in_reset && cyc >= 3) compare_on = 1'b1;
      if (compare_on) compare_outputs();
@@ -165,44 +168,69 @@
      if (compare_on) check_streams(in_reset, reset_first);
  
      // Reset ends
-@@ -2083,6 +2155,8 @@
+@@ -2083,6 +2158,11 @@
               test_name, n_reads, n_changed, n_tag255, movein_worst, moveout_worst, backlog_worst);
      $display("summary %s: %0d TSF edges moved by 1 ps off a clk edge, clk period %0d ps", test_name, tsf_nudges,
               clk_period_ps);
 +    $display("summary %s: %0d cycles compared with the base model at margin 0, %0d compared with the patched model alone",
 +             test_name, n_base_cycles, n_base_skipped);
++    if (margin_zero && (n_base_skipped != 0 || n_base_cycles == 0))
++      fail($sformatf("+margin_zero: %0d cycles of test %s compared with the base model, %0d not", n_base_cycles,
++                     test_name, n_base_skipped));
      if (latency_checked == 0)
        $display("summary %s: latency: no descriptor met the no-contention conditions, none checked", test_name);
      else
-@@ -2097,6 +2171,9 @@
+@@ -2095,9 +2175,23 @@
+       $display("summary %s: backlog against in-flight charges: largest excess %0d units", test_name, backlog_excess);
+   endfunction
  
++  // Whether a name is one of a comma-separated list
++  function automatic bit in_list(string name, string list);
++    int start;
++    start = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list[i] == ",") begin
++        if (i > start && list.substr(start, i - 1) == name) return 1'b1;
++        start = i + 1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
    task automatic pass();
      if (failed) return;
-+    if (margin_zero && (n_base_skipped != 0 || n_base_cycles == 0))
-+      fail($sformatf("+margin_zero: %0d cycles compared with the base model, %0d not", n_base_cycles, n_base_skipped));
-+    if (failed) return;
      summary();
++    if (failed) return;
      passed = 1'b1;
      $display("BENCH PASS");
-@@ -2227,6 +2304,8 @@
-     n_changed = 0;
-     n_reads = 0;
-     n_drops = 0;
+     $finish;
+@@ -2105,6 +2199,8 @@
+ 
+   // Counters and knobs back to their start, between the tests of one run
+   function automatic void restart_counters();
 +    n_base_cycles = 0;
 +    n_base_skipped = 0;
-     last_cpl_cyc = 0;
-     read_ids = 0;
-     movein_worst = 0;
-@@ -2241,6 +2320,8 @@
+     n_host = 0;
+     n_desc = 0;
+     n_assigned = 0;
+@@ -2241,6 +2337,7 @@
      ready_rise_cyc = -1;
      first_host_after_reset = -1;
      poll_next = 0;
-+    margin_zero = $test$plusargs("margin_zero");
-+    margin_random = !margin_zero;
++    if (!$value$plusargs("margin_zero=%s", margin_zero_tests)) margin_zero_tests = "";
      tsf_count = 0;
      clear_core_state();
      defaults();
-@@ -2288,6 +2369,7 @@
+@@ -2269,6 +2366,8 @@
+       test_name = (comma < 0) ? tests : tests.substr(0, comma - 1);
+       tests = (comma < 0) ? "" : tests.substr(comma + 1, tests.len() - 1);
+       restart_counters();
++      margin_zero = in_list(test_name, margin_zero_tests);
++      margin_random = !margin_zero;
+       run_one();
+       if (tests.len() > 0) summary();
+     end
+@@ -2288,6 +2387,7 @@
        "tags": test_tags();
        "trace": test_trace();
        "registers": test_registers();

@@ -29,8 +29,11 @@ in the specification, section of the same name.
 
 ## Bench
 
-Sign-off allows twelve bench runs, so the revision replaces `test=random seed=2` with `test=hysteresis seed=2`.
-That run checks the margin boundaries (just below, at and just above the prediction difference, on both sides of
+Sign-off allows twelve bench runs, so the revision's run `+test=random,hysteresis +seed=2 +margin_zero=random`
+takes the base's `test=random seed=2` first, at margin 0 and on the same stimulus (133,148 cycles, 20,071 host
+packets), and then `test=hysteresis`. With `test=hysteresis` in place of the random run, mutant 29 of the
+sign-off command's draw (`range0.stop_tag[2]` inverted in `tse_range.v`), which the base catches in that random run,
+survived in a trial of the revision. `test=hysteresis` checks the margin boundaries (just below, at and just above the prediction difference, on both sides of
 the held link), a client with no last-used link, a held link that a table write or the high-water reduction takes
 out of the mask, a degraded held link, and a margin written in mid-traffic, where the descriptor three slots ahead
 of the write must use the new margin and the one four slots ahead the old one. It ends with random traffic at margin
@@ -41,13 +44,15 @@ with it, cycle for cycle on every output, for as long as no non-zero margin has 
 reset. The hysteresis run fails if its margin-0 traffic was not compared. Each run's summary gives the cycles
 compared with the base model and those compared with the patched model alone.
 
-`test=trace` runs with `+margin_zero`: the margin stays 0 for the whole run, so the revision is compared with the
-base model at every compared cycle of the base's own trace (the same stimulus: 272,792 cycles, 8,406 host packets and
-8,173 descriptors in either bench). Under `+margin_zero` a write of a non-zero margin fails the run, and so does a
-compared cycle that the base model did not see; `+test=hysteresis +margin_zero` was run once to see it fail
-(`BENCH FAIL cycle 142: margin 255 written under +margin_zero`). Without the plusarg the random configuration
-writes of `test=trace` also write the margin, and the base model is then compared only up to the first non-zero
-write (16,627 of 272,790 cycles).
+`+margin_zero=TESTS` holds the margin at 0 in the tests named (a comma-separated list), so that every compared
+cycle of them is compared with the base model too. `test=trace` runs with `+margin_zero=trace`: the revision is
+then compared with the base model at every compared cycle of the base's own trace (the same stimulus: 272,792
+cycles, 8,406 host packets and 8,173 descriptors in either bench). In a test so named, a write of a non-zero
+margin fails the run, and so does a compared cycle that the base model did not see or a test with none;
+`+test=hysteresis +margin_zero=hysteresis` was run once to see it fail (`BENCH FAIL cycle 142: margin 255 written
+in test hysteresis under +margin_zero`). Without the plusarg the random configuration writes of `test=trace` also
+write the margin, and the base model is then compared only up to the first non-zero write (16,627 of 272,790
+cycles). The counts in each test's summary are the test's own.
 
 Each new check was seen to fail once, on a copy of the patched sources with one fault put in (RTL alone, or RTL and
 model alike so that only the bench's own expectation can catch it):
