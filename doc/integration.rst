@@ -9,14 +9,16 @@ its design in *Specification of the traffic steering engine*.
 
 Two revisions are delivered. The base revision has no link-switch hysteresis. The hysteresis revision adds it as
 an ECO on the base's routed layout and keeps its outline, pins, supply pins, SRAM placement and clock tree. Figures
-in these notes come from run R3 of the base, on its final layout. The hysteresis revision has no final layout yet,
-so none of its figures are available (see `Hysteresis revision`_).
+in these notes come from run R5 of the base, on its final layout. The hysteresis revision has no signed-off final
+layout yet, so its figures are not available (see `Hysteresis revision`_).
 
 Pins
 ----
 
 Every signal pin sits on the block's edge, 0.3 um deep. The shapes are in the LEF, and the table gives where each
-group lies in R3, in um from the block's lower left corner.
+group lies in R5 (as in R3), in um from the block's lower left corner. The groups' edges, layers and spans are
+fixed by the floorplan, and the order of the pins inside a group is set by pin placement, which can differ from
+one build to the next: take each pin's place from the LEF of the build that is delivered.
 
 ======  =====  =================================================================  ========  ================================
 Edge    Pins   Ports                                                              Layers    Position
@@ -105,7 +107,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's clock tree must allow for the block's insertion delay. The table gives the arrival of the rising clock
-edge at the block's registers and macro clock pins, from the clock port, in R3. It was reported by
+edge at the block's registers and macro clock pins, from the clock port, in R5. It was reported by
 ``report_clock_latency`` in each corner's views session, on the views' SPEF and without OCV derates, as the
 timing model has none. The mean leaves out the macros, as the port budgets do.
 
@@ -113,13 +115,13 @@ timing model has none. The mean leaves out the macros, as the port budgets do.
 Corner  ``clk`` earliest       ``clk`` mean  ``clk``      ``tsf_clk`` earliest    ``tsf_clk``
                                              latest       to latest               mean
 ======  =====================  ============  ===========  ======================  ============
-SS      191.1 ps               216.9 ps      243.1 ps     35.8 to 41.6 ps         38.2 ps
-TT      145.8 ps               165.8 ps      187.8 ps     27.3 to 31.9 ps         29.2 ps
-FF      120.1 ps               136.8 ps      156.9 ps     22.6 to 26.6 ps         24.2 ps
+SS      189.4 ps               217.5 ps      254.2 ps     36.4 to 41.1 ps         38.6 ps
+TT      144.1 ps               166.1 ps      198.4 ps     27.9 to 31.3 ps         29.5 ps
+FF      118.2 ps               137.1 ps      167.5 ps     23.1 to 25.9 ps         24.5 ps
 ======  =====================  ============  ===========  ======================  ============
 
-The latest ``clk`` sink at every corner is the read clock of a statistics register file
-(``steer.link[1].stats.copy_a.memory/rclk``). The timing model already holds these delays in its arcs, so a top
+The latest ``clk`` sink at every corner is a configuration register (``config_registers.cfg_delay_threshold[3]_reg``);
+in R3 it was the read clock of a statistics register file. The timing model already holds these delays in its arcs, so a top
 that times the block by its Liberty must not add them again.
 
 Layers and the reserved M7 tracks
@@ -137,10 +139,10 @@ top's M7 grid. A mirror in x (MY) would move them off it, since the block is not
 
 The block keeps its own wiring off the reserved tracks, and the abstract LEF leaves them open:
 
-- In R3 the block has 27 nets with M7 shapes and none on a reserved track (``make check_m7`` on the final layout).
-- The LEF's M7 obstructions are the exact shapes of those wires and of the power grid's via stacks, 1,360 in R3,
+- In R5 the block has 35 nets with M7 shapes and none on a reserved track (``make check_m7`` on the final layout).
+- The LEF's M7 obstructions are the exact shapes of those wires and of the power grid's via stacks, 1,372 in R5,
   with no M7 pin. ``make check_lef_m7`` reads the LEF and fails if any obstruction or pin shape on M7 comes nearer
-  to a reserved track's centre than 48 nm (half the wire width plus the minimum spacing). On the R3 LEF it found
+  to a reserved track's centre than 48 nm (half the wire width plus the minimum spacing). On the R5 LEF it found
   no such shape. ``make check_demo_lef_m7`` shows it failing on a copy of the LEF with one planted obstruction over
   a reserved track, on a copy cut off halfway and on a missing file.
 
@@ -160,10 +162,10 @@ the via stacks down to M5 land only on unreserved M7 tracks (*Specification of t
 section "Power grid").
 
 Sign-off measures the block's static drop from its M9 pins at the typical corner (TT, 0.7 V), with the SRAM macros
-at 1.8 mW for each 128x64, 1.2 mW for each 256x32 and 0.4 mW for the 64x28. In R3 it is 1.56% per rail (10.95 mV),
+at 1.8 mW for each 128x64, 1.2 mW for each 256x32 and 0.4 mW for the 64x28. In R5 it is 1.56% per rail (10.95 mV),
 against the limit of 3% (21 mV). The drop of the top's grid down to the block's pins adds to this, so a chip that
-holds the whole path from bump to cell to 3% per rail leaves the top 1.44% (about 10 mV) at the block. The R3
-power on the testbench's workload is 71.0 mW at TT (about 100 mA a rail), of which 1.35 mW is leakage. Leakage at
+holds the whole path from bump to cell to 3% per rail leaves the top 1.44% (about 10 mV) at the block. The R5
+power on the testbench's workload is 70.9 mW at TT (about 100 mA a rail), of which 1.35 mW is leakage. Leakage at
 the slow corner is several times that at TT.
 
 Scan
@@ -177,18 +179,18 @@ shift      1            1              scan shift at 100 MHz on both clocks, res
 =========  ===========  =============  ========================================================
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
-``tsf_clk``. The R3 lengths are below. The kit's scan flop has only an inverted output, so the data alternates
+``tsf_clk``. The R5 lengths are below. The kit's scan flop has only an inverted output, so the data alternates
 polarity along a chain. Each chain ends on a flop that reset sets, so ``scan_out`` is known after reset in
 functional mode.
 
 =====  ===========  ======  =====  ===========  ======
 Chain  Clock        Flops   Chain  Clock        Flops
 =====  ===========  ======  =====  ===========  ======
-0      ``clk``      1,045   5      ``clk``      1,047
+0      ``clk``      1,048   5      ``clk``      1,047
 1      ``clk``      1,048   6      ``clk``      1,048
-2      ``clk``      1,046   7      ``clk``      1,048
-3      ``clk``      1,046   8      ``tsf_clk``  44
-4      ``clk``      1,048
+2      ``clk``      1,046   7      ``clk``      1,047
+3      ``clk``      1,045   8      ``tsf_clk``  44
+4      ``clk``      1,047
 =====  ===========  ======  =====  ===========  ======
 
 The chains are stitched by location after placement and ordered again by clock leaf once the tree is built. The

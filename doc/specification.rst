@@ -352,20 +352,20 @@ design came out at about 70,000 cells, so the rebalancer was cut to 16 entries, 
 statement's figure, and the statement's 50,000 cells is taken as the estimate it was. The table gives the plan
 beside the synthesized cells of run R3 (commit fc21fa9), from the flow's unit report.
 
-==================================================  =========  ===========
-Unit                                                Plan       R3
-==================================================  =========  ===========
-ingress, configuration, client-table port           3,000      3,857
-TSF domain and time base                            600        637
-lookup and cost, three multipliers                  5,000      6,846
-link-choice loop and last-used links                1,500      8,709
-statistics, three links                             12,000     27,762
-range tracking, three links                         3,000      3,966
-rebalancer (plan 32 entries, R3 16)                 10,000     7,074
-output queues and arbitration, three links          6,000      7,722
-pipeline glue between the units                     2,000      709
-**Total, before buffering, scan and clock tree**    **43,000** **67,282**
-==================================================  =========  ===========
+==================================================  ==========  ===========
+Unit                                                Plan        R3
+==================================================  ==========  ===========
+ingress, configuration, client-table port           3,000       3,857
+TSF domain and time base                            600         637
+lookup and cost, three multipliers                  5,000       6,846
+link-choice loop and last-used links                1,500       8,709
+statistics, three links                             12,000      27,762
+range tracking, three links                         3,000       3,966
+rebalancer (plan 32 entries, R3 16)                 10,000      7,074
+output queues and arbitration, three links          6,000       7,722
+pipeline glue between the units                     2,000       709
+**Total, before buffering, scan and clock tree**    **43,000**  **67,282**
+==================================================  ==========  ===========
 
 Two units account for most of the difference. Each link's statistics unit holds a pipelined divider for the
 airtime-per-byte sample, five averaging units, the effective-airtime multiply, the charge multiplier that every
@@ -609,13 +609,18 @@ registers (the last-used link is read at S4 and forwarded from the loop's previo
 are registers). The new level was budgeted at 94 ps in LVT or 75 ps in SLVT, and the base loop keeps 150 ps at SS
 for it. The first trial of the ECO on the base's tree database missed that budget: each held flag drives 44 gating
 cells, and the path from ``s5_last_used`` through that flag and a full adder read −103.6 ps of loop slack at SS on
-placement estimates. That is open.
+placement estimates. Each compare past the first now gets its own copy of a held flag's gate, and cells on the
+failing paths are sized, first on placement estimates and then, after the route, on extracted wires by the base's
+timing ECO stage; no cell is added for timing. Routed, the loop read about 100 ps worse than its placement estimate
+(−93.7 ps at SS in trial H3a on R4's database), and the sizing on extracted wires brought setup to +3.9 ps there
+(runs/h3_hysteresis_trials.rst). The 150 ps that the base keeps is therefore used up by the change, and the revision
+keeps only a positive loop slack.
 
 The ECO is a script on the routed base. SRAM placement, pins and the clock tree stay frozen. It adds at most 150
 cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. The ECO places
 the new level between each compare's kept sum and carry nets and its carry tree, so the base netlist's carry trees
-must read those nets alone, and since the second freeze each sign is a kept module fed only by them. The first
-trial of the ECO added 145 cells and removed 3.
+must read those nets alone, and since the second freeze each sign is a kept module fed only by them. On R5's
+base the ECO adds 145 cells and removes 3 (the base's sign inverters).
 
 Synthesis of the patched RTL by the base flow maps the whole design again, so the counts of units that the
 patch does not touch move by up to 120 cells with the order in which the design is read. ``make hyst_cells``

@@ -131,23 +131,44 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
    * - H2
      - working tree of 628e3db to b6b6fed on R3's and R4's databases
      - hysteresis ECO to detailed route
-     - loop +77.6 (SPEF, on R4's database)
+     - loop +77.6 (SPEF, on R4's database), read with the 208 new nets unrouted (see H3)
      - not run
      - not run
      - 0
-     - 0 markers after DRT-1231 was cured; DRC not run
+     - 0 markers on the rerouted old nets; the new nets had no wires
      - 148 added, 3 removed
      - not recorded
+   * - H3
+     - 482508c to 4dac5ad, scratch folders on R4's databases
+     - base ECO stage with the hold margin; hysteresis ECO with every net routed, timing ECO, GDS, sign-off
+     - hysteresis: +6.9 (sign-off; loop −93.7 before the setup repair)
+     - 0
+     - +0.3 (sign-off)
+     - 0
+     - 0
+     - 71,463 (148 added, 3 removed)
+     - not recorded
+   * - R5
+     - 482508c/33a00e6 (flow), 4dac5ad (sign-off, own checks)
+     - ``make signoff``: base to GDS, sign-off in both modes, views, own checks; hysteresis ECO stopped
+     - +17.6 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 71,159
+     - 9,318
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
 the DR-9 margin), ``r1_first_route.rst`` (first pass to GDS and sign-off; grid, hold and configuration fixes), ``r2_release.rst`` (clean build to GDS and
-sign-off of the base revision). ``signoff.csv`` holds R4's main figures, written by ``signoff run --record``, and
-``layout.png`` is R4's routed layout. ``e1_eco_trial.rst`` is the first run of the routed-database ECO stage and
+sign-off of the base revision). ``signoff.csv`` holds the main figures written by ``signoff run --record``. ``e1_eco_trial.rst`` is the first run of the routed-database ECO stage and
 ``c1_scan_clock_trial.rst`` the first run of the chains ordered by clock leaf with sized macro clock buffers, both on
 R2's databases. P4 placed the RTL of the second freeze in a scratch build to check the loop's margin after each
 sign became a kept module: 152.9 ps at SS from ``flow/loop_slack.tcl`` (P3: 155.0 ps). ``r3_release.rst`` is the
 clean build of the second freeze and ``h1_hysteresis_trial.rst`` the first trials of the hysteresis ECO.
-``r4_release.rst`` is the base's sign-off by one ``make signoff`` from an empty build, whose record renewed
-``signoff.csv`` and ``layout.png``, and ``h2_hysteresis_trials.rst`` the hysteresis ECO's trials with the held-flag
-copies and the sizing step.
+``r4_release.rst`` is the base's sign-off by one ``make signoff`` from an empty build, and ``h2_hysteresis_trials.rst``
+the hysteresis ECO's trials with the held-flag copies and the sizing step. ``h3_hysteresis_trials.rst`` holds the
+ECO stage's port-path reading and hold margin, the hysteresis ECO with every new net routed and the setup repair on
+extracted wires, and ``r5_release.rst`` the base's sign-off in R5 and the revision's attempts there. ``signoff.csv``
+now holds R5's main figures of the base and ``layout.png`` is R5's routed base.

@@ -1,15 +1,15 @@
 name,figure,value
 tse,bench_msdu_per_kcycle,1000
-tse,cell_area_um2,9330.73
+tse,cell_area_um2,9317.95
 tse,core_area_um2,23459.8
 tse,die_area_um2,25157.2
 tse,excepted_endpoints,104
 tse,exceptions,11
-tse,hold_slack_ns,0.000541
+tse,hold_slack_ns,0.00224
 tse,max_delays_ns,1.111
 tse,period_ns,1.111
-tse,power_mw,70.9698
-tse,setup_slack_ns,0.0112
+tse,power_mw,70.9333
+tse,setup_slack_ns,0.01761
 tse,synth_cells,67263
 tse,timed_endpoints,35651
-tse,wire_length_um,356449
+tse,wire_length_um,356632
