@@ -10,20 +10,20 @@ Chains stitched by location before the tree know nothing of its leaves, so a hop
 their skew as hold time. The tree stage now orders each chain again by clock leaf, once the tree is built and
 before timing repair: the flops of one leaf follow each other, and the chain steps to the nearest branch next.
 
-==============================================  ==================  ==================
-Figure                                          R2                  C1
-==============================================  ==================  ==================
-hold buffers of the tree stage (func + shift)   4,292 + 7           648 + 0
-hold buffers at global route                    430                 294 (first version)
-hold buffers in all after global route          5,656               1,881 (first version)
-hold buffers on SI pins after global route      3,896               241 (first version)
-cells after the tree stage                      77,705              74,057
-hops between leaves                             5,146               576
-scan wire, SI nets' half-perimeters             51,450 um           56,416 um
+==============================================  ===================  ==================================
+Figure                                          R2                   C1
+==============================================  ===================  ==================================
+hold buffers of the tree stage (func + shift)   4,292 + 7            648 + 0
+hold buffers at global route                    430                  294 (first version)
+hold buffers in all after global route          5,656                1,881 (first version)
+hold buffers on SI pins after global route      3,896                241 (first version)
+cells after the tree stage                      77,705               74,057
+hops between leaves                             5,146                576
+scan wire, SI nets' half-perimeters             51,450 um            56,416 um
 chain lengths, clk / tsf_clk                    1,121 to 1,122 / 64  1,119 to 1,123 / 64
-WNS at SS / hold at FF after the tree           +0.1 / +2.4 ps      −1.0 / +7.9 ps
-WNS / TNS at SS, hold at FF after global route  −3.1 / −7.4 / −1.1  −3.4 / −8.1 / +5.0 (first version)
-==============================================  ==================  ==================
+WNS at SS / hold at FF after the tree           +0.1 / +2.4 ps       −1.0 / +7.9 ps
+WNS / TNS at SS, hold at FF after global route  −3.1 / −7.4 / −1.1   −3.4 / −8.1 / +5.0 (first version)
+==============================================  ===================  ==================================
 
 Global route ran only on the first version of the change, whose macro buffers were fed one tree level higher; its
 chain order is the same as the committed one. Scan wire grows by 10%, because the 96-flop gated groups of the queue

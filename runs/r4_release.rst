@@ -65,23 +65,23 @@ Own checks
 
 Every own check passed, in this order, on the final database and netlist:
 
-=====================  ======================================================================================
-Check                  Result
-=====================  ======================================================================================
-views                  abstract LEF 57 s, extraction 41 s, timing models 90, 94 and 89 s (SS, TT, FF)
-scan_shift             9 chains of 8,420 flops (1,044 to 1,048 on ``clk``, 44 on ``tsf_clk``), 0 wrong bits
-reset_x                0 unknown control samples in 400 cycles, ``host_tready`` high from cycle 116
-check_vt               768 SLVT cells of 71,318 (1.08%)
-check_m7               116 M7 shapes in 30 nets, 0 on the 937 reserved tracks of 2,811
-check_lef_m7           1,368 M7 obstructions and 0 M7 pins in the LEF, 0 on a reserved track
-check_clock            ``clk`` skew 54.1, 49.5 and 45.7 ps at SS, TT and FF in both modes (insertion 288.1 to
-                       342.2 ps at SS), latest sink a Gray-count synchronizer's first stage; ``tsf_clk`` 3.8 ps
-check_floorplan        50.0% of the fixed core at floorplan, outline as fixed, pins and macros as planned
-loop_slack             178.0 ps at SS through a SPEF (``steer.loop.base[44]_reg/D``), required 150 ps
-sustained_long         4,500,000 traffic cycles, 1,346,941 descriptors, worst backlogs 15,288, 14,527 and
-                       13,724 units, 81 s
-sustained_long_planted the run fails at cycle 490 on a planted backlog bound of 100 units
-=====================  ======================================================================================
+======================  =====================================================================================
+Check                   Result
+======================  =====================================================================================
+views                   abstract LEF 57 s, extraction 41 s, timing models 90, 94 and 89 s (SS, TT, FF)
+scan_shift              9 chains of 8,420 flops (1,044 to 1,048 on ``clk``, 44 on ``tsf_clk``), 0 wrong bits
+reset_x                 0 unknown control samples in 400 cycles, ``host_tready`` high from cycle 116
+check_vt                768 SLVT cells of 71,318 (1.08%)
+check_m7                116 M7 shapes in 30 nets, 0 on the 937 reserved tracks of 2,811
+check_lef_m7            1,368 M7 obstructions and 0 M7 pins in the LEF, 0 on a reserved track
+check_clock             ``clk`` skew 54.1, 49.5 and 45.7 ps at SS, TT and FF in both modes (insertion 288.1 to
+                        342.2 ps at SS), latest sink a Gray-count synchronizer's first stage; ``tsf_clk`` 3.8 ps
+check_floorplan         50.0% of the fixed core at floorplan, outline as fixed, pins and macros as planned
+loop_slack              178.0 ps at SS through a SPEF (``steer.loop.base[44]_reg/D``), required 150 ps
+sustained_long          4,500,000 traffic cycles, 1,346,941 descriptors, worst backlogs 15,288, 14,527 and
+                        13,724 units, 81 s
+sustained_long_planted  the run fails at cycle 490 on a planted backlog bound of 100 units
+======================  =====================================================================================
 
 What the run decided
 --------------------
