@@ -29,7 +29,7 @@ def read_run(path, revision):
     command = open(path + ".cmd").read().split() if os.path.isfile(path + ".cmd") else []
     run["plusargs"] = " ".join(word for word in command if word.startswith("+") and "period_ns" not in word
                                and not word.startswith("+verilator"))
-    start = re.match(r"run\.test=trace\.(\w+)\.log$", os.path.basename(path))
+    start = re.match(r"run\.test=trace(?:,[^.]*)?\.(\w+)\.log$", os.path.basename(path))
     run["start"] = start.group(1) if start else "-"
     for line in lines:
         match = SUMMARY.match(line)
@@ -53,7 +53,14 @@ def read_run(path, revision):
 
 def runs_of(folder, revision):
     """The RTL run and the gate-level runs of test=trace in one configuration's run folder"""
-    found = [("RTL", read_run(os.path.join(folder, "bench", "run.test=trace.log"), revision))]
+    # The sign-off command names a run's log by its plusargs: run.test=trace.log, or with more plusargs
+    # run.test=trace,margin_zero=trace.log, and a gate-level run adds its start state before .log
+    rtl = sorted(glob.glob(os.path.join(folder, "bench", "run.test=trace.log")) +
+                 glob.glob(os.path.join(folder, "bench", "run.test=trace,*.log")))
+    found = [("RTL", read_run(rtl[0] if len(rtl) == 1 else os.path.join(folder, "bench", "run.test=trace.log"),
+                              revision))]
+    if len(rtl) > 1:
+        found[0][1]["problems"].append("more than one RTL run of test=trace: %s" % rtl)
     for netlist in ("synth", "final"):
         logs = sorted(glob.glob(os.path.join(folder, "gatesim", netlist, "run.test=trace*.log")))
         if not logs:
