@@ -9,8 +9,8 @@ its design in *Specification of the traffic steering engine*.
 
 Two revisions are delivered. The base revision has no link-switch hysteresis. The hysteresis revision adds it as
 an ECO on the base's routed layout and keeps its outline, pins, supply pins, SRAM placement and clock tree. Figures
-in these notes come from run R5 of the base, on its final layout. The hysteresis revision has no signed-off final
-layout yet, so its figures are not available (see `Hysteresis revision`_).
+in these notes come from run R5 of the base, on its final layout, and those of the hysteresis revision from the
+same run (see `Hysteresis revision`_).
 
 Pins
 ----
@@ -252,6 +252,19 @@ To switch the chip to the hysteresis revision:
 - Software writes the margin after every core reset, as it does the other registers.
 - Port budgets and targets are unchanged, and the revision's sign-off configuration holds it to the same limits.
 
-The revision is not signed off and has no final layout yet, so its views have not been built. Its insertion delay,
-timing models, M7 check and static drop are therefore not available. The ECO keeps the clock tree, so its
-insertion delay is expected to stay close to the base's, but that has not been measured.
+In R5 the revision's views were built from its final layout by ``make hyst_views``. Its clock insertion delay, from
+the views' latency reports, stays within 1 ps of the base's:
+
+======  =====================  ============  ===========  ======================  ============
+Corner  ``clk`` earliest       ``clk`` mean  ``clk``      ``tsf_clk`` earliest    ``tsf_clk``
+                                             latest       to latest               mean
+======  =====================  ============  ===========  ======================  ============
+SS      189.3 ps               217.6 ps      255.1 ps     36.4 to 41.1 ps         38.6 ps
+TT      144.2 ps               166.2 ps      199.2 ps     27.9 to 31.3 ps         29.5 ps
+FF      118.2 ps               137.2 ps      168.0 ps     23.1 to 25.9 ps         24.5 ps
+======  =====================  ============  ===========  ======================  ============
+
+Its static drop is 1.56% per rail and its power on the workload 71.0 mW at TT. Its layout has 36 nets with M7
+shapes, none on a reserved track, and its LEF 1,373 M7 obstructions and no M7 pin, none on a reserved track
+(``make check_m7`` and ``make check_lef_m7`` on the revision's folder). Scan chains keep their ports; the eight
+margin flops join chains of their clock leaf, and ``build/hyst/flow/reports/scan_chains.txt`` gives the new order.

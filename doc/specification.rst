@@ -613,8 +613,9 @@ placement estimates. Each compare past the first now gets its own copy of a held
 failing paths are sized, first on placement estimates and then, after the route, on extracted wires by the base's
 timing ECO stage; no cell is added for timing. Routed, the loop read about 100 ps worse than its placement estimate
 (−93.7 ps at SS in trial H3a on R4's database), and the sizing on extracted wires brought setup to +3.9 ps there
-(runs/h3_hysteresis_trials.rst). The 150 ps that the base keeps is therefore used up by the change, and the revision
-keeps only a positive loop slack.
+(runs/h3_hysteresis_trials.rst). On R5's base the revision's loop keeps 22.4 ps at SS after that sizing (−51.8 ps
+after the route). The 150 ps that the base keeps is therefore used up by the change, and the revision keeps only a
+positive loop slack.
 
 The ECO is a script on the routed base. SRAM placement, pins and the clock tree stay frozen. It adds at most 150
 cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. The ECO places

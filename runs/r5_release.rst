@@ -10,7 +10,12 @@ R5 ran in a fresh clone at ``/work/release4`` with an empty build folder and eig
 2. ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=R5`` at commit 4dac5ad. Every flow stage of the base was up to
    date by the content of its inputs and did not run. The base's sign-off command and every own check of the base
    ran in full, beside the hysteresis half, which failed in its timing ECO (below).
-3. ``make signoff_hyst SIGNOFF_FLAGS=--record RUN_NAME=R5`` at commit b77c182, the hysteresis half alone.
+3. ``make signoff_hyst SIGNOFF_FLAGS=--record RUN_NAME=R5`` at commit b77c182, the hysteresis half alone. Its
+   checkout moved to 569a7d3 during the ECO's route, and ``make hyst_sources`` was run again there by hand, which
+   wrote the same RTL and the bench with the random seed-2 run put back (9d0aac8), before the sign-off read them;
+   no stage of the ECO reads those sources.
+4. ``signoff run signoff/tse.toml --release`` on the base, beside step 3: ``SIGNOFF PASS tse: 29 passed`` (the
+   record compared with step 2's figures).
 
 So the base's figures below are from one sign-off run and one own-check run at 4dac5ad on the layout that step 1
 built; the flow files that step 1 read have the same content at 4dac5ad. No single ``make signoff`` at one commit
@@ -79,5 +84,38 @@ DRT-1231 on ``rebalancer.entry[7].data[31]_reg/SI``, an untouched scan-in pin wi
 script's in-session retry rerouted that pin's net and then ran 64 passes that ended with 685 violations, and the
 script did not fail on them. The base's timing ECO that followed sized 8 cells on the loop (setup −60.7 to +12.6
 ps at SS on extracted wires) and routed them clean, but failed on 4,110 router markers in the database, which the
-ECO script had left. Step 3 runs the ECO with the new rule (the net of a DRT-1231 pin routed from the start in a
-new session, and a failure on any marker).
+ECO script had left.
+
+Step 3, with the new rule (a DRT-1231 pin's net routed from the start in a new session, a failure on any marker):
+
+=====================  ======================================================================================
+Stage                  Result
+=====================  ======================================================================================
+ECO, attempt 1         stopped with DRT-1231 on the same pin; its net ``_015044_`` written to the list
+ECO, attempt 2         145 cells added (23 copied gates matched base gates), 3 removed, 50 resized, 27 moved of
+                       74,728; 626 nets routed in 1,213 s; 0 markers, 0 signal nets without a wire
+timing ECO             setup at SS −51.8 ps before, +13.6 ps after sizing 8 cells on extracted wires; hold at FF
+                       +3.5 ps; 0 markers, 679 clock nets unchanged, no untouched cell moved
+fill and GDS           71,301 cells
+=====================  ======================================================================================
+
+``SIGNOFF PASS tse_hyst: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. Figures: setup
++13.6 ps at SS, hold +3.5 ps at FF (+9.0 at SS, +11.6 at TT), IR 1.56%, DRC 0 beyond the stock markers, LVS 7 of 7,
+frozen 6 of 6 (ports, pins, pin order, outline, clock tree with the eight margin flops), cells added 145 (at most
+150), cells moved 27 (at most 1,475), mutants 29 of 30 and 19 of 20 (the base's two reset survivors; mutant 29,
+``range0.stop_tag[2]``, which survived trial H3's bench, is caught), coverage 99.9 / 99.7%, gatesim 24 of 24,
+clock-pin slew 53.9 ps, power 71.0 mW.
+
+The trace comparison (``make trace_comparison``, runs/trace_comparison.rst) read both configurations' runs of
+test=trace: 18 runs (RTL, synthesized and final netlist, four start states each for the netlists) on one stimulus
+of 272,792 cycles, every one passing against its model, and every run of the revision compared with the base's
+model at all 272,790 compared cycles. It was written with the script as committed at 974e4ec, which finds a run's
+log under its plusargs.
+
+Own checks of the revision, in step 3 (``hyst_own_checks``) and, for the later ones, by hand with the same make
+commands beside it: views (abstract 56 s, extraction 41 s, timing models 76, 79 and 81 s), SRAM places (10 macros
+keep place and orientation; the planted 1 nm shift fails), scan shift through 9 chains of 8,428 flops, reset_x
+(400 cycles, no unknown control output), 788 SLVT cells of 71,301 (1.11%), 131 M7 shapes in 36 nets and 1,373 LEF
+M7 obstructions with none on a reserved track, own clock skew 54.1, 47.5 and 43.8 ps at SS, TT and FF in both
+modes, the floorplan check (50.2% at floorplan), loop slack 22.4 ps at SS (above 0 required), and the sustained
+run of 4,500,000 cycles (1,346,941 descriptors) with its planted bound failing. All passed.

@@ -150,7 +150,8 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - not recorded
    * - R5
      - 482508c/33a00e6 (flow), 4dac5ad (sign-off, own checks)
-     - ``make signoff``: base to GDS, sign-off in both modes, views, own checks; hysteresis ECO stopped
+     - base: GDS, sign-off in both modes, views, own checks, ``--release``; hysteresis (569a7d3): ECO, GDS,
+       sign-off (PASS, setup +13.6, hold +3.5 at FF), own checks, trace comparison
      - +17.6 (sign-off)
      - 0
      - +2.2 (sign-off)

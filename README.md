@@ -21,11 +21,13 @@ The base revision is signed off. In run R5 (commit 4dac5ad, record in runs/r5_re
 judge in a run that writes the record), every own check passes, and `signoff/pending` is empty. The base's layout
 was built by the same `make signoff` one step earlier, from an empty build, with flow files of the same content.
 
-The hysteresis revision is **not signed off**. Its sign-off configuration, bench, ECO script and trace comparison
-are in place (eco/, `signoff/tse_hyst.toml`), and a trial on R4's database (H3, runs/h3_hysteresis_trials.rst)
-routed clean and passed every check of the command but one port-buffer item, since fixed. In R5 its ECO stopped on
-a router access fault and did not converge; the ECO with a new retry rule is running again on R5's base (see Open
-items). Release 1.0 is not declared.
+The hysteresis revision passes the sign-off command: `make signoff_hyst` at commit 569a7d3 built it as an ECO on
+R5's routed base and ran `signoff run signoff/tse_hyst.toml`, which ends **SIGNOFF PASS** for `tse_hyst` (29
+passed, the frozen base and the cell budget included), and every own check of the base passed on it in the same
+run (some of them run by hand beside the target, with the target's own commands). The trace comparison of both
+revisions passes (runs/trace_comparison.rst). Still missing for release 1.0, which is not declared: one `make
+signoff` at one commit that builds and passes both revisions (R5 took three steps, runs/r5_release.rst), and
+`signoff run --release` on `tse_hyst` (it has run on the base: SIGNOFF PASS tse, 29 passed).
 
 ## Targets and results
 
@@ -34,36 +36,37 @@ revisions and runs the sign-off command and every own check on each (record in r
 the base revision and "Hyst." the hysteresis revision, both from R5 at 4dac5ad; the sign-off command's figures are
 in `runs/signoff.csv`.
 
-| Target | Specification | Base: R5, 4dac5ad | Hysteresis revision |
+| Target | Specification | Base: R5, 4dac5ad | Hysteresis revision: R5, 569a7d3 |
 |---|---|---|---|
-| Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | not yet judged in R5 |
-| Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 16 of 16 bench items, trial H3a on R4's database |
-| Uncontended latency | at most 8 cycles | bench assertion on every uncontended descriptor, worst 8 cycles | as base in H3a |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 19 of 20 (the two reset mutants explained at the bench's resets test) | not yet judged in R5 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% | not yet judged in R5 |
-| Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units | not yet run in R5 |
-| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +17.6 ps (worst of both modes and all corners) | not yet judged in R5 |
-| Hold at SS, TT, FF, both modes | no violation | met, worst +2.2 ps at FF (SS +3.8 ps, TT +10.8 ps) | not yet judged in R5 |
-| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 164.6 ps | above 0 required; +3.9 ps of setup after the repair in trial H3b |
-| Static IR drop | at most 3% per rail | 1.56% per rail | not yet judged in R5 |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | R5's ECO left 685 router violations (open) |
-| Slew, capacitance | Liberty's and the SDC's limits | met at every corner | not yet judged in R5 |
-| Clock-pin slew | at most 60 ps | 52.2 ps | not yet judged in R5 |
-| Clock skew, every corner and mode | 60 ps (own target) | 53.2 ps at SS, 46.8 at TT, 43.3 at FF; port skew 20.4 ps (sign-off) | not yet judged in R5 |
+| Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | 1000 |
+| Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24); test=trace compared with the base model at every cycle |
+| Uncontended latency | at most 8 cycles | bench assertion on every uncontended descriptor, worst 8 cycles | as base, bench assertion passing |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 19 of 20 (the two reset mutants explained at the bench's resets test) | 29 of 30 and 19 of 20 (the same two reset mutants) |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% |
+| Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units |
+| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +17.6 ps (worst of both modes and all corners) | WNS +13.6 ps |
+| Hold at SS, TT, FF, both modes | no violation | met, worst +2.2 ps at FF (SS +3.8 ps, TT +10.8 ps) | met, worst +3.5 ps at FF (SS +9.0 ps, TT +11.6 ps) |
+| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 164.6 ps | above 0 required: 22.4 ps (`make hyst_loop_slack`); setup at SS −51.8 ps before the ECO stage's sizing |
+| Static IR drop | at most 3% per rail | 1.56% per rail | 1.56% per rail |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers |
+| Slew, capacitance | Liberty's and the SDC's limits | met at every corner | met at every corner |
+| Clock-pin slew | at most 60 ps | 52.2 ps | 53.9 ps |
+| Clock skew, every corner and mode | 60 ps (own target) | 53.2 ps at SS, 46.8 at TT, 43.3 at FF; port skew 20.4 ps (sign-off) | 54.1 ps at SS, 47.5 at TT, 43.8 at FF; port skew 20.1 ps (sign-off) |
 | Outline | fixed at the first freeze, die at most 25,160 um² | 179.874 x 139.860 um, 25,157.2 um², 1.298:1 | frozen with the base's outline, pins and clock tree |
-| ECO size | at most 150 cells added, at most 2% of instances moved | - | 145 added, 3 removed, 27 moved of 74,728 in R5's ECO before its route |
-| Placed cells | about 50,000 (statement's estimate) | 71,159 | - |
-| Utilization at floorplan | starting figure of the fixed outline | 50.0% (52.2% routed) | - |
-| Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on the 937 reserved tracks | not yet judged in R5 |
-| Abstract LEF | reserved M7 tracks open | 0 obstructions or pins on a reserved track | not yet judged in R5 |
-| SLVT share | at most 25% | 1.03% | not yet judged in R5 |
-| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 8,420 flops | not yet judged in R5 |
-| Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | not yet judged in R5 |
-| Power on the workload | none stated | 70.9 mW | not yet judged in R5 |
+| ECO size | at most 150 cells added, at most 2% of instances moved | - | 145 added (at most 150), 27 moved (at most 1,475, 2% of 73,761); frozen ports, pins, pin order, outline and clock tree pass |
+| Placed cells | about 50,000 (statement's estimate) | 71,159 | 71,301 |
+| Utilization at floorplan | starting figure of the fixed outline | 50.0% (52.2% routed) | base's floorplan (52.3% routed) |
+| Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on the 937 reserved tracks | frozen pins and outline pass; 0 wires on the reserved tracks |
+| Abstract LEF | reserved M7 tracks open | 0 obstructions or pins on a reserved track | 0 obstructions or pins on a reserved track |
+| SLVT share | at most 25% | 1.03% | 1.11% |
+| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 8,420 flops | pass, 9 chains of 8,428 flops (the 8 margin flops joined) |
+| Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | pass (Icarus, 400 cycles) |
+| Power on the workload | none stated | 70.9 mW | 71.0 mW |
 
 Every figure in the base column is from R5 at 4dac5ad: the sign-off command's report (`build/signoff/tse`, main
-figures in `runs/signoff.csv`) and the own checks of the same step (`make signoff` runs them). Figures of the
-hysteresis column name their trial, whose records are runs/h3_hysteresis_trials.rst and runs/r5_release.rst.
+figures in `runs/signoff.csv`) and the own checks of the same step (`make signoff` runs them). The hysteresis
+column is from the revision's sign-off command run in R5 at 569a7d3 (`build/signoff/tse_hyst`, `runs/signoff.csv`)
+on R5's base; runs/r5_release.rst gives the steps.
 
 The statement's 50,000 placed cells was an estimate made before synthesis. The specification's section
 "Outline and utilization" gives the measured counts by unit and by kind, and why the statistics units and the loop
@@ -71,16 +74,18 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- Hysteresis revision, not signed off. On R4's database (trials H3a and H3b) its ECO added 148 cells, routed every
-  net with 0 violations, and the ECO stage's sizing on extracted wires brought setup at SS from −127.6 to +3.9 ps
-  (the loop had missed by 93.7 ps once its new nets carried wires). The command then passed on it every check but
-  the `port_buffers` item of `electrical` (a new gate on the `rst_n` port's own net, fixed since) and the record.
-  On R5's base the ECO (145 cells added) stopped with DRT-1231 on an untouched scan-in pin; the in-session retry
-  then left 685 violations after 64 passes. The ECO now writes such a pin's net to a file, fails, and is run again
-  from the base's database with that net routed from the start. That run (`make signoff_hyst` at b77c182) had not
-  ended when this was written. The revision's sign-off, own checks, views and the trace comparison of R5 have
-  therefore not run, no single `make signoff` at one commit has passed for both revisions, and release 1.0 is not
-  declared.
+- Release 1.0 is not declared. The base and the revision each pass the sign-off command and every own check in
+  R5, but R5 was three steps (runs/r5_release.rst): the base's flow, then `make signoff` at 4dac5ad, whose
+  hysteresis half failed (its ECO stopped on DRT-1231 and left 685 violations), then `make signoff_hyst` at
+  b77c182/569a7d3, during whose route the revision's sources were written again by hand (same RTL, the bench with
+  the random seed-2 run put back) and some of whose own checks ran by hand beside it. One clean `make signoff` at
+  one commit and `signoff run --release` on `tse_hyst` remain.
+- The revision's own checks (views, SRAM places and its planted fault, scan shift, reset, Vt, M7 in the layout and
+  the LEF, clock skew, floorplan, loop slack above 0, the long sustained run and its planted bound) all passed in
+  R5; the floorplan, Vt, M7, clock, loop and sustained checks were run by hand with the target's own make commands
+  beside the target, which had not reached them when this was written.
+- The loop keeps 22.4 ps at SS in the revision: the change uses the 150 ps that the base keeps, and the ECO
+  stage's sizing on extracted wires was needed to close it (−51.8 ps after the route).
 - Routing ECOs stop on DRT-1231 on pins that the change does not touch (scan-enable pins until every scan-enable
   branch was routed again, now a scan-in pin). The cause in the router's ECO mode has not been found.
 - R5's placement differs from R4's although the synthesized netlist, the placement's input hashes and the checkout
