@@ -9,16 +9,16 @@ its design in *Specification of the traffic steering engine*.
 
 Two revisions are delivered. The base revision has no link-switch hysteresis. The hysteresis revision adds it as
 an ECO on the base's routed layout and keeps its outline, pins, supply pins, SRAM placement and clock tree. Figures
-in these notes come from run R5 of the base, on its final layout, and those of the hysteresis revision from the
-same run (see `Hysteresis revision`_).
+in these notes come from run R6 of the base (release 1.0), on its final layout, and those of the hysteresis
+revision from the same run (see `Hysteresis revision`_).
 
 Pins
 ----
 
 Every signal pin sits on the block's edge, 0.3 um deep. The shapes are in the LEF, and the table gives where each
-group lies in R5 (as in R3), in um from the block's lower left corner. The groups' edges, layers and spans are
-fixed by the floorplan, and the order of the pins inside a group is set by pin placement, which can differ from
-one build to the next: take each pin's place from the LEF of the build that is delivered.
+group lies in R6 (as in R3 and R5), in um from the block's lower left corner. The groups' edges, layers and
+spans are fixed by the floorplan, and the order of the pins inside a group is set by pin placement, which can
+differ from one build to the next: take each pin's place from the LEF of the build that is delivered.
 
 ======  =====  =================================================================  ========  ================================
 Edge    Pins   Ports                                                              Layers    Position
@@ -107,7 +107,7 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's clock tree must allow for the block's insertion delay. The table gives the arrival of the rising clock
-edge at the block's registers and macro clock pins, from the clock port, in R5. It was reported by
+edge at the block's registers and macro clock pins, from the clock port, in R6. It was reported by
 ``report_clock_latency`` in each corner's views session, on the views' SPEF and without OCV derates, as the
 timing model has none. The mean leaves out the macros, as the port budgets do.
 
@@ -115,13 +115,14 @@ timing model has none. The mean leaves out the macros, as the port budgets do.
 Corner  ``clk`` earliest       ``clk`` mean  ``clk``      ``tsf_clk`` earliest    ``tsf_clk``
                                              latest       to latest               mean
 ======  =====================  ============  ===========  ======================  ============
-SS      189.4 ps               217.5 ps      254.2 ps     36.4 to 41.1 ps         38.6 ps
-TT      144.1 ps               166.1 ps      198.4 ps     27.9 to 31.3 ps         29.5 ps
-FF      118.2 ps               137.1 ps      167.5 ps     23.1 to 25.9 ps         24.5 ps
+SS      195.0 ps               218.3 ps      242.3 ps     36.0 to 41.9 ps         38.5 ps
+TT      148.8 ps               167.5 ps      188.5 ps     27.5 to 32.2 ps         29.5 ps
+FF      122.4 ps               138.7 ps      158.1 ps     22.9 to 26.9 ps         24.5 ps
 ======  =====================  ============  ===========  ======================  ============
 
-The latest ``clk`` sink at every corner is a configuration register (``config_registers.cfg_delay_threshold[3]_reg``);
-in R3 it was the read clock of a statistics register file. The timing model already holds these delays in its arcs, so a top
+The latest ``clk`` sink at every corner is a statistics register (``steer.link[2].stats.f_apb[3]_reg``); in R5 it
+was a configuration register and in R3 the read clock of a statistics register file, as placement differs from one
+build to the next. The timing model already holds these delays in its arcs, so a top
 that times the block by its Liberty must not add them again.
 
 Layers and the reserved M7 tracks
@@ -139,10 +140,10 @@ top's M7 grid. A mirror in x (MY) would move them off it, since the block is not
 
 The block keeps its own wiring off the reserved tracks, and the abstract LEF leaves them open:
 
-- In R5 the block has 35 nets with M7 shapes and none on a reserved track (``make check_m7`` on the final layout).
-- The LEF's M7 obstructions are the exact shapes of those wires and of the power grid's via stacks, 1,372 in R5,
+- In R6 the block has 17 nets with M7 shapes and none on a reserved track (``make check_m7`` on the final layout).
+- The LEF's M7 obstructions are the exact shapes of those wires and of the power grid's via stacks, 1,354 in R6,
   with no M7 pin. ``make check_lef_m7`` reads the LEF and fails if any obstruction or pin shape on M7 comes nearer
-  to a reserved track's centre than 48 nm (half the wire width plus the minimum spacing). On the R5 LEF it found
+  to a reserved track's centre than 48 nm (half the wire width plus the minimum spacing). On the R6 LEF it found
   no such shape. ``make check_demo_lef_m7`` shows it failing on a copy of the LEF with one planted obstruction over
   a reserved track, on a copy cut off halfway and on a missing file.
 
@@ -162,9 +163,9 @@ the via stacks down to M5 land only on unreserved M7 tracks (*Specification of t
 section "Power grid").
 
 Sign-off measures the block's static drop from its M9 pins at the typical corner (TT, 0.7 V), with the SRAM macros
-at 1.8 mW for each 128x64, 1.2 mW for each 256x32 and 0.4 mW for the 64x28. In R5 it is 1.56% per rail (10.95 mV),
+at 1.8 mW for each 128x64, 1.2 mW for each 256x32 and 0.4 mW for the 64x28. In R6 it is 1.56% per rail (10.95 mV),
 against the limit of 3% (21 mV). The drop of the top's grid down to the block's pins adds to this, so a chip that
-holds the whole path from bump to cell to 3% per rail leaves the top 1.44% (about 10 mV) at the block. The R5
+holds the whole path from bump to cell to 3% per rail leaves the top 1.44% (about 10 mV) at the block. The R6
 power on the testbench's workload is 70.9 mW at TT (about 100 mA a rail), of which 1.35 mW is leakage. Leakage at
 the slow corner is several times that at TT.
 
@@ -179,17 +180,17 @@ shift      1            1              scan shift at 100 MHz on both clocks, res
 =========  ===========  =============  ========================================================
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
-``tsf_clk``. The R5 lengths are below. The kit's scan flop has only an inverted output, so the data alternates
+``tsf_clk``. The R6 lengths are below. The kit's scan flop has only an inverted output, so the data alternates
 polarity along a chain. Each chain ends on a flop that reset sets, so ``scan_out`` is known after reset in
 functional mode.
 
 =====  ===========  ======  =====  ===========  ======
 Chain  Clock        Flops   Chain  Clock        Flops
 =====  ===========  ======  =====  ===========  ======
-0      ``clk``      1,048   5      ``clk``      1,047
+0      ``clk``      1,047   5      ``clk``      1,047
 1      ``clk``      1,048   6      ``clk``      1,048
-2      ``clk``      1,046   7      ``clk``      1,047
-3      ``clk``      1,045   8      ``tsf_clk``  44
+2      ``clk``      1,048   7      ``clk``      1,044
+3      ``clk``      1,047   8      ``tsf_clk``  44
 4      ``clk``      1,047
 =====  ===========  ======  =====  ===========  ======
 
@@ -252,19 +253,19 @@ To switch the chip to the hysteresis revision:
 - Software writes the margin after every core reset, as it does the other registers.
 - Port budgets and targets are unchanged, and the revision's sign-off configuration holds it to the same limits.
 
-In R5 the revision's views were built from its final layout by ``make hyst_views``. Its clock insertion delay, from
+In R6 the revision's views were built from its final layout by ``make hyst_views``. Its clock insertion delay, from
 the views' latency reports, stays within 1 ps of the base's:
 
 ======  =====================  ============  ===========  ======================  ============
 Corner  ``clk`` earliest       ``clk`` mean  ``clk``      ``tsf_clk`` earliest    ``tsf_clk``
                                              latest       to latest               mean
 ======  =====================  ============  ===========  ======================  ============
-SS      189.3 ps               217.6 ps      255.1 ps     36.4 to 41.1 ps         38.6 ps
-TT      144.2 ps               166.2 ps      199.2 ps     27.9 to 31.3 ps         29.5 ps
-FF      118.2 ps               137.2 ps      168.0 ps     23.1 to 25.9 ps         24.5 ps
+SS      195.0 ps               218.6 ps      243.2 ps     36.0 to 41.9 ps         38.5 ps
+TT      148.9 ps               167.7 ps      189.0 ps     27.5 to 32.2 ps         29.5 ps
+FF      122.4 ps               138.8 ps      158.5 ps     22.9 to 26.9 ps         24.5 ps
 ======  =====================  ============  ===========  ======================  ============
 
-Its static drop is 1.56% per rail and its power on the workload 71.0 mW at TT. Its layout has 36 nets with M7
-shapes, none on a reserved track, and its LEF 1,373 M7 obstructions and no M7 pin, none on a reserved track
+Its static drop is 1.56% per rail and its power on the workload 71.0 mW at TT. Its layout has 17 nets with M7
+shapes, none on a reserved track, and its LEF 1,354 M7 obstructions and no M7 pin, none on a reserved track
 (``make check_m7`` and ``make check_lef_m7`` on the revision's folder). Scan chains keep their ports; the eight
 margin flops join chains of their clock leaf, and ``build/hyst/flow/reports/scan_chains.txt`` gives the new order.

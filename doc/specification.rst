@@ -613,15 +613,15 @@ placement estimates. Each compare past the first now gets its own copy of a held
 failing paths are sized, first on placement estimates and then, after the route, on extracted wires by the base's
 timing ECO stage; no cell is added for timing. Routed, the loop read about 100 ps worse than its placement estimate
 (−93.7 ps at SS in trial H3a on R4's database), and the sizing on extracted wires brought setup to +3.9 ps there
-(runs/h3_hysteresis_trials.rst). On R5's base the revision's loop keeps 22.4 ps at SS after that sizing (−51.8 ps
-after the route). The 150 ps that the base keeps is therefore used up by the change, and the revision keeps only a
+(runs/h3_hysteresis_trials.rst). On R6's base (release 1.0) the revision's loop keeps 34.5 ps at SS after that
+sizing (setup −58.0 ps after the route; R5: 22.4 and −51.8 ps). The 150 ps that the base keeps is therefore used up by the change, and the revision keeps only a
 positive loop slack.
 
 The ECO is a script on the routed base. SRAM placement, pins and the clock tree stay frozen. It adds at most 150
 cells and moves at most 2% of the instances. New flops join existing clock leaves and scan chains. The ECO places
 the new level between each compare's kept sum and carry nets and its carry tree, so the base netlist's carry trees
-must read those nets alone, and since the second freeze each sign is a kept module fed only by them. On R5's
-base the ECO adds 145 cells and removes 3 (the base's sign inverters).
+must read those nets alone, and since the second freeze each sign is a kept module fed only by them. On R6's
+base the ECO adds 147 cells and removes 3 (the base's sign inverters); on R5's it added 145.
 
 Synthesis of the patched RTL by the base flow maps the whole design again, so the counts of units that the
 patch does not touch move by up to 120 cells with the order in which the design is read. ``make hyst_cells``

@@ -159,6 +159,17 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 71,159
      - 9,318
+   * - R6
+     - a618ff5
+     - release 1.0: one ``make signoff`` from an empty build; base and hysteresis revision to GDS, sign-off
+       (PASS, PASS), views, own checks, trace comparison; ``--release`` on both
+     - +10.5 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 71,346
+     - 9,330
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -171,5 +182,6 @@ clean build of the second freeze and ``h1_hysteresis_trial.rst`` the first trial
 ``r4_release.rst`` is the base's sign-off by one ``make signoff`` from an empty build, and ``h2_hysteresis_trials.rst``
 the hysteresis ECO's trials with the held-flag copies and the sizing step. ``h3_hysteresis_trials.rst`` holds the
 ECO stage's port-path reading and hold margin, the hysteresis ECO with every new net routed and the setup repair on
-extracted wires, and ``r5_release.rst`` the base's sign-off in R5 and the revision's attempts there. ``signoff.csv``
-now holds R5's main figures of the base and ``layout.png`` is R5's routed base.
+extracted wires, and ``r5_release.rst`` the base's sign-off in R5 and the revision's attempts there. ``r6_release.rst`` is release 1.0:
+both revisions built and signed off by one ``make signoff`` at a618ff5. ``signoff.csv`` now holds R6's main
+figures of both revisions and ``layout.png`` is R6's routed base.

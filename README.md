@@ -11,62 +11,65 @@ hysteresis revision is an ECO script on the base's routed database.
 
 <img src="runs/layout.png" alt="Routed tse" width="420">
 
-*Routed layout of the base in run R5, commit 4dac5ad, signal metals M2 (blue) to M7 (cyan); the fake SRAMs have no
+*Routed layout of the base in run R6, commit a618ff5, signal metals M2 (blue) to M7 (cyan); the fake SRAMs have no
 layout and show as gaps (runs/runs.rst).*
 
 ## Status
 
-The base revision is signed off. In run R5 (commit 4dac5ad, record in runs/r5_release.rst) the sign-off command ends
-**SIGNOFF PASS** for `tse` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record have nothing to
-judge in a run that writes the record), every own check passes, and `signoff/pending` is empty. The base's layout
-was built by the same `make signoff` one step earlier, from an empty build, with flow files of the same content.
+**Release 1.0 is declared at commit a618ff5.** In run R6, one `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R6`
+in a fresh clone of a618ff5 with an empty build folder built both revisions (the base from RTL to GDS, then the
+hysteresis revision as an ECO on the base's routed database) and ran the sign-off command and every own check on
+each, and the trace comparison; nothing in it was run by hand (record in runs/r6_release.rst):
 
-The hysteresis revision passes the sign-off command: `make signoff_hyst` at commit 569a7d3 built it as an ECO on
-R5's routed base and ran `signoff run signoff/tse_hyst.toml`, which ends **SIGNOFF PASS** for `tse_hyst` (29
-passed, the frozen base and the cell budget included), and every own check of the base passed on it in the same
-run (some of them run by hand beside the target, with the target's own commands). The trace comparison of both
-revisions passes (runs/trace_comparison.rst). Still missing for release 1.0, which is not declared: one `make
-signoff` at one commit that builds and passes both revisions (R5 took three steps, runs/r5_release.rst), and
-`signoff run --release` on `tse_hyst` (it has run on the base: SIGNOFF PASS tse, 29 passed).
+- Base: **SIGNOFF PASS** for `tse` (28 passed; frozen, antenna, rebuilt, levels, faults and record have nothing to
+  judge in a run that writes the record), every own check passing.
+- Hysteresis revision: **SIGNOFF PASS** for `tse_hyst` (29 passed, the frozen base and the cell budget included),
+  every own check of the base passing on it, and the trace comparison of both revisions passing
+  (runs/trace_comparison.rst).
+- Then, in the same checkout and build, `signoff run signoff/tse.toml --release` ended **SIGNOFF PASS tse: 29
+  passed** (the record compared with R6's figures), and `signoff run signoff/tse_hyst.toml --release` ended
+  **SIGNOFF PASS tse_hyst: 30 passed** (the record compared as well).
+
+`signoff/pending` is empty. What stays open is listed under "Open items" below; none of it is a failing sign-off
+check.
 
 ## Targets and results
 
-Figures come from run R5: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R5` at commit 4dac5ad, which builds both
-revisions and runs the sign-off command and every own check on each (record in runs/r5_release.rst). "Base" is
-the base revision and "Hyst." the hysteresis revision, both from R5 at 4dac5ad; the sign-off command's figures are
-in `runs/signoff.csv`.
+Every figure comes from run R6: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R6` at commit a618ff5, which built
+both revisions and ran the sign-off command and every own check on each (record in runs/r6_release.rst). The
+sign-off command's main figures are in `runs/signoff.csv`; the own checks' figures are from their output in the
+same run.
 
-| Target | Specification | Base: R5, 4dac5ad | Hysteresis revision: R5, 569a7d3 |
+| Target | Specification | Base: R6, a618ff5 | Hysteresis revision: R6, a618ff5 |
 |---|---|---|---|
 | Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | 1000 |
-| Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24); test=trace compared with the base model at every cycle |
+| Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24); test=trace compared with the base model at every compared cycle |
 | Uncontended latency | at most 8 cycles | bench assertion on every uncontended descriptor, worst 8 cycles | as base, bench assertion passing |
 | Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 19 of 20 (the two reset mutants explained at the bench's resets test) | 29 of 30 and 19 of 20 (the same two reset mutants) |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% |
 | Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units |
-| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +17.6 ps (worst of both modes and all corners) | WNS +13.6 ps |
-| Hold at SS, TT, FF, both modes | no violation | met, worst +2.2 ps at FF (SS +3.8 ps, TT +10.8 ps) | met, worst +3.5 ps at FF (SS +9.0 ps, TT +11.6 ps) |
-| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 164.6 ps | above 0 required: 22.4 ps (`make hyst_loop_slack`); setup at SS −51.8 ps before the ECO stage's sizing |
+| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +10.5 ps (worst of both modes and all corners) | WNS +10.5 ps |
+| Hold at SS, TT, FF, both modes | no violation | met, worst +4.0 ps at FF (SS +16.4 ps, TT +10.7 ps) | met, worst +4.1 ps at FF (SS +16.8 ps, TT +10.8 ps) |
+| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 175.6 ps | above 0 required: 34.5 ps (`make hyst_loop_slack`); setup at SS −58.0 ps before the ECO stage's sizing |
 | Static IR drop | at most 3% per rail | 1.56% per rail | 1.56% per rail |
 | DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers |
 | Slew, capacitance | Liberty's and the SDC's limits | met at every corner | met at every corner |
-| Clock-pin slew | at most 60 ps | 52.2 ps | 53.9 ps |
-| Clock skew, every corner and mode | 60 ps (own target) | 53.2 ps at SS, 46.8 at TT, 43.3 at FF; port skew 20.4 ps (sign-off) | 54.1 ps at SS, 47.5 at TT, 43.8 at FF; port skew 20.1 ps (sign-off) |
+| Clock-pin slew | at most 60 ps | 38.2 ps | 38.2 ps |
+| Clock skew, every corner and mode | 60 ps (own target) | 36.5 ps at SS, 32.3 at TT, 29.4 at FF; port skew 14.7 ps (sign-off) | 37.4 ps at SS, 32.8 at TT, 29.8 at FF; port skew 14.6 ps (sign-off) |
 | Outline | fixed at the first freeze, die at most 25,160 um² | 179.874 x 139.860 um, 25,157.2 um², 1.298:1 | frozen with the base's outline, pins and clock tree |
-| ECO size | at most 150 cells added, at most 2% of instances moved | - | 145 added (at most 150), 27 moved (at most 1,475, 2% of 73,761); frozen ports, pins, pin order, outline and clock tree pass |
-| Placed cells | about 50,000 (statement's estimate) | 71,159 | 71,301 |
-| Utilization at floorplan | starting figure of the fixed outline | 50.0% (52.2% routed) | base's floorplan (52.3% routed) |
+| ECO size | at most 150 cells added, at most 2% of instances moved | - | 147 added (at most 150), 20 moved (at most 1,475, 2% of 73,761); frozen ports, pins, pin order, outline and clock tree pass |
+| Placed cells | about 50,000 (statement's estimate) | 71,346 | 71,490 |
+| Utilization at floorplan | starting figure of the fixed outline | 50.0% (52.3% routed) | 50.2% with its cells on the base's floorplan |
 | Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on the 937 reserved tracks | frozen pins and outline pass; 0 wires on the reserved tracks |
 | Abstract LEF | reserved M7 tracks open | 0 obstructions or pins on a reserved track | 0 obstructions or pins on a reserved track |
-| SLVT share | at most 25% | 1.03% | 1.11% |
-| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 8,420 flops | pass, 9 chains of 8,428 flops (the 8 margin flops joined) |
+| SLVT share | at most 25% | 1.04% | 1.10% |
+| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 8,420 flops | pass, 9 chains of 8,428 flops (the 8 margin flops joined) |
 | Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | pass (Icarus, 400 cycles) |
 | Power on the workload | none stated | 70.9 mW | 71.0 mW |
 
-Every figure in the base column is from R5 at 4dac5ad: the sign-off command's report (`build/signoff/tse`, main
-figures in `runs/signoff.csv`) and the own checks of the same step (`make signoff` runs them). The hysteresis
-column is from the revision's sign-off command run in R5 at 569a7d3 (`build/signoff/tse_hyst`, `runs/signoff.csv`)
-on R5's base; runs/r5_release.rst gives the steps.
+Both columns are from R6 at a618ff5: the sign-off command's reports (`build/signoff/tse` and
+`build/signoff/tse_hyst`, main figures in `runs/signoff.csv`) and the own checks that `make signoff` ran in the
+same step; runs/r6_release.rst gives the stages.
 
 The statement's 50,000 placed cells was an estimate made before synthesis. The specification's section
 "Outline and utilization" gives the measured counts by unit and by kind, and why the statistics units and the loop
@@ -74,33 +77,28 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- Release 1.0 is not declared. The base and the revision each pass the sign-off command and every own check in
-  R5, but R5 was three steps (runs/r5_release.rst): the base's flow, then `make signoff` at 4dac5ad, whose
-  hysteresis half failed (its ECO stopped on DRT-1231 and left 685 violations), then `make signoff_hyst` at
-  b77c182/569a7d3, during whose route the revision's sources were written again by hand (same RTL, the bench with
-  the random seed-2 run put back) and some of whose own checks ran by hand beside it. One clean `make signoff` at
-  one commit and `signoff run --release` on `tse_hyst` remain.
-- The revision's own checks (views, SRAM places and its planted fault, scan shift, reset, Vt, M7 in the layout and
-  the LEF, clock skew, floorplan, loop slack above 0, the long sustained run and its planted bound) all passed in
-  R5; the floorplan, Vt, M7, clock, loop and sustained checks were run by hand with the target's own make commands
-  beside the target, which had not reached them when this was written.
-- The loop keeps 22.4 ps at SS in the revision: the change uses the 150 ps that the base keeps, and the ECO
-  stage's sizing on extracted wires was needed to close it (−51.8 ps after the route).
-- Routing ECOs stop on DRT-1231 on pins that the change does not touch (scan-enable pins until every scan-enable
-  branch was routed again, now a scan-in pin). The cause in the router's ECO mode has not been found.
-- R5's placement differs from R4's although the synthesized netlist, the placement's input hashes and the checkout
-  path are the same, so placement is not repeatable here at eight threads. The earlier note that the checkout path
-  caused R4's difference from R3 is withdrawn.
-- The ECO stage still reads hold at SS 3.4 ps above sign-off (R5: 7.2 against 3.8 ps), from the port delays'
-  reference register, which a session with three corners picks differently from sign-off's one-corner sessions.
-  At FF the stage now reads within about 1 ps of sign-off, and it repairs to a 3 ps margin.
+- The revision's loop keeps 34.5 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
+  sizing on extracted wires (15 cells given a faster Vt) was needed to close it (setup −58.0 ps at SS after the
+  route, on the loop and on the statistics units' fence registers).
+- The ECO stage's report lists under "Cells resized" only the hold branch's changes, not the setup branch's: in
+  R6's revision it lists none, while its log shows 15 resized cells (RSZ-0051). Sign-off counts the revision's
+  changes against the base itself (29 cells resized, 147 added, 3 removed, 20 moved).
+- Routing ECOs stop on DRT-1231 on pins that the change does not touch. In R6 the hysteresis ECO's first attempt
+  stopped on `queue1.entry[3].data[14]_reg/D`, and make's second attempt, with that net routed from the start,
+  routed clean. The cause in the router's ECO mode has not been found.
+- Placement is not repeatable here at eight threads: R4, R5 and R6 placed the same synthesized netlist, with the
+  same input hashes, differently (R6's clock skew at SS 36.5 ps, R5's 53.2 ps), so each release's figures are
+  those of its own run.
+- The ECO stage reads hold from a session with three corners. In R5 it read 3.4 ps above sign-off at SS; in R6 it
+  read within 0.2 ps of sign-off at every corner. It repairs to a 3 ps margin in the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
   is never below minus the sum of the move-in's charges.
 - The two surviving mutants weaken resets: the init address counter running on after initialization, and
   `w_writer` and `w_moved` in the statistics unit without their core reset. The bench's resets test explains why
   no port can show them under the interface's reset rules. A model check of the statistics unit's flags and
   control outputs supports that for the second, and its data words are argued, not proved.
-- The rtl check's proof leaves 93 points of the charge multiplier to 20,000 random cycles (a note of the command).
+- The rtl check's proof leaves compare points to 20,000 random cycles, the charge multipliers' first among them
+  (a note of the command): in R6 92 of 27,009 in the base and 99 of 27,036 in the revision.
 - The macros have typical timing views only, so paths through them are estimates at SS and FF.
 
 ## RTL freeze
@@ -133,7 +131,7 @@ on the placed database and the floorplan check, in about 20 minutes.
 
 Other targets: `make signoff` (both revisions: the base's flow to GDS, then its sign-off command run and own checks
 beside the hysteresis ECO on the base's routed database with its own sign-off, own checks and the trace comparison;
-about five hours on 8 threads from an empty build), `make signoff_base` (the base alone), `make final` (flow to
+4 h 13 min on 8 threads from an empty build in R6), `make signoff_base` (the base alone), `make final` (flow to
 GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own_checks`, `make views` (hand-off
 views), `make sustained_long` (4.5 million cycles of the sustained workload against the model, about three minutes
 with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of the move protocol
