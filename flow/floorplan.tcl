@@ -344,12 +344,12 @@ foreach box $boxes {
 # Pins
 # The east edge carries link 0 northmost, each link's completion pins beside its assignment pins, and alternates
 # between M4 and M6 so that pins on one layer stay several tracks apart.
+# Ports are sorted by name. get_ports returns object handles, whose text holds a memory address, so sorting the
+# handles themselves gave another pin order in every run.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_full_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   }
   return $names
 }

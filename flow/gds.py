@@ -49,5 +49,8 @@ for cell in result.each_cell():
 
 if errors:
     sys.exit(1)
-result.write(args.gds_file)
+# The stream carries no date, so that two builds of one database give the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(args.gds_file, save)
 print(f"gds: wrote {args.gds_file}")
