@@ -1,4 +1,5 @@
-# Own layout checks: threshold-voltage mix, reserved M7 tracks in the layout and the LEF, clock latency and skew
+# Own layout checks: threshold-voltage mix, reserved M7 tracks in the layout and the LEF, clock latency and skew,
+# spare cells
 
 OPENROAD ?= openroad
 LAYOUT_ODB = $(or $(FLOW_ODB),$(FLOW_BUILD)/6_final.odb)
@@ -11,8 +12,8 @@ CLOCK_MAX_SKEW_PS ?=
 CLOCK_SPEF ?=
 export CHECK_THREADS CLOCK_MAX_SKEW_PS CLOCK_SPEF
 
-.PHONY: check_layout check_vt check_m7 check_clock check_lef_m7 check_demo_vt check_demo_m7 check_demo_clock \
-  check_demo_lef_m7
+.PHONY: check_layout check_vt check_m7 check_clock check_lef_m7 check_spares check_demo_vt check_demo_m7 \
+  check_demo_clock check_demo_lef_m7 check_demo_spares
 
 # One OpenROAD session of a check: script, database, log, build folder. It passes only on a clean exit that prints
 # CHECK PASSED and no FAIL line, so a crash or a missing database fails.
@@ -49,6 +50,11 @@ check_vt:
 check_m7:
 	@mkdir -p $(LAYOUT_LOGS); status=0; \
 	$(call layout_session,checks/m7_tracks.tcl,$(LAYOUT_ODB),$(LAYOUT_LOGS)/check_m7.log,$(FLOW_BUILD)); \
+	exit $$status
+
+check_spares:
+	@mkdir -p $(LAYOUT_LOGS); status=0; \
+	$(call layout_session,checks/spare_cells.tcl,$(LAYOUT_ODB),$(LAYOUT_LOGS)/check_spares.log,$(FLOW_BUILD)); \
 	exit $$status
 
 # The abstract LEF of a revision's views against the track grid of its final database
@@ -98,6 +104,24 @@ check_demo_m7:
 	  echo "PASS check_demo_m7: check_m7 found the planted segment, via and patch on reserved tracks, and not the shape on a free track"; \
 	else \
 	  echo "FAIL check_demo_m7: the offenders differ from the planted shapes"; exit 1; \
+	fi
+
+# The failed items must be exactly the planted ones, and each must name its planted pin
+check_demo_spares:
+	@$(call layout_plant,spares); status=0; \
+	{ $(call layout_session,checks/spare_cells.tcl,$(LAYOUT_DEMO)/spares.odb,$(LAYOUT_DEMO)/logs/check_spares.log,$(LAYOUT_DEMO)); } \
+	  > $(call layout_demo_log,spares); \
+	$(call layout_demo_failed,spares); \
+	grep -E '^FAIL ' $(call layout_demo_log,spares); \
+	if awk 'NR == FNR { planted[$$1] = $$2; next } \
+	    /^FAIL / { item = $$2; sub(/:$$/, "", item); found[item] = 1; \
+	      if (item in planted && index($$0, planted[item] " ")) named[item] = 1 } \
+	    END { for (item in found) if (!(item in planted)) wrong++; \
+	      for (item in planted) if (!(item in named)) wrong++; exit wrong > 0 }' \
+	    $(LAYOUT_DEMO)/spares.odb.expect $(call layout_demo_log,spares); then \
+	  echo "PASS check_demo_spares: check_spares failed on the connected gate output and the untied input alone"; \
+	else \
+	  echo "FAIL check_demo_spares: the failed items differ from the planted faults"; exit 1; \
 	fi
 
 # One session is enough to see the planted delay

@@ -9,6 +9,7 @@ parser.add_argument("gds_file")
 parser.add_argument("png_file")
 parser.add_argument("--layers", required=True, help="KLayout layer properties of the kit")
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--spares", help="DEF whose spare groups (components spare_gNN_*) are marked")
 args = parser.parse_args()
 
 view = lay.LayoutView()
@@ -32,6 +33,37 @@ while not iterator.at_end():
     iterator.next()
 
 layout = view.active_cellview().layout()
+
+# Spare groups
+# Each group is drawn as a white box 1.5 um around its cells, on a layer of its own above the wiring.
+if args.spares:
+    groups = {}
+    units = 1000
+    with open(args.spares) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = int(words[3])
+            if len(words) > 7 and words[0] == "-" and words[1].startswith("spare_g") and "(" in words:
+                x, y = (int(value) for value in words[words.index("(") + 1:words.index("(") + 3])
+                group = "_".join(words[1].split("_")[:2])
+                groups.setdefault(group, []).append((x / units, y / units))
+    if not groups:
+        raise SystemExit(f"layout_image: no spare groups in {args.spares}")
+    marks = layout.layer(db.LayerInfo(1000, 0, "spare groups"))
+    for points in groups.values():
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        layout.top_cell().shapes(marks).insert(db.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 2.5, max(ys) + 1.8))
+    node = lay.LayerPropertiesNode()
+    node.source = "1000/0@1"
+    node.fill_color = 0xffffff
+    node.frame_color = 0x000000
+    node.dither_pattern = 0
+    node.width = 2
+    view.insert_layer(view.end_layers(), node)
+    print(f"layout_image: marked {len(groups)} spare groups")
+
 box = layout.top_cell().dbbox()
 height = int(args.width * box.height() / box.width())
 view.save_image(args.png_file, args.width, height)

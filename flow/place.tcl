@@ -17,6 +17,141 @@ set dbu [$block getDbUnitsPerMicron]
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Spare cells
+# Groups of spare cells for changes after tapeout, on a grid over the core, each moved out of the macros, their halos
+# and the hard blockages to the nearest free point. Every input of a spare gate is tied low through the group's tie
+# cell and its output is left open. A spare flop takes D from the tie, its clock from the clock port's net, so that
+# the tree builder gives it a leaf, and joins the scan chains like any other flop (its scan-in waits on the scan
+# tie, its scan enable on the port's net). The specification's section "Spare cells" derives kinds, count and
+# spacing.
+proc spare_obstacles {margin_x margin_y} {
+  global block dbu floorplan_macro_halo
+  set boxes {}
+  set halo [expr {round($floorplan_macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo - $margin_x}] [expr {[$box yMin] - $halo - $margin_y}] \
+      [expr {[$box xMax] + $halo + $margin_x}] [expr {[$box yMax] + $halo + $margin_y}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+      [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+  }
+  return $boxes
+}
+proc spare_free_point {x y boxes core} {
+  lassign $core cx1 cy1 cx2 cy2
+  for {set step 0} {$step < 8} {incr step} {
+    set inside {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    lassign $inside x1 y1 x2 y2
+    set best ""
+    foreach candidate [list [list [expr {$x1 - 1}] $y] [list [expr {$x2 + 1}] $y] [list $x [expr {$y1 - 1}]] \
+        [list $x [expr {$y2 + 1}]]] {
+      lassign $candidate px py
+      if {$px < $cx1 || $px > $cx2 || $py < $cy1 || $py > $cy2} continue
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "place: no free point for a spare group near [expr {$x / $dbu}] [expr {$y / $dbu}]"
+    }
+    lassign $best x y
+  }
+  error "place: no free point for a spare group near $x $y after 8 steps"
+}
+set spare_db [ord::get_db]
+set spare_core [$block getCoreArea]
+set core_box [list [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set group_width 0
+foreach master [concat $place_spare_cells $place_spare_flop $place_spare_tie] {
+  incr group_width [[$spare_db findMaster $master] getWidth]
+}
+set spare_boxes [spare_obstacles [expr {$group_width / 2}] $row_height]
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable_net [[$block findBTerm $floorplan_scan_enable] getNet]
+set scan_tie_net_spare [$block findNet $floorplan_scan_tie_net]
+set spare_insts {}
+set spare_ties {}
+set spare_tie_nets {}
+set group 0
+for {set row 0} {$row < $place_spare_rows} {incr row} {
+  for {set column 0} {$column < $place_spare_columns} {incr column} {
+    set x [expr {round([$spare_core xMin] + ($column + 0.5) * [$spare_core dx] / double($place_spare_columns))}]
+    set y [expr {round([$spare_core yMin] + ($row + 0.5) * [$spare_core dy] / double($place_spare_rows))}]
+    lassign [spare_free_point $x $y $spare_boxes $core_box] x y
+    set name [format "spare_g%03d" $group]
+    set tie [odb::dbInst_create $block [$spare_db findMaster $place_spare_tie] ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_tie_net]
+    [$tie getFirstOutput] connect $tie_net
+    lappend spare_ties $tie
+    lappend spare_tie_nets $tie_net
+    set cells $place_spare_cells
+    if {$group % $place_spare_flop_every == 0} {
+      lappend cells $place_spare_flop
+    }
+    set members [list $tie]
+    set counts [dict create]
+    foreach master_name $cells {
+      set master [$spare_db findMaster $master_name]
+      regexp {^([A-Z]+[0-9]*)} $master_name -> kind
+      set kind [string tolower $kind]
+      set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      dict set counts $kind [expr {$index + 1}]
+      set inst [odb::dbInst_create $block $master ${name}_${kind}_$index]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+        set iterm [$inst findITerm [$mterm getName]]
+        switch [$mterm getName] {
+          CLK { $iterm connect $clock_net }
+          SE  { $iterm connect $scan_enable_net }
+          SI  { $iterm connect $scan_tie_net_spare }
+          default { $iterm connect $tie_net }
+        }
+      }
+      lappend members $inst
+      lappend spare_insts $inst
+    }
+    # The group's cells stand side by side in one row from its point; legalization settles them
+    set x [expr {($x - $group_width / 2) / $site_width * $site_width}]
+    foreach inst $members {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr group
+  }
+}
+global_connect
+# The tie cells and nets and the spare gates are held from every repair. Spare flops are not: a dont_touch flop
+# stops the tree builder, which gives them their leaves.
+foreach inst [concat $spare_ties $spare_insts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+  }
+}
+foreach net $spare_tie_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "place: $group spare groups, [llength $spare_insts] spare cells and [llength $spare_ties] ties"
+
 # Scan-in ties
 # Until the chains are stitched, the scan flops of each small bin share one tie-low, so that no tie net spans the
 # block. A tie's output is a constant, which the electrical repair leaves alone.
@@ -65,6 +200,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $flow_sdc
 detailed_placement
+# Legalized once, the spare cells and their ties stay where they are through every later placement step
+foreach inst [concat $spare_ties $spare_insts] {
+  $inst setPlacementStatus LOCKED
+}
 
 # Timing repair at both corners
 # The loop's flops get the loop margin on top of the setup uncertainty while timing is repaired
@@ -79,7 +218,69 @@ repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $place_hold_margin
 unset_clock_uncertainty -setup $loop_clock_pins
 detailed_placement
-optimize_mirroring
+
+# Mirroring
+# optimize_mirroring takes the nets in the order of a hash table keyed by address, so two builds of one netlist
+# mirrored different cells (27,104 and 27,103). The same rule runs here in a fixed order: nets by HPWL, longest
+# first and by name at a tie, and on each the movable cells with a pin on the edge of its box, each mirrored about
+# its vertical axis where the HPWL of its nets does not grow. Nets of over 100 pins are left out, as there.
+proc mirror_hpwl {inst} {
+  global mirror_nets
+  set total 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $mirror_nets [$net getName]]} continue
+    set box [$net getTermBBox]
+    incr total [expr {[$box dx] + [$box dy]}]
+  }
+  return $total
+}
+set mirror_nets [dict create]
+set ranked {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} continue
+  dict set mirror_nets [$net getName] 1
+  set box [$net getTermBBox]
+  lappend ranked [list [expr {[$box dx] + [$box dy]}] [$net getName] $net]
+}
+set ranked [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]]
+set candidates {}
+set seen [dict create]
+foreach entry $ranked {
+  lassign $entry length name net
+  set box [$net getTermBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]] || ![string match CORE* [[$inst getMaster] getType]]
+        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    if {$x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax]} {
+      dict set seen [$inst getName] 1
+      lappend candidates $inst
+    }
+  }
+}
+set mirror_orient {R0 MY MY R0 MX R180 R180 MX}
+set mirror_before [tcl::mathop::+ {*}[lmap entry $ranked {lindex $entry 0}]]
+set mirrored 0
+foreach inst $candidates {
+  set before [mirror_hpwl $inst]
+  set orient [$inst getOrient]
+  $inst setLocationOrient [dict get $mirror_orient $orient]
+  if {[mirror_hpwl $inst] > $before} {
+    $inst setLocationOrient $orient
+  } else {
+    incr mirrored
+  }
+}
+set mirror_after 0
+foreach entry $ranked {
+  set box [[lindex $entry 2] getTermBBox]
+  incr mirror_after [expr {[$box dx] + [$box dy]}]
+}
+puts [format "place: mirrored %d of %d candidate cells, HPWL %.1f -> %.1f um" $mirrored [llength $candidates] \
+  [expr {$mirror_before / double($dbu)}] [expr {$mirror_after / double($dbu)}]]
 check_placement -verbose
 
 write_db $build/4_place.odb

@@ -95,6 +95,15 @@ set place_hold_margin 20
 set place_setup_margin 0
 set place_clock_layer M5
 set place_scan_tie_bin 5.0
+# Spare cells: a grid of groups over the core, each with the gates below and a tie, and a flop in every eighth
+# group. The specification's section "Spare cells" derives kinds, count and spacing.
+set place_spare_columns 12
+set place_spare_rows 10
+set place_spare_cells {FAx1_ASAP7_75t_L AO22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L}
+set place_spare_flop SDFHx1_ASAP7_75t_L
+set place_spare_flop_every 8
+set place_spare_tie TIELOx1_ASAP7_75t_R
 
 # Scan chains
 # Eight chains on clk and one on tsf_clk, by the index of their scan_in and scan_out ports
