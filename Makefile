@@ -137,7 +137,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  --allow-empty $$(tclsh flow/settings_dump.tcl --macros) > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
 $(FLOW_BUILD)/reports/final_layout.png: $(FLOW_BUILD)/6_final.gds
-	$(PYTHON_EXE) flow/layout_image.py $< $@ --layers $(PLATFORM)/KLayout/asap7.lyp > $(LOGS)/6_layout_image.log 2>&1 \
+	$(PYTHON_EXE) flow/layout_image.py $< $@ --layers $(PLATFORM)/KLayout/asap7.lyp --spares $(FLOW_BUILD)/6_final.def \
+	  > $(LOGS)/6_layout_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_layout_image.log; exit 1; }
 
 # Hand-off views of one revision, from the final layout in VIEWS_SOURCE into VIEWS
@@ -184,9 +185,9 @@ $(VIEWS)/tse_%.lib: $(VIEWS)/tse_%.spef $(VIEWS_WORK)/tse_func_model.sdc $(VIEWS
   flow/kit.tcl
 	@$(call views_session,VIEWS_STEP=$*,flow/views.tcl,$(VIEWS_WORK)/model_$*.log)
 
-$(VIEWS)/tse_%.sdc: constraints/tse_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's hand-off SDC, written by the timer from the final layout with its budgets resolved (flow/views.tcl)
+$(VIEWS)/tse_%.sdc: constraints/tse_%.sdc $(VIEWS)/tse_SS.spef $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/kit.tcl
+	@$(call views_session,VIEWS_STEP=sdc_$*,flow/views.tcl,$(VIEWS_WORK)/sdc_$*.log)
 
 $(VIEWS)/tse.v: $(VIEWS_SOURCE)/6_final.v
 	@mkdir -p $(@D)
@@ -195,6 +196,40 @@ $(VIEWS)/tse.v: $(VIEWS_SOURCE)/6_final.v
 $(VIEWS)/tse.gds: $(VIEWS_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Hand-off SDC against the flow's constraints
+# Each mode and corner is timed twice: in sta from the views alone (netlist, SPEF, hand-off SDC) and in OpenROAD from
+# the final database with constraints/, and every port's worst setup and hold slack must agree within 0.5 ps.
+# The planted check changes one input budget of the func SDC by 20 ps and must fail.
+HANDOFF_WORK = $(VIEWS_WORK)/handoff
+HANDOFF_JOBS ?= 4
+handoff_command = HANDOFF_SIDE=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_VIEWS=$(VIEWS) \
+  HANDOFF_ODB=$(VIEWS_SOURCE)/6_final.odb HANDOFF_OUT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).txt $(4) \
+  $(if $(filter handoff,$(1)),sta,$(OPENROAD)) -no_init -exit checks/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1
+
+.PHONY: check_handoff_sdc check_demo_handoff_sdc
+check_handoff_sdc: $(VIEWS_FILES)
+	@rm -rf $(HANDOFF_WORK); mkdir -p $(HANDOFF_WORK); status=0; \
+	{ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach side,handoff flow, \
+	  echo '$(call handoff_command,$(side),$(mode),$(corner))';))) } | xargs -P $(HANDOFF_JOBS) -I{} sh -c '{}' || status=1; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  tclsh checks/handoff_compare.tcl $(HANDOFF_WORK)/handoff_$${mode}_$${corner}.txt \
+	    $(HANDOFF_WORK)/flow_$${mode}_$${corner}.txt || status=1; \
+	done; done; exit $$status
+
+check_demo_handoff_sdc: $(VIEWS_FILES)
+	@mkdir -p $(HANDOFF_WORK)/demo; \
+	awk '!done && /^set_input_delay .*-max/ && /cpl0_valid/ { $$2 = $$2 + 20; done = 1 } { print } \
+	  END { if (!done) exit 1 }' $(VIEWS)/tse_func.sdc > $(HANDOFF_WORK)/demo/tse_func.sdc \
+	  || { echo "FAIL check_demo_handoff_sdc: no max input delay of cpl0_valid to change"; exit 1; }; \
+	$(call handoff_command,handoff,func,SS,HANDOFF_SDC=$(HANDOFF_WORK)/demo/tse_func.sdc); \
+	mv $(HANDOFF_WORK)/handoff_func_SS.txt $(HANDOFF_WORK)/demo/handoff_func_SS.txt; \
+	test -f $(HANDOFF_WORK)/flow_func_SS.txt || $(call handoff_command,flow,func,SS); \
+	tclsh checks/handoff_compare.tcl $(HANDOFF_WORK)/demo/handoff_func_SS.txt $(HANDOFF_WORK)/flow_func_SS.txt \
+	  > $(HANDOFF_WORK)/demo/compare.txt; code=$$?; sed 's/^/  /' $(HANDOFF_WORK)/demo/compare.txt; \
+	if [ $$code -eq 0 ] || ! grep -q '^FAIL handoff_sdc .*cpl0_valid' $(HANDOFF_WORK)/demo/compare.txt; then \
+	  echo "FAIL check_demo_handoff_sdc: the changed budget passed"; exit 1; fi; \
+	echo "PASS check_demo_handoff_sdc: the check fails on a budget changed by 20 ps"
 
 # Global placement alone, with its own checks, for CI
 $(FLOW_BUILD)/4_gplace.odb: $(HASH)/4_gplace
@@ -254,6 +289,7 @@ clean_flow:
 	rm -rf $(FLOW_BUILD)
 
 include ci.mk
+include flow/digest.mk
 include checks/scan.mk
 include checks/layout.mk
 include signoff.mk

@@ -34,8 +34,9 @@ signoff_base: final
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
-# The command's verdict: OPEN passes here only because every failing item stands in signoff/pending
-signoff_run: $(FINAL_ODB)
+# The command's verdict: OPEN passes here only because every failing item stands in signoff/pending. The hand-off
+# views come first, since the command's rebuilt check compares them with the committed ones.
+signoff_run: $(FINAL_ODB) views
 	@mkdir -p $(LOGS)
 	@$(SIGNOFF) run signoff/tse.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|SIGNOFF)|^figures' $(LOGS)/signoff.log; \
@@ -44,8 +45,8 @@ signoff_run: $(FINAL_ODB)
 # Every own check runs, and any miss fails the target. The hand-off views are built first, for the LEF's check.
 own_checks: $(FINAL_ODB)
 	@status=0; \
-	for target in views scan_shift reset_x check_vt check_m7 check_lef_m7 check_clock check_floorplan loop_slack \
-	    sustained_long sustained_long_planted; do \
+	for target in views check_handoff_sdc check_demo_handoff_sdc scan_shift reset_x check_vt check_m7 check_lef_m7 \
+	    check_clock check_floorplan check_spares check_demo_spares loop_slack sustained_long sustained_long_planted; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target FLOW_ODB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) \
 	    RESET_NETLIST=$(FINAL_NETLIST) || { echo "own check $$target failed"; status=1; }; \

@@ -225,13 +225,22 @@ File                    Contents
 ``tse_FF.spef``
 ``tse_*.latency.rpt``   clock latency at each corner, as given under `Clock insertion delay`_
 ``tse.v``               flat Verilog after layout, with scan chains, clock tree and repair buffers
-``tse_func.sdc``,       the block's constraints of the func and shift modes, as signed off
-``tse_shift.sdc``
+``tse_func.sdc``,       hand-off constraints of the func and shift modes, written by the timer from the final
+``tse_shift.sdc``       layout. Each port delay is its budget as a number against the clock pin of one named
+                        register, the one nearest the mean clock arrival at SS, TT and FF
 ======================  ============================================================================================
 
-The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so a top that reads them needs that file
-or its own definition of the procedure. The SRAM macros have only a typical timing view, which is used at every
-corner, so the macro paths in the block's Liberty at SS and FF rest on typical delays and are estimates.
+The hand-off SDCs stand alone. The flow and sign-off read the constraints in ``constraints/``, which find each
+budget's reference register as they are read with procedures of the sign-off installation (its ``sdc.tcl``), so they
+can only be read on that machine. ``make views`` reads them once on the final layout and writes the result with
+``write_sdc``, so the hand-off files source nothing and name no installation path. ``make check_handoff_sdc`` times
+each mode at SS, TT and FF twice, in ``sta`` from the views alone and in OpenROAD from the final database with
+``constraints/``, and requires every port's worst setup and hold slack to agree within 0.5 ps.
+``make check_demo_handoff_sdc`` changes one input budget by 20 ps and must fail. Both run among the own checks of
+``make signoff``.
+
+The SRAM macros have only a typical timing view, which is used at every corner, so the macro paths in the block's
+Liberty at SS and FF rest on typical delays and are estimates.
 
 Hysteresis revision
 -------------------
