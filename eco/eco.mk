@@ -147,7 +147,8 @@ hyst_own_checks:
 	for target in hyst_views hyst_macros hyst_macros_broken; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
-	for target in scan_shift reset_x check_vt check_m7 check_lef_m7 check_clock check_floorplan; do \
+	for target in check_handoff_sdc check_demo_handoff_sdc scan_shift reset_x check_vt check_m7 check_lef_m7 check_clock \
+	    check_floorplan check_spares; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target FLOW_BUILD=$(HYST_FLOW) FLOW_ODB=$(HYST_ODB) VIEWS_SOURCE=$(HYST_FLOW) \
 	    SCAN_NETLIST=$(HYST_NETLIST) RESET_NETLIST=$(HYST_NETLIST) $(HYST_KEEP) || { echo "own check $$target failed"; status=1; }; \
@@ -165,7 +166,8 @@ hyst_own_checks:
 # ECO, fill and GDS, then the sign-off command and every own check
 signoff_hyst:
 	@$(MAKE) --no-print-directory hyst_synth && $(MAKE) --no-print-directory hyst_route && \
-	  $(MAKE) --no-print-directory hyst_eco && $(MAKE) --no-print-directory hyst_final || exit 1; \
+	  $(MAKE) --no-print-directory hyst_eco && $(MAKE) --no-print-directory hyst_final && \
+	  $(MAKE) --no-print-directory hyst_views || exit 1; \
 	status=0; \
 	$(MAKE) --no-print-directory hyst_signoff || status=1; \
 	$(MAKE) --no-print-directory hyst_own_checks || status=1; \

@@ -522,9 +522,7 @@ foreach flop $flops {
     [$next findITerm SI] disconnect
     [$next findITerm SI] connect [[$flop findITerm QN] getNet]
     [$flop findITerm SI] connect $scan_in
-    # The scan enable comes from the port's own net. Taking the next flop's branch rerouted that branch, and the
-    # router then found no access to a scan-enable pin on it (DRT-1231).
-    set scan_enable_net $scan_enable
+    set scan_enable_net ""
     set next_name [string map {\\ {}} [$next getName]]
     set position [lsearch -exact $chain_lines $next_name]
     if {$position < 0} {
@@ -533,7 +531,83 @@ foreach flop $flops {
     set chain_lines [linsert $chain_lines $position [string map {\\ {}} [$flop getName]]]
     lappend joined [list [$flop getName] [$leaf_net getName] $next_name]
   }
-  [$flop findITerm SE] connect $scan_enable_net
+  if {$scan_enable_net ne ""} {
+    [$flop findITerm SE] connect $scan_enable_net
+  }
+}
+
+# Scan enable of the new flops
+# A new flop on a leaf takes its scan enable from a branch of the scan-enable network, a net that a buffer of the
+# network drives: the nearest branch whose worst slew at SS, with the flop's pin on it and placement parasitics,
+# stays within hyst_scan_enable_slew of the 320 ps limit. The port's own net has no driving cell, and with the eight
+# flops on it a base placement took it to 324 ps. Every branch is routed again below, as before.
+set hyst_scan_enable_slew 240.0
+proc scan_enable_nets {port_net} {
+  set found {}
+  set stack {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend stack [$iterm getInst]
+    }
+  }
+  while {[llength $stack]} {
+    set stack [lassign $stack driver]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set output [$driver getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {$net in $found} continue
+    lappend found $net
+    foreach load [$net getITerms] {
+      if {$load ne $output && [$load isInputSignal]} {
+        lappend stack [$load getInst]
+      }
+    }
+  }
+  return $found
+}
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+set scan_enable_branches [scan_enable_nets $scan_enable]
+set scan_enable_report {}
+foreach flop $flops {
+  if {[[$flop findITerm SE] getNet] ne "NULL"} continue
+  lassign [$flop getLocation] x y
+  set ranked {}
+  foreach net $scan_enable_branches {
+    lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+    lappend ranked [list [expr {abs($bx - $x) + abs($by - $y)}] $net]
+  }
+  set chosen ""
+  foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 9] {
+    set net [lindex $candidate 1]
+    estimate_parasitics -placement
+    set before [net_worst_slew $net]
+    [$flop findITerm SE] connect $net
+    estimate_parasitics -placement
+    set after [net_worst_slew $net]
+    if {$after <= $hyst_scan_enable_slew} {
+      set chosen $net
+      lappend scan_enable_report [list [$flop getName] [$net getName] [format %.1f $before] [format %.1f $after] \
+        [format %.1f [expr {[lindex $candidate 0] / double($units)}]]]
+      break
+    }
+    [$flop findITerm SE] disconnect
+  }
+  if {$chosen eq ""} {
+    error "hysteresis: no branch of the scan-enable network among the ten nearest to [$flop getName] stays within $hyst_scan_enable_slew ps at SS"
+  }
 }
 set header 0
 for {set index 0} {$index < [llength $chain_lines]} {incr index} {
@@ -752,6 +826,11 @@ puts $report "Nets routed again for an earlier DRT-1231: [llength $access_nets] 
 puts $report ""
 puts $report "New flops: clock leaf and the chain's flop after them"
 foreach entry $joined {
+  puts $report "  [join $entry {  }]"
+}
+puts $report ""
+puts $report "New flops' scan enable: branch net, its worst slew at SS before and after (placement parasitics, ps), distance to its buffer (um)"
+foreach entry $scan_enable_report {
   puts $report "  [join $entry {  }]"
 }
 close $report

@@ -183,6 +183,40 @@ proc failures {{hold_limit 0}} {
   return $found
 }
 
+# Scan-enable network at SS
+# Each net from the scan_en port through its buffers, with its worst pin slew on the extracted wires. New flops of
+# a revision join this network, so the report shows what they did to it.
+proc scan_enable_slews {} {
+  global block
+  set found {}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && $value > $worst} {
+          set worst $value
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL"} {
+        set next [[$inst getFirstOutput] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+    lappend found [list [$net getName] [llength [$net getITerms]] $worst $worst_pin]
+  }
+  return [lsort -real -decreasing -index 2 $found]
+}
+set scan_enable_before [scan_enable_slews]
 set slacks_before [slacks]
 set failed [failures $hold_margin]
 set report [open $build/reports/eco.rpt w]
@@ -219,6 +253,11 @@ if {![dict size $hold_pins] && ![llength $setup_pins] && ![llength $limit_pins]}
   puts $report "  none"
   puts $report ""
   puts $report "Nothing fails, so nothing is changed and 6_eco.odb is a copy of 6_route.odb."
+  puts $report ""
+  puts $report "Scan-enable nets at SS, the five of the highest slew ([llength $scan_enable_before] nets; pins, worst slew in ps, its pin)"
+  foreach entry [lrange $scan_enable_before 0 4] {
+    puts $report [format "    %-40s %4d %8.1f  %s" {*}$entry]
+  }
   puts $report ""
   puts $report [format "%-18s %10s" check worst_ps]
   dict for {name value} $slacks_before {
@@ -260,10 +299,57 @@ foreach check {slew capacitance} {
     }
   }
 }
+# A net that no cell drives is an input port's own net. Its loads move behind a new buffer at the port, the
+# smallest of port_buffer_cells that brings every pin 10% inside the limit, and the buffer counts as an added cell.
+# A net without any driver, or one that no size clears, stops the stage with a message that names it.
+set port_buffer_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set port_buffers [dict create]
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [max_slew $pin])}]
+  }
+  return $worst
+}
 dict for {net_name net} $limit_nets {
   # A net that misses only its capacitance limit is held to the usual 320 ps
   set slew_limit [expr {[dict exists $slew_limits $net_name] ? [dict get $slew_limits $net_name] : 320.0}]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    set port [lindex [get_ports -quiet -of_objects $net -filter "direction == input"] 0]
+    if {$port eq ""} {
+      error "eco: net $net_name misses its slew or capacitance limit and has no driver, neither a cell nor an input port"
+    }
+    set port_name [get_full_name $port]
+    set bterm [$block findBTerm $port_name]
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    set buffer_name eco_port_[string map {[ _ ] _} $port_name]
+    set chosen ""
+    foreach cell $port_buffer_cells {
+      if {$chosen eq ""} {
+        insert_buffer -buffer_cell $cell -net $net_name -buffer_name $buffer_name -location $location
+        set new_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+        set new_name [get_full_name $new_inst]
+        set new_net [get_nets -of_objects [get_pins -of_objects $new_inst -filter "direction == output"]]
+        set chosen $cell
+      } else {
+        replace_cell $new_inst $cell
+        set chosen $cell
+      }
+      tee -quiet -variable text [list report_check_types -max_capacitance -violators -scenes slow -net $new_net]
+      set worst [net_worst_slew $new_net]
+      if {$worst <= 0.9 * $slew_limit && ![string match *VIOLATED* $text]} break
+      set chosen ""
+    }
+    if {$chosen eq ""} {
+      error "eco: net $net_name of input port $port_name misses its limit, and no buffer of $port_buffer_cells at the port brings it inside"
+    }
+    dict set port_buffers $new_name [list $chosen $port_name]
+    puts [format "eco: %s (%s) buffers input port %s, worst slew behind it %.1f" $new_name $chosen $port_name $worst]
+    continue
+  }
   set inst [get_cells -of_objects $driver]
   set inst_name [get_full_name $inst]
   set master [get_property $inst ref_name]
@@ -498,6 +584,7 @@ set spef_after $build/reports/eco_after.spef
 extract $build/6_eco.odb $spef_after
 read_parasitics $spef_after
 set slacks_after [slacks]
+set scan_enable_after [scan_enable_slews]
 set failed_after [failures]
 
 # Report
@@ -515,9 +602,27 @@ dict for {pin_name figures} $kept {
   puts $report [format "  %-50s hold %6.1f ps  setup %6.1f ps" $pin_name {*}$figures]
 }
 puts $report ""
-puts $report "Cells resized"
-dict for {name change} $resized {
-  puts $report [format "  %-20s %s -> %s" $name {*}$change]
+puts $report "Input ports buffered for a slew or capacitance miss on their own net"
+dict for {name change} $port_buffers {
+  puts $report [format "  %-20s %-24s at port %s" $name {*}$change]
+}
+if {![dict size $port_buffers]} {
+  puts $report "  none"
+}
+# Every cell whose master changed in this stage, from either branch: the slew and capacitance branch sizes the
+# drivers above, and the setup branch's timing repair gives cells another size or Vt
+puts $report ""
+# Names are compared without the escapes that one of the two databases' name forms carries.
+set resized_plain [lmap name [dict keys $resized] {string map {\\ {}} $name}]
+set resized_all {}
+dict for {name how} $touched {
+  if {$how ne "resized"} continue
+  set branch [expr {[string map {\\ {}} $name] in $resized_plain ? "slew/capacitance" : "setup"}]
+  lappend resized_all [list $name [lindex [dict get $cells_before $name] 0] [lindex [dict get $cells_after $name] 0] $branch]
+}
+puts $report "Cells resized ([llength $resized_all])"
+foreach entry [lsort -index 0 $resized_all] {
+  puts $report [format "  %-40s %s -> %s  (%s)" {*}$entry]
 }
 puts $report ""
 puts $report "Cells moved by legalization"
@@ -538,6 +643,15 @@ puts $report ""
 puts $report [format "%-18s %10s %10s" check before_ps after_ps]
 dict for {name value} $slacks_before {
   puts $report [format "%-18s %10.1f %10.1f" $name $value [dict get $slacks_after $name]]
+}
+
+puts $report ""
+puts $report "Scan-enable nets at SS, the five of the highest slew, before and after (pins, worst slew in ps, its pin)"
+foreach label {before after} entries [list $scan_enable_before $scan_enable_after] {
+  puts $report "  $label: [llength $entries] nets"
+  foreach entry [lrange $entries 0 4] {
+    puts $report [format "    %-40s %4d %8.1f  %s" {*}$entry]
+  }
 }
 
 set errors {}

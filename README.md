@@ -77,6 +77,13 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
+- A clean rebuild of release 1.0 can stop in the hysteresis revision's ECO stage. Its placement differs from R6's
+  (see the next items), and on one such base the eight new margin flops, whose scan enable the revision's script
+  took from the `scan_en` port's own net, took that net to 322 to 324 ps against the 320 ps limit at SS. The ECO
+  stage's slew repair takes the driver of every net over a limit to be a cell, found none on a port's net, and
+  stopped with a Tcl error (`STA-2204`, `flow/eco.tcl` line 316) before the revision reached sign-off. In R6 that net
+  stayed under its limit. Both scripts are mended on main since (the flops take a branch of the scan-enable network,
+  and the ECO stage buffers a port's net that misses a limit), but release 1.0 stays as it was built.
 - The revision's loop keeps 34.5 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
   sizing on extracted wires (15 cells given a faster Vt) was needed to close it (setup −58.0 ps at SS after the
   route, on the loop and on the statistics units' fence registers).
