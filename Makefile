@@ -147,7 +147,8 @@ VIEWS ?= $(VIEWS_SOURCE)/views
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = $(patsubst constraints/tse_%.sdc,%,$(wildcard constraints/tse_*.sdc))
-VIEWS_FILES = $(VIEWS)/tse.v $(VIEWS)/tse.gds $(VIEWS)/tse.lef $(VIEWS_MODES:%=$(VIEWS)/tse_%.sdc) \
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/tse_$(mode)_%.sdc))
+VIEWS_FILES = $(VIEWS)/tse.v $(VIEWS)/tse.gds $(VIEWS)/tse.lef $(VIEWS_SDC) \
   $(VIEWS_CORNERS:%=$(VIEWS)/tse_%.spef) $(VIEWS_CORNERS:%=$(VIEWS)/tse_%.lib)
 
 .PHONY: views
@@ -185,8 +186,10 @@ $(VIEWS)/tse_%.lib: $(VIEWS)/tse_%.spef $(VIEWS_WORK)/tse_func_model.sdc $(VIEWS
   flow/kit.tcl
 	@$(call views_session,VIEWS_STEP=$*,flow/views.tcl,$(VIEWS_WORK)/model_$*.log)
 
-# Each mode's hand-off SDC, written by the timer from the final layout with its budgets resolved (flow/views.tcl)
-$(VIEWS)/tse_%.sdc: constraints/tse_%.sdc $(VIEWS)/tse_SS.spef $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/kit.tcl
+# Each mode's hand-off SDC at each corner, written by the timer from the final layout with its budgets resolved
+# (flow/views.tcl)
+$(VIEWS_SDC): $(VIEWS)/tse_%.sdc: $(wildcard constraints/tse_*.sdc) $(VIEWS_CORNERS:%=$(VIEWS)/tse_%.spef) \
+  $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/kit.tcl
 	@$(call views_session,VIEWS_STEP=sdc_$*,flow/views.tcl,$(VIEWS_WORK)/sdc_$*.log)
 
 $(VIEWS)/tse.v: $(VIEWS_SOURCE)/6_final.v
@@ -220,9 +223,9 @@ check_handoff_sdc: $(VIEWS_FILES)
 check_demo_handoff_sdc: $(VIEWS_FILES)
 	@mkdir -p $(HANDOFF_WORK)/demo; \
 	awk '!done && /^set_input_delay .*-max/ && /cpl0_valid/ { $$2 = $$2 + 20; done = 1 } { print } \
-	  END { if (!done) exit 1 }' $(VIEWS)/tse_func.sdc > $(HANDOFF_WORK)/demo/tse_func.sdc \
+	  END { if (!done) exit 1 }' $(VIEWS)/tse_func_SS.sdc > $(HANDOFF_WORK)/demo/tse_func_SS.sdc \
 	  || { echo "FAIL check_demo_handoff_sdc: no max input delay of cpl0_valid to change"; exit 1; }; \
-	$(call handoff_command,handoff,func,SS,HANDOFF_SDC=$(HANDOFF_WORK)/demo/tse_func.sdc); \
+	$(call handoff_command,handoff,func,SS,HANDOFF_SDC=$(HANDOFF_WORK)/demo/tse_func_SS.sdc); \
 	mv $(HANDOFF_WORK)/handoff_func_SS.txt $(HANDOFF_WORK)/demo/handoff_func_SS.txt; \
 	test -f $(HANDOFF_WORK)/flow_func_SS.txt || $(call handoff_command,flow,func,SS); \
 	tclsh checks/handoff_compare.tcl $(HANDOFF_WORK)/demo/handoff_func_SS.txt $(HANDOFF_WORK)/flow_func_SS.txt \

@@ -13,7 +13,7 @@ foreach file [concat [kit_liberty $corner] [kit_macro_liberty]] {
 
 # The hand-off side reads nothing but the views: netlist, parasitics and the mode's hand-off SDC
 if {$side eq "handoff"} {
-  set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/tse_$mode.sdc"}]
+  set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/tse_${mode}_$corner.sdc"}]
   set channel [open $sdc]
   set text [read $channel]
   close $channel

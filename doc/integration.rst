@@ -225,15 +225,18 @@ File                    Contents
 ``tse_FF.spef``
 ``tse_*.latency.rpt``   clock latency at each corner, as given under `Clock insertion delay`_
 ``tse.v``               flat Verilog after layout, with scan chains, clock tree and repair buffers
-``tse_func.sdc``,       hand-off constraints of the func and shift modes, written by the timer from the final
-``tse_shift.sdc``       layout. Each port delay is its budget as a number against the clock pin of one named
-                        register, the one nearest the mean clock arrival at SS, TT and FF
+``tse_func_SS.sdc``,    hand-off constraints of the func and shift modes at each corner, written by the timer
+``tse_func_TT.sdc``,    from the final layout with only that corner loaded, as sign-off reads them. Each port
+``tse_func_FF.sdc``,    delay is its budget as a number against the clock pin of one named register, the one
+``tse_shift_*.sdc``     nearest the mean clock arrival at that corner
 ======================  ============================================================================================
 
 The hand-off SDCs stand alone. The flow and sign-off read the constraints in ``constraints/``, which find each
 budget's reference register as they are read with procedures of the sign-off installation (its ``sdc.tcl``), so they
-can only be read on that machine. ``make views`` reads them once on the final layout and writes the result with
-``write_sdc``, so the hand-off files source nothing and name no installation path. ``make check_handoff_sdc`` times
+can only be read on that machine. ``make views`` reads them on the final layout, a corner at a time, and writes the
+result with ``write_sdc``, so the hand-off files source nothing and name no installation path. The reference
+register differs from corner to corner. Read with all three corners loaded, the constraints chose one register for
+all of them, and port slacks then differed from sign-off's by up to 3 ps at SS. ``make check_handoff_sdc`` times
 each mode at SS, TT and FF twice, in ``sta`` from the views alone and in OpenROAD from the final database with
 ``constraints/``, and requires every port's worst setup and hold slack to agree within 0.5 ps.
 ``make check_demo_handoff_sdc`` changes one input budget by 20 ps and must fail. Both run among the own checks of

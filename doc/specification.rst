@@ -581,6 +581,102 @@ LVT is the default. RVT may be used anywhere, and SLVT is limited to 25% of the 
 RVT with LVT named first, so the flops and clock buffers are LVT. SLVT is left to timing repair, which keeps it
 within the limit, and the budgets above need it nowhere.
 
+Spare cells
+-----------
+
+Once the masks are made, a change can only rewire cells that are already there, so the base carries groups of
+spare cells over its standard-cell area. A change cuts a spare's inputs from their tie, wires them and its output
+into the logic, and leaves the base layers as they are.
+
+Kinds
+~~~~~
+
+The kinds follow the cells that a change to this design uses. The hysteresis change is the measured example. Its
+patch, synthesized by the base flow, asks for the cells below (``make hyst_patch``; 21 of its gates match base
+gates and are reused, so the revision adds 147 cells in R6, ties and hold buffers included).
+
+=================  ============================  ==========================
+Kind               Cells of the change           Spare of that kind
+=================  ============================  ==========================
+full adder         63 ``FAx1``                   ``FAx1``
+AND-OR             24 ``AO22x1``, 8 ``AO21x1``   ``AO22x1``
+OR-AND-invert      8 ``OAI22x1``                 ``OAI22x1``
+simple gates       30 inverters, 7 NAND2,        ``INVx1``, ``NAND2x1``,
+                   3 NOR2, 6 AND3, 2 AND4,       ``NOR2x1``
+                   3 AND5, 1 OR3, 2 OR4
+flop               8 ``DFFHQNx1``                ``SDFHx1`` (scan flop)
+=================  ============================  ==========================
+
+An ``AO21`` is an ``AO22`` with one input at 1, which a spare inverter with its input tied low supplies, and the
+wider AND and OR gates are built from NAND, NOR and inverters. Every spare gate is LVT, the default flavour,
+because a metal change cannot swap a flavour. The scan flop is the kit's only flop with a scan input, so a spare
+flop sits in a chain like any other.
+
+Count
+~~~~~
+
+Each group holds one gate of each of the six kinds, ``FAx1``, ``AO22x1``, ``OAI22x1``, ``INVx1``, ``NAND2x1`` and
+``NOR2x1``, and one ``TIELOx1`` whose output ties every input of the group's gates. Every eighth group also holds
+an ``SDFHx1``. With 120 groups (the spacing below sets that number) the base holds 120 gates of each kind, 15
+flops and 120 tie cells.
+
+============================  ==================  ===================
+Kind                          Spares              The change needs
+============================  ==================  ===================
+full adders                   120                 63
+AND-OR                        120                 32
+OR-AND-invert                 120                 8
+simple gates                  360                 54 (88 as inverters,
+                                                  NAND2 and NOR2)
+flops                         15                  8
+============================  ==================  ===================
+
+So a change of the hysteresis change's size and mix fits in the spares with room to spare in every kind. The
+spares take 855 cells and 94.7 um² (720 gates of 84.0 um², 15 flops of 5.5 um² and 120 ties of 5.2 um²), about
+1% of the cells and of the cell area. They are no part of the function, and the size figures below give them
+apart.
+
+Spacing
+~~~~~~~
+
+A spare gate far from the logic that it joins adds wire on both sides. The slowest kind is the full adder, whose
+sum output at SS takes 57.6 ps into 1 fF and 21.9 ps more for each further fF (LVT, 40 ps input slew, from the
+kit's Liberty). The register that drives the spare sees the wire to it, about 6.3 ps per fF at a ``DFFHQNx1``
+output. At 0.173 fF per um of wire, the flow's estimate, a spare at a distance d (Manhattan) from a register and
+its load adds
+
+    57.6 + (21.9 + 6.3) x 0.173 d + (wire RC of 2d) = 57.6 + 4.9 d + 0.011 d² ps.
+
+The registers of the loop and of the cost lanes have the least room. On the routed base of run D1 (commit 83d7c12,
+before the spare cells) the worst setup slack at SS of any path that they launch was 142.8 ps (the loop's
+``base[21]`` register) and 155.8 ps (a cost lane's ``prediction[17]`` register). Held to 140 ps, the sum allows d up
+to 16.4 um, so every point of the standard-cell area must lie within 16 um of a group's cells. Any other kind is
+at least twice as fast on that wire, and paths elsewhere have more slack.
+
+The groups start on a grid of 12 by 10 points over the core, 14.5 um by 13.4 um apart, which puts every point of
+the core within about 14 um of a grid point. A point that falls in a macro, its 2 um halo or a hard blockage moves
+to the nearest free point, and each group's cells stand side by side from there. The placer's own legalization
+settles them, and they stay there through every later step.
+
+Placement and holding
+~~~~~~~~~~~~~~~~~~~~~
+
+The groups are placed after global placement and before timing repair. Spare gates, tie cells and their nets are
+marked ``dont_touch``, so no repair resizes, buffers or removes them, and every spare cell is locked after the
+first legalization, so no later placement step moves it. A spare flop takes its data from its group's tie and its
+clock from the clock port, so the tree builder puts it on a leaf like any other register. It joins a scan chain when
+the chains are stitched. A spare flop is not marked ``dont_touch``, because the tree builder stops on a
+``dont_touch`` sink. A change that needs a flop therefore touches neither the tree nor the chains' order.
+
+The project's layout check (``make check_spares``) holds the groups to this section: the count of each kind, every
+gate input on its own group's tie, no gate output on a net, the flops' data, clock and scan connections, no spare
+in a macro's halo, every spare locked, and the largest distance from a point of the standard-cell area to a spare
+cell, at most 16 um on a 1 um grid. ``make check_demo_spares`` connects one spare's output and unties another's
+input, and the check must fail on exactly those two.
+
+The hysteresis revision leaves the spare cells alone. It adds its own cells, as an ECO on the routed base, and its
+``[frozen]`` table needs no entry for a spare.
+
 Hysteresis revision
 -------------------
 

@@ -115,36 +115,33 @@ if {$step eq "abstract"} {
   exit
 }
 
-# Hand-off SDC of one mode
+# Hand-off SDC of one mode and corner
 # The flow's SDC finds each port budget's reference register with the sign-off installation's procedures as it is
-# read. Here it is read on the final layout at SS, TT and FF and written out by the timer, so that every budget
-# stands as a number against a named register clock pin and the file sources nothing.
+# read, the register nearest the mean clock arrival at the corners loaded. Here it is read on the final layout with
+# one corner loaded, as sign-off reads it, and written out by the timer, so that every budget stands as a number
+# against a named register clock pin and the file sources nothing. With all three corners loaded, the register
+# chosen differed from sign-off's at SS and moved port slacks by up to 3 ps.
 if {[string match sdc_* $step]} {
-  set mode [string range $step 4 end]
-  define_corners slow typical fast
-  foreach {scene corner} {slow SS typical TT fast FF} {
-    foreach file [concat [kit_liberty $corner] [kit_macro_liberty]] {
-      read_liberty -corner $scene $file
-    }
+  lassign [split [string range $step 4 end] _] mode corner
+  foreach file [concat [kit_liberty $corner] [kit_macro_liberty]] {
+    read_liberty $file
   }
-  foreach scene {slow typical fast} {
-    read_spef -corner $scene $views/tse_SS.spef
-  }
+  read_spef $views/tse_$corner.spef
   set ::clock_tree_built 1
   read_sdc constraints/tse_$mode.sdc
-  write_sdc -no_timestamp -digits 3 $views/tse_$mode.sdc.new
-  set channel [open $views/tse_$mode.sdc.new]
+  write_sdc -no_timestamp -digits 3 $views/tse_${mode}_$corner.sdc.new
+  set channel [open $views/tse_${mode}_$corner.sdc.new]
   set text [read $channel]
   close $channel
   if {[regexp -line {^\s*source\s} $text] || [string first /opt/ $text] >= 0} {
-    error "views: the written SDC of $mode still sources a file or names an installation path"
+    error "views: the written SDC of $mode at $corner still sources a file or names an installation path"
   }
-  set channel [open $views/tse_$mode.sdc w]
-  puts $channel "# Hand-off SDC of tse, $mode mode, written by make views (flow/views.tcl) from the final layout"
+  set channel [open $views/tse_${mode}_$corner.sdc w]
+  puts $channel "# Hand-off SDC of tse, $mode mode at $corner, written by make views (flow/views.tcl) from the final layout"
   puts -nonewline $channel $text
   close $channel
-  file delete $views/tse_$mode.sdc.new
-  puts "views: $views/tse_$mode.sdc"
+  file delete $views/tse_${mode}_$corner.sdc.new
+  puts "views: $views/tse_${mode}_$corner.sdc"
   exit
 }
 
