@@ -42,42 +42,42 @@ proc spare_obstacles {margin_x margin_y} {
   }
   return $boxes
 }
+# The free point nearest to x y: rings of growing size around it, 1 um apart, and on the first ring that has one,
+# the free point of the least Manhattan distance
 proc spare_free_point {x y boxes core} {
+  global dbu
   lassign $core cx1 cy1 cx2 cy2
-  for {set step 0} {$step < 8} {incr step} {
-    set inside {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-        set inside $box
-        break
-      }
-    }
-    if {$inside eq ""} {
-      return [list $x $y]
-    }
-    lassign $inside x1 y1 x2 y2
+  set step $dbu
+  for {set ring 0} {$ring <= 100} {incr ring} {
     set best ""
-    foreach candidate [list [list [expr {$x1 - 1}] $y] [list [expr {$x2 + 1}] $y] [list $x [expr {$y1 - 1}]] \
-        [list $x [expr {$y2 + 1}]]] {
-      lassign $candidate px py
-      if {$px < $cx1 || $px > $cx2 || $py < $cy1 || $py > $cy2} continue
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
+    for {set i [expr {-$ring}]} {$i <= $ring} {incr i} {
+      foreach {dx dy} [list $i [expr {-$ring}] $i $ring [expr {-$ring}] $i $ring $i] {
+        set px [expr {$x + $dx * $step}]
+        set py [expr {$y + $dy * $step}]
+        if {$px < $cx1 || $px > $cx2 || $py < $cy1 || $py > $cy2} continue
+        set free 1
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {$px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+            set free 0
+            break
+          }
+        }
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$free && ($best eq "" || $distance < $best_distance)} {
+          set best [list $px $py]
+          set best_distance $distance
+        }
       }
     }
-    if {$best eq ""} {
-      error "place: no free point for a spare group near [expr {$x / $dbu}] [expr {$y / $dbu}]"
+    if {$best ne ""} {
+      return $best
     }
-    lassign $best x y
   }
-  error "place: no free point for a spare group near $x $y after 8 steps"
+  error "place: no free point for a spare group within 100 um of [expr {$x / $dbu}] [expr {$y / $dbu}] um"
 }
 set spare_db [ord::get_db]
 set spare_core [$block getCoreArea]
-set core_box [list [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set group_width 0
@@ -85,6 +85,8 @@ foreach master [concat $place_spare_cells $place_spare_flop $place_spare_tie] {
   incr group_width [[$spare_db findMaster $master] getWidth]
 }
 set spare_boxes [spare_obstacles [expr {$group_width / 2}] $row_height]
+set core_box [list [expr {[$spare_core xMin] + $group_width / 2}] [expr {[$spare_core yMin] + $row_height}] \
+  [expr {[$spare_core xMax] - $group_width / 2}] [expr {[$spare_core yMax] - $row_height}]]
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm $floorplan_scan_enable] getNet]
 set scan_tie_net_spare [$block findNet $floorplan_scan_tie_net]
