@@ -178,4 +178,29 @@ opt_clean -purge
 tee -o $build/reports/synth_check.rpt check
 tee -o $build/reports/synth_stat.rpt stat {*}$libraries {*}[concat {*}[lmap file [kit_macro_liberty] {list -liberty $file}]]
 check -assert -mapped
-write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v.new
+
+# Assigns in a fixed order
+# One run in about three wrote two aliases of the kept compare module in the other order, with the same log, and
+# every later stage then differed. A module's assigns can stand in any order, so each module's are sorted.
+set channel [open $build/1_synth.v.new]
+set lines [split [read $channel] \n]
+close $channel
+set output [open $build/1_synth.v w]
+set assigns {}
+foreach line $lines {
+  if {[string match "  assign *" $line]} {
+    if {![string match "*;" $line]} {
+      error "synth: assign over more than one line: $line"
+    }
+    lappend assigns $line
+    continue
+  }
+  if {[llength $assigns]} {
+    puts $output [join [lsort $assigns] \n]
+    set assigns {}
+  }
+  puts $output $line
+}
+close $output
+file delete $build/1_synth.v.new

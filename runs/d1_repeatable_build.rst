@@ -72,6 +72,40 @@ So the clock tree, the global and detailed routers at eight threads, the extract
 exactly on equal inputs, and the two causes above were the only ones in the base's stages. Digests are 16 of 64
 hex digits here; ``make digests`` writes them whole.
 
+Synthesis
+---------
+
+Both pairs had equal synthesized netlists, but a later synthesis of the same RTL and scripts did not
+(``51d25b6328ddd39c`` against D1's ``6f7e6d558bfd37bc``). Three more syntheses of one commit in three folders of
+equal path length gave one of each kind and a third like D1's, with logs equal line for line but for the folders'
+names and times. The netlists differ in two lines of the kept compare module, the same alias written in the other
+order::
+
+    376482d376481
+    <   assign \carry12[0]  = \carry01[0] ;
+    376483a376483
+    >   assign \carry12[0]  = \carry01[0] ;
+
+(R4's record saw the same two lines move and took the clones' folders for the cause, which D1 does not bear out.)
+Yosys's log gives no step at which the runs part, so the cause is inside one of its passes. ``flow/synth.tcl`` now
+sorts each module's assigns after ``write_verilog``, since their order carries no meaning, and both netlists
+above give the same text when sorted. Four syntheses in four folders then wrote equal netlists
+(``e51b322410ece5a1``).
+
+Placement with the fixes, and one setting changed
+-------------------------------------------------
+
+With the own mirroring and the spare cells (commit b4978ac with the ring search of the next commit), the trial S1's
+power-grid database was placed twice, in two folders at four threads. The two placements were equal. The same
+placement with ``place_density`` changed from 0.62 to 0.63, and nothing else, failed the comparison at placement,
+as it must::
+
+    synth            equal  51d25b6328ddd39c  51d25b6328ddd39c
+    floorplan        equal  4ba54eb2fe96a989  4ba54eb2fe96a989
+    pdn              equal  e768dc4cf4eab8c3  e768dc4cf4eab8c3
+    place            DIFFER  c33034179e2a5819  5f86abc3ff1162f2
+    FAIL digests: 1 of 4 stages differ, the first at place
+
 What was not run
 ----------------
 

@@ -12,7 +12,7 @@ Not the same layout as R3
 
 R4 did not reproduce R3's database, although the inputs had the same content. The synthesized netlists differ in
 the order of two ``assign`` lines of the compare's carry nets, and placement then differs from its first iteration.
-The clones sat at different paths (``/work/release`` and ``/work/release4``), and the netlist's source attributes
+The clones sat in two different folders, and the netlist's source attributes
 carry the path. That is the likely cause, but it is not confirmed. A rebuild that has to give R4's database again
 should use the same path.
 

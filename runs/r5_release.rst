@@ -1,7 +1,7 @@
 R5: make signoff of both revisions
 ==================================
 
-R5 ran in a fresh clone at ``/work/release4`` with an empty build folder and eight threads, in three steps:
+R5 ran in a fresh clone with an empty build folder and eight threads, in three steps:
 
 1. ``make signoff SIGNOFF_FLAGS=--record`` started at commit 482508c. Its checkout was moved to 33a00e6 before the
    ECO stage began; 33a00e6 changed only ``flow/eco.tcl`` (the setup branch, which the base does not reach) and

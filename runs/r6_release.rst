@@ -1,7 +1,7 @@
 R6: release 1.0, make signoff of both revisions at one commit
 =============================================================
 
-R6 ran in a fresh clone of commit a618ff5 at ``/work/release6`` with an empty build folder and eight threads, in
+R6 ran in a fresh clone of commit a618ff5 with an empty build folder and eight threads, in
 one step: ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=R6``, started at 12:05 and ended at 16:18 (4 h 13 min). The checkout
 stayed at a618ff5 throughout and nothing was run by hand inside the target. It built the base from RTL to GDS,
 ran the base's sign-off command and every own check of the base beside the hysteresis ECO on the base's routed
