@@ -86,7 +86,8 @@ order::
     376483a376483
     >   assign \carry12[0]  = \carry01[0] ;
 
-(R4's record saw the same two lines move and took the clones' folders for the cause, which D1 does not bear out.)
+(R4's record saw two assign lines of the compare's carry nets move between two clones and took their folders for
+the likely cause, which D1 does not bear out.)
 Yosys's log gives no step at which the runs part, so the cause is inside one of its passes. ``flow/synth.tcl`` now
 sorts each module's assigns after ``write_verilog``, since their order carries no meaning, and both netlists
 above give the same text when sorted. Four syntheses in four folders then wrote equal netlists
