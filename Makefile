@@ -123,8 +123,22 @@ $(FLOW_BUILD)/6_groute.odb: $(HASH)/6_groute
 $(FLOW_BUILD)/6_route.odb: $(HASH)/6_route
 	$(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
 
+# A stop on a pin without an access point (DRT-1231) writes that pin's net to a file, and the stage runs again from
+# the routed database with those nets routed from the start, at most ECO_ATTEMPTS times. Each attempt keeps its log.
+# The arguments: build folder, extra environment.
+ECO_ATTEMPTS ?= 4
+eco_attempts = rm -f $(1)/eco_access_nets.txt $(1)/logs/6_eco_attempt*.log; \
+  for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+    FLOW_BUILD=$(1) ECO_ACCESS_NETS=$(1)/eco_access_nets.txt $(2) $(OPENROAD) -no_init -exit flow/eco.tcl \
+      > $(1)/logs/6_eco.log 2>&1 && break; \
+    cp $(1)/logs/6_eco.log $(1)/logs/6_eco_attempt$$attempt.log; \
+    grep -q '^eco: DRT-1231 on .* written to' $(1)/logs/6_eco.log && [ $$attempt -lt $(ECO_ATTEMPTS) ] \
+      || { tail -20 $(1)/logs/6_eco.log; exit 1; }; \
+    grep '^eco: DRT-1231' $(1)/logs/6_eco.log; \
+  done
+
 $(FLOW_BUILD)/6_eco.odb: $(HASH)/6_eco
-	$(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }
+	@$(call eco_attempts,$(FLOW_BUILD),)
 
 $(FLOW_BUILD)/6_final.odb: $(HASH)/6_final
 	$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

@@ -15,7 +15,7 @@ FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
 # base's routed database, with its sign-off and own checks (eco/eco.mk). The two halves write to their own folders
 # (build/flow and build/signoff/tse, build/hyst and build/signoff/tse_hyst), and each keeps its output in a file,
 # shown when both have ended. The base's sign-off runs on SIGNOFF_BESIDE cores while the revision's flow takes its
-# FLOW_THREADS.
+# FLOW_THREADS. The stage digests of both revisions come last (flow/digest.mk).
 SIGNOFF_BESIDE ?= 6
 signoff: final
 	@mkdir -p $(LOGS); status=0; \
@@ -25,6 +25,7 @@ signoff: final
 	wait $$base || status=1; \
 	echo "== base revision ($(LOGS)/signoff_base.out)"; cat $(LOGS)/signoff_base.out; \
 	echo "== hysteresis revision ($(LOGS)/signoff_hyst.out)"; cat $(LOGS)/signoff_hyst.out; \
+	echo "== stage digests"; $(MAKE) --no-print-directory digests hyst_digests || status=1; \
 	exit $$status
 
 # The base revision alone

@@ -591,20 +591,20 @@ into the logic, and leaves the base layers as they are.
 Kinds
 ~~~~~
 
-The kinds follow the cells that a change to this design uses. The hysteresis change is the measured example. Its
-patch, synthesized by the base flow, asks for the cells below (``make hyst_patch``; 21 of its gates match base
-gates and are reused, so the revision adds 147 cells in R6, ties and hold buffers included).
+The kinds follow the cells that a change to this design uses. The hysteresis change is the measured example: on
+D1's base (run H4) its ECO added the 146 cells below, 22 further gates of its patch matching base gates that it
+reused (R6 added 147).
 
 =================  ============================  ==========================
-Kind               Cells of the change           Spare of that kind
+Kind               Cells the change added        Spare of that kind
 =================  ============================  ==========================
 full adder         63 ``FAx1``                   ``FAx1``
 AND-OR             24 ``AO22x1``, 8 ``AO21x1``   ``AO22x1``
 OR-AND-invert      8 ``OAI22x1``                 ``OAI22x1``
-simple gates       30 inverters, 7 NAND2,        ``INVx1``, ``NAND2x1``,
-                   3 NOR2, 6 AND3, 2 AND4,       ``NOR2x1``
+simple gates       10 inverters, 6 NAND2,        ``INVx1``, ``NAND2x1``,
+                   2 NOR2, 9 AND3, 2 AND4,       ``NOR2x1``
                    3 AND5, 1 OR3, 2 OR4
-flop               8 ``DFFHQNx1``                ``SDFHx1`` (scan flop)
+flop               8 ``SDFHx1``                  ``SDFHx1`` (scan flop)
 =================  ============================  ==========================
 
 An ``AO21`` is an ``AO22`` with one input at 1, which a spare inverter with its input tied low supplies, and the
@@ -626,7 +626,7 @@ Kind                          Spares              The change needs
 full adders                   120                 63
 AND-OR                        120                 32
 OR-AND-invert                 120                 8
-simple gates                  360                 54 (88 as inverters,
+simple gates                  360                 35 (75 as inverters,
                                                   NAND2 and NOR2)
 flops                         15                  8
 ============================  ==================  ===================

@@ -85,8 +85,7 @@ hyst_route: hyst_patch
 # The base's timing ECO and fill on the revision's routed database. It repairs real misses only (hold margin 0):
 # the base's run of it left its hold margin, and every cell added here counts against the revision's budget.
 hyst_eco:
-	FLOW_BUILD=$(HYST_FLOW) ECO_HOLD_MARGIN=0 $(OPENROAD) -no_init -exit flow/eco.tcl > $(HYST_FLOW)/logs/6_eco.log 2>&1 \
-	  || { tail -20 $(HYST_FLOW)/logs/6_eco.log; exit 1; }
+	@mkdir -p $(HYST_FLOW)/logs; $(call eco_attempts,$(HYST_FLOW),ECO_HOLD_MARGIN=0)
 
 hyst_final:
 	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/final.tcl > $(HYST_FLOW)/logs/6_final.log 2>&1 \

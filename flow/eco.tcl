@@ -530,6 +530,25 @@ dict for {name how} $touched {
     }
   }
 }
+# Nets of pins that had no access point in an earlier attempt
+# The router can stop with DRT-1231 on a pin of a net that was not touched. Rerouted in the same session after the
+# stop, such a net left 35 violations that 60 passes did not clear (trial S1), so the stage instead writes the pin's
+# net to ECO_ACCESS_NETS and fails, and make runs it again from the routed database with those nets routed from the
+# start.
+set access_file [expr {[info exists ::env(ECO_ACCESS_NETS)] ? $::env(ECO_ACCESS_NETS) : ""}]
+set access_nets {}
+if {$access_file ne "" && [file exists $access_file]} {
+  set channel [open $access_file]
+  set access_nets [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of an earlier DRT-1231 is not found"
+  }
+  dict set nets $name $net
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -538,22 +557,14 @@ dict for {name net} $nets {
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Detailed route
-# A pin left without an access point (DRT-1231) stops the router, also on a net that was not touched. Such a net
-# loses its wire too and the router runs again, at most three times.
-set route_seconds 0
-set route_runs 0
-set access_nets {}
-while 1 {
-  set start [clock seconds]
-  incr route_runs
-  set status [catch {tee -variable route_log [list detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -drc_report_iter_step 10 -verbose 1]} message]
-  incr route_seconds [expr {[clock seconds] - $start}]
-  if {!$status} break
+set start [clock seconds]
+if {[catch {tee -variable route_log [list detailed_route -output_drc $build/reports/eco_drc.rpt \
+    -drc_report_iter_step 10 -verbose 1]} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$route_runs >= 3 || ![llength $pins]} {
+  if {![llength $pins] || $access_file eq ""} {
     error "eco: detailed_route failed: $message"
   }
+  set channel [open $access_file a]
   foreach {line pin_name} $pins {
     set iterm NULL
     set inst [$block findInst [file dirname $pin_name]]
@@ -563,14 +574,13 @@ while 1 {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: DRT-1231 on $pin_name, which has no net to reroute"
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set nets [$net getName] $net
-    lappend access_nets [$net getName]
+    puts $channel [[$iterm getNet] getName]
+    puts "eco: DRT-1231 on $pin_name, net [[$iterm getNet] getName] written to $access_file"
   }
+  close $channel
+  error "eco: DRT-1231; run again with the nets of $access_file routed from the start"
 }
+set route_seconds [expr {[clock seconds] - $start}]
 set markers 0
 foreach category [$block getMarkerCategories] {
   incr markers [$category getMarkerCount]
@@ -638,7 +648,8 @@ foreach name [lsort [dict keys $nets]] {
   puts $report "  $name[expr {$name in $access_nets ? {  (DRT-1231 on an untouched pin)} : {}}]"
 }
 puts $report ""
-puts $report [format "Detailed route: %d runs, %d s, %d markers" $route_runs $route_seconds $markers]
+puts $report [format "Detailed route: %d s, %d markers, %d nets of earlier DRT-1231 stops routed from the start" \
+  $route_seconds $markers [llength $access_nets]]
 puts $report ""
 puts $report [format "%-18s %10s %10s" check before_ps after_ps]
 dict for {name value} $slacks_before {
