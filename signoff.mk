@@ -28,6 +28,15 @@ signoff: final
 	echo "== stage digests"; $(MAKE) --no-print-directory digests hyst_digests || status=1; \
 	exit $$status
 
+# Both revisions' stages and hand-off views without the sign-off command, then their stage digests: a second build
+# to compare with a release run's (make digests_compare)
+.PHONY: rebuild
+rebuild: final
+	@$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory hyst_synth && \
+	  $(MAKE) --no-print-directory hyst_route && $(MAKE) --no-print-directory hyst_eco && \
+	  $(MAKE) --no-print-directory hyst_final && $(MAKE) --no-print-directory hyst_views && \
+	  $(MAKE) --no-print-directory digests hyst_digests
+
 # The base revision alone
 signoff_base: final
 	@status=0; \

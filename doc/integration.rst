@@ -199,6 +199,17 @@ flow writes their order, flop by flop from ``scan_in`` to ``scan_out``, to ``bui
 Clock gates are enabled by ``scan_en``, so every gated flop shifts. Only func and shift are signed off. Capture runs
 the functional paths with ``test_mode`` at 1.
 
+Spare cells
+-----------
+
+From release 1.1 on, the base carries 855 spare cells for metal-only changes: 120 groups over the standard-cell
+area, each of one ``FAx1``, ``AO22x1``, ``OAI22x1``, ``INVx1``, ``NAND2x1`` and ``NOR2x1`` (LVT) and one
+``TIELOx1`` that ties their inputs, and an ``SDFHx1`` scan flop in every eighth group (15 in all). They take
+94.7 um² and are no part of the function: the gates' outputs are open, and the flops' data inputs are tied, so they
+hold 0 in functional mode. The spare flops are sinks of the clock tree and sit in the scan chains, so they add to
+the chain lengths. Every spare is named ``spare_gNNN_*``, where NNN numbers the group from the south-west corner,
+west to east and then north. The specification's section "Spare cells" gives their kinds, count and spacing.
+
 Hand-off views
 --------------
 

@@ -391,6 +391,9 @@ routed-database ECO                    1
 **Total**                              **71,331**
 =====================================  ===========
 
+From release 1.1 on, the base also holds 855 spare cells of 94.7 um² (section "Spare cells"), which are no part
+of the function and stand apart from every count above.
+
 The hold buffers were 5,656 in run R2, most of them on scan hops between clock leaves, and fell to 1,967 once the
 chains were ordered by clock leaf after the tree. ``flow/cell_report.tcl`` (``make cell_report``) writes these
 counts for any final database.

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # Kinds by instance name
 # Repair, the tree and the scan stitching name their cells, and every other cell comes from synthesis
 set kinds {
+  spare_cells    {spare_g*}
   hold_buffers   {hold*}
   timing_repair  {place* rebuffer* wire* split* sizeup* gate_clone* clone*}
   slew_repair    {load_slew* max_cap* max_length*}

@@ -33,6 +33,28 @@ each, and the trace comparison; nothing in it was run by hand (record in runs/r6
 `signoff/pending` is empty. What stays open is listed under "Open items" below; none of it is a failing sign-off
 check.
 
+**Release 1.1 is not declared yet.** Main carries its changes, which no release run has built yet:
+
+- Builds repeat. Run D1 (runs/d1_repeatable_build.rst) built one commit in two folders and compared every stage by
+  the digest that `make digests` writes. Three causes were found and fixed where they arose: the floorplan sorted
+  the timer's port handles, whose text holds an address, so the east pins came out in another order in every run;
+  OpenROAD's `optimize_mirroring` takes nets in the order of a hash table keyed by address, and the flow now
+  mirrors by the same rule in its own fixed order; Yosys wrote two aliases of the kept compare in either order
+  (about one run in three), and synthesis now sorts each module's assigns. With equal placements, every later stage
+  of the base was equal through GDS at eight threads, two placements in two folders were equal, and a build with
+  `place_density` changed failed the comparison at placement.
+- The base carries 855 spare cells in 120 groups (specification, section "Spare cells"), checked by
+  `make check_spares`, with a planted fault in `make check_demo_spares`.
+- The hysteresis ECO's new flops take their scan enable from a branch of the scan-enable network (run H4,
+  runs/h4_scan_enable_branch.rst), the ECO stage buffers a port's net that misses a limit or stops naming it, lists
+  every resized cell of both its branches, and meets a DRT-1231 stop by running again from the routed database with
+  that net routed from the start.
+- The hand-off SDCs are written by the timer from the final layout for each mode and corner and source nothing;
+  `make check_handoff_sdc` times every port from the views alone and from `constraints/` and requires them to agree
+  within 0.5 ps (0.00 ps on D1's base), and `make check_demo_handoff_sdc` must fail on a changed budget.
+
+Trial S1 (runs/s1_spare_trial.rst) is the first base with spare cells through GDS and sign-off, at four threads.
+
 ## Targets and results
 
 Every figure comes from run R6: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R6` at commit a618ff5, which built
@@ -78,24 +100,24 @@ came out larger than planned. Neither function nor padding was changed to move t
 ## Open items
 
 - A clean rebuild of release 1.0 can stop in the hysteresis revision's ECO stage. Its placement differs from R6's
-  (see the next items), and on one such base the eight new margin flops, whose scan enable the revision's script
-  took from the `scan_en` port's own net, took that net to 322 to 324 ps against the 320 ps limit at SS. The ECO
-  stage's slew repair takes the driver of every net over a limit to be a cell, found none on a port's net, and
-  stopped with a Tcl error (`STA-2204`, `flow/eco.tcl` line 316) before the revision reached sign-off. In R6 that net
-  stayed under its limit. Both scripts are mended on main since (the flops take a branch of the scan-enable network,
-  and the ECO stage buffers a port's net that misses a limit), but release 1.0 stays as it was built.
+  (R6's build does not repeat, see above), and on one such base the eight new margin flops, whose scan enable the
+  revision's script took from the `scan_en` port's own net, took that net to 322 to 324 ps against the 320 ps limit
+  at SS. The ECO stage's slew repair takes the driver of every net over a limit to be a cell, found none on a port's
+  net, and stopped with a Tcl error (`STA-2204`, `flow/eco.tcl` line 316) before the revision reached sign-off. In
+  R6 that net stayed under its limit. Both scripts are mended on main, but release 1.0 stays as it was built.
 - The revision's loop keeps 34.5 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
   sizing on extracted wires (15 cells given a faster Vt) was needed to close it (setup −58.0 ps at SS after the
   route, on the loop and on the statistics units' fence registers).
-- The ECO stage's report lists under "Cells resized" only the hold branch's changes, not the setup branch's: in
-  R6's revision it lists none, while its log shows 15 resized cells (RSZ-0051). Sign-off counts the revision's
-  changes against the base itself (29 cells resized, 147 added, 3 removed, 20 moved).
-- Routing ECOs stop on DRT-1231 on pins that the change does not touch. In R6 the hysteresis ECO's first attempt
-  stopped on `queue1.entry[3].data[14]_reg/D`, and make's second attempt, with that net routed from the start,
-  routed clean. The cause in the router's ECO mode has not been found.
-- Placement is not repeatable here at eight threads: R4, R5 and R6 placed the same synthesized netlist, with the
-  same input hashes, differently (R6's clock skew at SS 36.5 ps, R5's 53.2 ps), so each release's figures are
-  those of its own run.
+- Release 1.0's ECO report listed under "Cells resized" only the hold branch's changes; in R6's revision it listed
+  none of the 15 cells that its log shows resized (RSZ-0051). On main the report lists both branches (H4).
+- Routing ECOs stop on DRT-1231 on pins that the change does not touch: in R6 on `queue1.entry[3].data[14]_reg/D`,
+  in H4 on `steer.link[2].stats.w_word[56]_reg/SI`, in S1's base ECO on a scan-enable pin. Pin access reports no pin
+  without an access point, and the router stops in a later pass. Both ECO scripts then run again from the routed
+  database with the net routed from the start, which routed clean in R6 and H4. The cause inside the router has
+  not been found.
+- Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed on main
+  (D1), but two clean builds of one commit have not yet been compared end to end, with the spare cells, for both
+  revisions.
 - The ECO stage reads hold from a session with three corners. In R5 it read 3.4 ps above sign-off at SS; in R6 it
   read within 0.2 ps of sign-off at every corner. It repairs to a 3 ps margin in the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
@@ -143,10 +165,13 @@ GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own
 views), `make sustained_long` (4.5 million cycles of the sustained workload against the model, about three minutes
 with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of the move protocol
 and the range pipeline; both pass), and the hysteresis revision's targets in eco/eco.mk (`signoff_hyst` chains
-them, `trace_comparison` writes runs/trace_comparison.rst; see eco/README.md). Each own check has a target that
-plants a fault and asserts that the check fails: `check_demo_vt`, `check_demo_m7`, `check_demo_lef_m7`,
-`check_demo_clock`, `scan_shift_broken`, `reset_x_cut`, `sustained_long_planted`, `hyst_macros_broken`;
-`loop_slack` fails with `LOOP_MIN_SLACK=400`.
+them, `trace_comparison` writes runs/trace_comparison.rst; see eco/README.md). `make digests` and `make hyst_digests`
+write each stage's content digest of the base and of the revision (`make signoff` ends with both), and `make
+digests_compare DIGESTS_OTHER=<other checkout>` compares them with another build's and fails at the first stage that
+differs. Each own check has a target that plants a fault and asserts that the check fails: `check_demo_vt`,
+`check_demo_m7`, `check_demo_lef_m7`, `check_demo_clock`, `check_demo_spares`, `check_demo_handoff_sdc`,
+`scan_shift_broken`, `reset_x_cut`, `sustained_long_planted`, `hyst_macros_broken`; `loop_slack` fails with
+`LOOP_MIN_SLACK=400`.
 
 ## Tools
 
@@ -163,7 +188,7 @@ rumur for `make model`. The ASAP7 kit and macros are used as installed.
 | tb/ | self-checking testbench (twelve runs), the long sustained run and models of the kit cells that the RTL instantiates |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | Tcl flow, one script per stage, and the floorplan and loop-slack checks |
-| checks/ | own checks: scan shift, four-state reset, Vt mix, M7 reservation in the layout and the LEF, clock skew |
+| checks/ | own checks: scan shift, four-state reset, Vt mix, M7 reservation in the layout and the LEF, clock skew, spare cells, hand-off SDC |
 | eco/ | the hysteresis revision: RTL, model and bench patches, the ECO script, its checks and the trace comparison |
 | signoff/ | sign-off configurations of both revisions, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
