@@ -39,13 +39,19 @@ layout = view.active_cellview().layout()
 if args.spares:
     groups = {}
     units = 1000
+    section = ""
     with open(args.spares) as handle:
         for line in handle:
             words = line.split()
             if words[:2] == ["UNITS", "DISTANCE"]:
                 units = int(words[3])
-            if len(words) > 7 and words[0] == "-" and words[1].startswith("spare_g") and "(" in words:
-                x, y = (int(value) for value in words[words.index("(") + 1:words.index("(") + 3])
+            elif words[:1] == ["COMPONENTS"]:
+                section = "components"
+            elif words[:2] == ["END", "COMPONENTS"]:
+                section = ""
+            elif section and words[:1] == ["-"] and words[1].startswith("spare_g") and "(" in words:
+                start = words.index("(")
+                x, y = int(words[start + 1]), int(words[start + 2])
                 group = "_".join(words[1].split("_")[:2])
                 groups.setdefault(group, []).append((x / units, y / units))
     if not groups:

@@ -170,6 +170,26 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 71,346
      - 9,330
+   * - D1
+     - b394ec8, 83d7c12
+     - two builds of one commit in two folders, stage digests compared; base to GDS
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not recorded
+     - not recorded
+   * - H4
+     - 37c9085 on D1's routed base (build ``a``)
+     - hysteresis ECO with the new flops on a scan-enable branch, timing ECO, fill and GDS; no sign-off
+     - +20.0 (timing ECO)
+     - not recorded
+     - +5.0 (timing ECO)
+     - not recorded
+     - 0 router markers
+     - not recorded
+     - not recorded
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -184,4 +204,6 @@ the hysteresis ECO's trials with the held-flag copies and the sizing step. ``h3_
 ECO stage's port-path reading and hold margin, the hysteresis ECO with every new net routed and the setup repair on
 extracted wires, and ``r5_release.rst`` the base's sign-off in R5 and the revision's attempts there. ``r6_release.rst`` is release 1.0:
 both revisions built and signed off by one ``make signoff`` at a618ff5. ``signoff.csv`` now holds R6's main
-figures of both revisions and ``layout.png`` is R6's routed base.
+figures of both revisions and ``layout.png`` is R6's routed base. ``d1_repeatable_build.rst`` compares two builds
+of one commit stage by stage and records the three causes of unrepeatable builds and their fixes, and
+``h4_scan_enable_branch.rst`` the hysteresis ECO with its new flops on a scan-enable branch.
