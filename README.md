@@ -122,6 +122,14 @@ came out larger than planned. Neither function nor padding was changed to move t
   read within 0.2 ps of sign-off at every corner. It repairs to a 3 ps margin in the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
   is never below minus the sum of the move-in's charges.
+- The sign-off command draws other mutants in other runs. A CI run of main drew one more survivor,
+  `rebalancer.empty_each[0]` stuck at 0 (`rtl/tse_rebalancer.v` line 152), beside `rst_n_core` below, and still
+  caught 29 of 30 and 19 of 20. The flag tells a rebalance pass that its link holds no live range, and no pass can
+  start so: a link's window keeps at least one live range once the link has been used (interface document,
+  "Range tracking"), and only a core reset empties it, which also clears the rebalancer. A bench test of a pass
+  with nothing to load (only the open range live) was written and passed on the RTL, and left this mutant alive,
+  so it was not added: the run list is at the design check's twelve, and the hysteresis bench patch, which stays
+  as it is, holds that list as context.
 - The two surviving mutants weaken resets: the init address counter running on after initialization, and
   `w_writer` and `w_moved` in the statistics unit without their core reset. The bench's resets test explains why
   no port can show them under the interface's reset rules. A model check of the statistics unit's flags and
