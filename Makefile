@@ -126,7 +126,7 @@ $(FLOW_BUILD)/6_route.odb: $(HASH)/6_route
 # A stop on a pin without an access point (DRT-1231) writes that pin's net to a file, and the stage runs again from
 # the routed database with those nets routed from the start, at most ECO_ATTEMPTS times. Each attempt keeps its log.
 # The arguments: build folder, extra environment.
-ECO_ATTEMPTS ?= 4
+ECO_ATTEMPTS ?= 8
 eco_attempts = rm -f $(1)/eco_access_nets.txt $(1)/logs/6_eco_attempt*.log; \
   for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
     FLOW_BUILD=$(1) ECO_ACCESS_NETS=$(1)/eco_access_nets.txt $(2) $(OPENROAD) -no_init -exit flow/eco.tcl \

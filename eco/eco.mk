@@ -65,9 +65,9 @@ hyst_patch:
 	  --liberty $(HYST_LIBERTY) --dont-use $(foreach cell,$(HYST_DONT_USE),'$(cell)') --out $(HYST_FLOW)/hysteresis_patch.tcl
 
 # A stop on a pin without an access point (DRT-1231) writes that pin's net to a file, and the ECO runs again from the
-# base's database with those nets routed from the start, at most four times. Each attempt keeps its log.
+# base's database with those nets routed from the start, at most eight times (trial S1 needed more than four). Each attempt keeps its log.
 HYST_ACCESS_NETS = $(HYST_FLOW)/hysteresis_access_nets.txt
-HYST_ATTEMPTS ?= 4
+HYST_ATTEMPTS ?= 8
 hyst_route: hyst_patch
 	@test -f $(HYST_START) || { echo "hyst_route: $(HYST_START) does not exist"; exit 1; }
 	@mkdir -p $(HYST_FLOW)/logs; rm -f $(HYST_ACCESS_NETS) $(HYST_FLOW)/logs/6_hysteresis*.log

@@ -1,0 +1,91 @@
+S1: the first base with spare cells, to sign-off
+================================================
+
+S1 built the base with the 120 spare groups, the own mirroring and the hand-off SDCs, at four threads, as a trial
+of everything that release 1.1 changes: ``make final`` from commit 9a7ae8b's flow (the synthesis of that commit,
+before its assigns were sorted), then ``make signoff`` in a checkout of 9a7ae8b with the ECO stage's DRT-1231
+handling, the layout picture's DEF reading and the digest step of the later commits 68f6947 and 630d5a9 copied in.
+Its figures are those of a four-thread build and are no release's.
+
+Stages
+------
+
+=====================  ======================================================================================
+Stage                  Result
+=====================  ======================================================================================
+placement              120 spare groups, 735 spare cells and 120 ties; 27,124 of 68,424 candidates mirrored,
+                       HPWL 273,254.9 to 267,874.7 um; 70,976 cells; WNS +4.5 ps at SS, hold +18.8 ps at FF
+                       (estimates); the farthest point of the standard-cell area 13.3 um from a spare
+clock tree             71,637 cells, WNS +0.4 ps at SS, hold +8.0 ps at FF (estimates)
+global route           WNS −1.2 ps at SS, hold +6.0 ps at FF (estimates)
+detailed route         26 minutes at four threads, 14,641 violations after the first pass, 0 after the last
+ECO, first run         six hold buffers, then the router stopped with DRT-1231 on
+                       ``queue2.entry[0].data[65]_reg/SE``, a pin the stage had not touched, and rerouted that
+                       net in the same session: 35 violations stayed through 60 passes, 245 markers, and the
+                       stage failed
+ECO, as mended         the stop now writes the net to a file and make runs the stage again from the routed
+                       database with that net routed from the start: the first attempt stopped on the same pin,
+                       the second routed clean (953 s, 0 markers); setup +10.7 ps at SS, hold +1.1 ps at FF
+fill and GDS           72,218 cells; the layout picture first failed on the tie nets, also named ``spare_g*``,
+                       and reads the components alone since
+=====================  ======================================================================================
+
+Sign-off of the base
+--------------------
+
+``SIGNOFF PASS tse: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`` (the lock has no
+locked copy to compare in that checkout's folder; the record check compared S1 with R6's figures and passed):
+
+==========================  ==============  ==============
+Figure                      R6 (release     S1
+                            1.0)
+==========================  ==============  ==============
+setup slack at SS           +10.5 ps        +10.7 ps
+hold slack, worst corner    +4.0 ps (FF)    +1.1 ps (FF)
+clock skew / port skew      35.5 / 14.7 ps  45.3 / 15.6 ps
+clock-pin slew at TT        38.2 ps         58.3 ps
+IR drop per rail            1.56%           1.56%
+DRC beyond the stock        0               0
+placed cells                71,346          72,218
+cell area                   9,330 um²       9,429 um²
+power on the workload       70.9 mW         71.0 mW
+mutants, all / control      29/30, 19/20    29/30, 19/20
+==========================  ==============  ==============
+
+The worst paths, in the command's own lines::
+
+    setup/func/SS  0.010669 ns (at least 0), steer.link[1].stats.copy_b.memory/rdata_out[26] to
+                   steer.link[1].stats.f_apb[11]_reg/D
+    hold/func/FF   0.001078 ns (at least 0), steer.link[0].stats.w_word[41]_reg/QN to
+                   steer.link[0].stats.copy_b.memory/wdata_in[41]
+
+The clock-pin slew of 58.3 ps at TT, at ``steer.loop.base[22]_reg/CLK``, leaves 1.7 ps to the limit. Its leaf
+(``clkbuf_leaf_21_clk_regs``, a BUFx8) drives 21 sinks over a box of 26.6 by 12.1 um, seven loop registers on one
+side of the statistics macros and fourteen ingress and cost registers on the other. The same figure was 38.2 ps in
+R6 and 52.2 ps in R5, so it follows how the tree builder clusters a given placement. No change was made for it.
+
+Own checks of the base
+----------------------
+
+Every own check that had ended by the time of this record passed: the hand-off SDCs against ``constraints/`` at
+0.00 ps on all 644 ports in both modes at SS, TT and FF, and the planted 20 ps budget failing; scan shift through
+9 chains of 8,435 flops (the 15 spare flops included); the four-state reset check; 779 SLVT cells (1.08%); the M7
+reservation in the layout and the LEF; own clock skew 48.2, 41.9 and 37.3 ps at SS, TT and FF; the floorplan
+check; and the spare-cell check::
+
+    PASS spare_count: 120 groups of 120, 735 spare cells and 120 ties
+    PASS spare_tie: 1920 gate inputs on their own group's tie net, each net driven by its tie alone
+    PASS spare_outputs: 840 gate outputs open
+    PASS spare_flop_clock: 15 flops on clock leaves driven by buffers from clk
+    PASS spare_flop_scan: 15 flops on scan_en, QN reaching only scan inputs, buffers or scan_out
+    PASS spare_halo: no spare cell or tie within 2.0 um of the 10 macros
+    PASS spare_locked: 855 spare cells and ties LOCKED in the core
+    PASS spare_distance: farthest point of 19995 at (177.174, 29.700) um is 13.338 um from a spare cell, at most 16.0 um
+
+The hysteresis revision on S1
+-----------------------------
+
+The revision's ECO on S1's routed base stopped on DRT-1231 on untouched scan-in pins of link 2's statistics
+registers in its first two attempts (``w_word[57]_reg/SI``, then ``w_word[49]_reg/SI``; H4 on D1's base stopped on
+``w_word[56]_reg/SI``) and went on with each net routed from the start. Its result is given below where it ended
+before this record was written.
