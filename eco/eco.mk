@@ -65,7 +65,8 @@ hyst_patch:
 	  --liberty $(HYST_LIBERTY) --dont-use $(foreach cell,$(HYST_DONT_USE),'$(cell)') --out $(HYST_FLOW)/hysteresis_patch.tcl
 
 # A stop on a pin without an access point (DRT-1231) writes that pin's net to a file, and the ECO runs again from the
-# base's database with those nets routed from the start, at most eight times (trial S1 needed more than four). Each attempt keeps its log.
+# base's database with those nets routed from the start, at most eight times (on trial S1's base it stopped three
+# times, each on another pin). Each attempt keeps its log.
 HYST_ACCESS_NETS = $(HYST_FLOW)/hysteresis_access_nets.txt
 HYST_ATTEMPTS ?= 8
 hyst_route: hyst_patch
