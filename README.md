@@ -53,7 +53,10 @@ check.
   `make check_handoff_sdc` times every port from the views alone and from `constraints/` and requires them to agree
   within 0.5 ps (0.00 ps on D1's base), and `make check_demo_handoff_sdc` must fail on a changed budget.
 
-Trial S1 (runs/s1_spare_trial.rst) is the first base with spare cells through GDS and sign-off, at four threads.
+Trial S1 (runs/s1_spare_trial.rst), the first base with spare cells, built at four threads from commit 9a7ae8b's
+flow, ended **SIGNOFF PASS tse** (28 passed; setup +10.7 ps at SS, hold +1.1 ps at FF, clock-pin slew 58.3 ps of
+the 60 ps limit at TT) with every own check of the base passing, the spare and hand-off SDC checks among them. S1 is
+a trial, not a release: its synthesis predates the sorted assigns, and its figures are those of four threads.
 
 ## Targets and results
 
