@@ -540,7 +540,10 @@ foreach flop $flops {
 # A new flop on a leaf takes its scan enable from a branch of the scan-enable network, a net that a buffer of the
 # network drives: the nearest branch whose worst slew at SS, with the flop's pin on it and placement parasitics,
 # stays within hyst_scan_enable_slew of the 320 ps limit. The port's own net has no driving cell, and with the eight
-# flops on it a base placement took it to 324 ps. Every branch is routed again below, as before.
+# flops on it a base placement took it to 324 ps. Only the branches that the flops join are routed again. Routing
+# every branch again, which R5 did after a DRT-1231 on a scan-enable pin, made the router stop with DRT-1231 on
+# untouched pins all over the block (four stops in four attempts on trial S1's base), and on D1's base the revision
+# routed clean at the first attempt without it.
 set hyst_scan_enable_slew 240.0
 proc scan_enable_nets {port_net} {
   set found {}
@@ -698,31 +701,6 @@ foreach inst [concat [lmap entry $added {lindex $entry 0}] [lmap entry $resized 
 foreach net $cut_nets {
   dict set nets [$net getName] $net
 }
-
-# Scan-enable branches
-# In the router's ECO mode an untouched flop's scan-enable pin (an M2 shape in SDFHx1) had no access point once a
-# neighbouring net was rerouted (DRT-1231). Every branch of the scan-enable tree is therefore routed again. Scan
-# enable is held constant in both modes, so its wires carry no timing.
-set scan_branches 0
-foreach iterm [$scan_enable getITerms] {
-  set stack [list [$iterm getInst]]
-  while {[llength $stack]} {
-    set stack [lassign $stack driver]
-    set output [$driver getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[dict exists $nets [$net getName]]} continue
-    dict set nets [$net getName] $net
-    incr scan_branches
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {$load ne $output && [[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend stack $inst
-      }
-    }
-  }
-}
-puts "hysteresis: $scan_branches scan-enable branch nets routed again"
 
 # Nets of pins that had no access point in an earlier attempt
 # The router can stop with DRT-1231 on a pin of an untouched net (R5: a scan-in pin). Rerouting that net in the same
