@@ -63,3 +63,16 @@ The timing ECO's report now lists every cell that either branch resized::
 and after the stage, lists 9. The tenth was not traced.
 
 The added cells by kind are the measured example of the specification's section "Spare cells".
+
+Routing only the branches that change
+-------------------------------------
+
+Until then the script also routed every branch of the scan-enable network again (159 nets), a workaround from R5
+for a DRT-1231 on a scan-enable pin. On trial S1's base that made the router stop with DRT-1231 on four untouched
+pins in four attempts, each elsewhere in the block (``steer.link[2].stats.w_word[57]_reg/SI``,
+``w_word[49]_reg/SI``, ``queue2.entry[6].data[74]_reg/D``, ``queue1.entry[4].data[3]_reg/SI``), and make gave up.
+None of these lies near the change, and each is a pin of a scan flop, beside that flop's scan-enable pin, whose
+branch was being routed again. The route was run once more on
+H4's base with the script that routes again only the branches that the new flops join (commit 823d4a3): it routed
+clean at its first attempt, 501 nets in 958 s, 0 markers and 0 signal nets without a wire, with the same 146 cells
+added and 41 moved.

@@ -85,7 +85,10 @@ check; and the spare-cell check::
 The hysteresis revision on S1
 -----------------------------
 
-The revision's ECO on S1's routed base stopped on DRT-1231 on untouched scan-in pins of link 2's statistics
-registers in its first two attempts (``w_word[57]_reg/SI``, then ``w_word[49]_reg/SI``; H4 on D1's base stopped on
-``w_word[56]_reg/SI``) and went on with each net routed from the start. Its result is given below where it ended
-before this record was written.
+With the script of 9a7ae8b, which routed every branch of the scan-enable network again, the revision's ECO on S1's
+routed base stopped on DRT-1231 in each of make's four attempts, each time on another untouched pin
+(``steer.link[2].stats.w_word[57]_reg/SI``, ``w_word[49]_reg/SI``, ``queue2.entry[6].data[74]_reg/D``,
+``queue1.entry[4].data[3]_reg/SI``), so ``make signoff`` ended there with exit status 2 and the revision was not
+signed off in S1. The script now routes again only the branches that the new flops join (H4's record gives the
+route on D1's base that led to it), make allows eight attempts, and the revision's stages were started again on
+S1's base with that script at eight threads. Their result is not part of this record.

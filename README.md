@@ -55,8 +55,10 @@ check.
 
 Trial S1 (runs/s1_spare_trial.rst), the first base with spare cells, built at four threads from commit 9a7ae8b's
 flow, ended **SIGNOFF PASS tse** (28 passed; setup +10.7 ps at SS, hold +1.1 ps at FF, clock-pin slew 58.3 ps of
-the 60 ps limit at TT) with every own check of the base passing, the spare and hand-off SDC checks among them. S1 is
-a trial, not a release: its synthesis predates the sorted assigns, and its figures are those of four threads.
+the 60 ps limit at TT) with every own check of the base passing, the spare and hand-off SDC checks among them. The
+hysteresis revision on S1's base did not reach sign-off: its ECO stopped on DRT-1231 in all four attempts, which
+led to the change above. S1 is a trial, not a release: its synthesis predates the sorted assigns, and its figures
+are those of four threads.
 
 ## Targets and results
 
@@ -114,10 +116,12 @@ came out larger than planned. Neither function nor padding was changed to move t
 - Release 1.0's ECO report listed under "Cells resized" only the hold branch's changes; in R6's revision it listed
   none of the 15 cells that its log shows resized (RSZ-0051). On main the report lists both branches (H4).
 - Routing ECOs stop on DRT-1231 on pins that the change does not touch: in R6 on `queue1.entry[3].data[14]_reg/D`,
-  in H4 on `steer.link[2].stats.w_word[56]_reg/SI`, in S1's base ECO on a scan-enable pin. Pin access reports no pin
-  without an access point, and the router stops in a later pass. Both ECO scripts then run again from the routed
-  database with the net routed from the start, which routed clean in R6 and H4. The cause inside the router has
-  not been found.
+  in H4 on `steer.link[2].stats.w_word[56]_reg/SI`, in S1's base ECO on a scan-enable pin, and in four attempts of
+  the revision on S1's base on four scan-flop pins across the block. Pin access reports no pin without an access
+  point, and the router stops in a later pass. Both ECO scripts then run again from the routed database with the
+  net routed from the start, up to eight times. The revision's script routed every scan-enable branch again, a
+  workaround from R5; it now routes only the branches that its new flops join, and on D1's base it then routed
+  clean at the first attempt (runs/h4_scan_enable_branch.rst). The cause inside the router has not been found.
 - Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed on main
   (D1), but two clean builds of one commit have not yet been compared end to end, with the spare cells, for both
   revisions.
