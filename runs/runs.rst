@@ -190,6 +190,17 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0 router markers
      - not recorded
      - not recorded
+   * - S1
+     - 9a7ae8b with later ECO, picture and digest fixes copied in
+     - trial at four threads: base with spare cells to GDS, sign-off (PASS), own checks; the revision stopped on
+       DRT-1231 in four attempts
+     - +10.7 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - 0
+     - 72,218
+     - 9,429
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -206,4 +217,5 @@ extracted wires, and ``r5_release.rst`` the base's sign-off in R5 and the revisi
 both revisions built and signed off by one ``make signoff`` at a618ff5. ``signoff.csv`` now holds R6's main
 figures of both revisions and ``layout.png`` is R6's routed base. ``d1_repeatable_build.rst`` compares two builds
 of one commit stage by stage and records the three causes of unrepeatable builds and their fixes, and
-``h4_scan_enable_branch.rst`` the hysteresis ECO with its new flops on a scan-enable branch.
+``h4_scan_enable_branch.rst`` the hysteresis ECO with its new flops on a scan-enable branch. ``s1_spare_trial.rst``
+is the first base with spare cells, through sign-off.
