@@ -107,15 +107,18 @@ by name. Three parts are not copied as synthesized:
 
 `eco/hysteresis.tcl` then adds the cells beside their fan-in, gives each new flop the clock leaf nearest to it
 among those that buffers alone feed from `clk`, and puts it into that leaf's chain in front of the leaf's flop
-nearest to it, with its scan enable on the port's net so that no scan-enable branch is touched. The scan order
-file is rewritten with it. A held flag feeds two compares, 22 pins in each, so each
+nearest to it. Its scan enable comes from the nearest branch of the scan-enable network, a net that a buffer of
+the network drives, whose worst slew at SS with the new pin stays within 240 ps on placement estimates; the port's
+own net has no driving cell and once went over its limit with the eight flops on it. The scan order file is
+rewritten with it. A held flag feeds two compares, 22 pins in each, so each
 compare past the first gets a copy of the flag's gate. Timing repair then sizes cells on the paths that fail on
 placement estimates, by 20 ps of margin, and adds none; flops keep their cells. Every other cell is locked during
 legalization, with three sites of space around the new and resized cells, the cut nets and the touched cells' nets
 are rerouted, and the stage reports cells added, removed, resized and moved.
 
-The router's ECO mode stopped with DRT-1231 on scan-enable pins of untouched flops, so every branch of the
-scan-enable tree is routed again with the touched nets (runs/h2_hysteresis_trials.rst). Should the router still
-stop on a pin, the script places the new cells near it again with more space, reroutes their nets and the pin's,
-and routes again, at most three times.
+The router's ECO mode can stop with DRT-1231 on a pin that the change does not touch. The script then writes that
+pin's net to a file and fails, and `hyst_route` runs it again from the base's database with those nets routed from
+the start, at most eight times. Only the scan-enable branches that the new flops join are routed again: routing
+every branch again, a workaround from the trials of runs/h2_hysteresis_trials.rst, made the router stop on untouched
+scan-flop pins all over the block (runs/h4_scan_enable_branch.rst).
 
