@@ -91,4 +91,15 @@ routed base stopped on DRT-1231 in each of make's four attempts, each time on an
 ``queue1.entry[4].data[3]_reg/SI``), so ``make signoff`` ended there with exit status 2 and the revision was not
 signed off in S1. The script now routes again only the branches that the new flops join (H4's record gives the
 route on D1's base that led to it), make allows eight attempts, and the revision's stages were started again on
-S1's base with that script at eight threads. Their result is not part of this record.
+S1's base with that script at eight threads (commit 823d4a3's ``eco/hysteresis.tcl`` copied in). Its route was
+clean at the first attempt::
+
+    Cells added: 145 (23 copied gates reused from the base)
+    Cells moved: 27 of 75787
+    Nets rerouted: 462 (462 touched), detailed route 586 s
+    Signal nets of more than one pin without a wire: 0
+    Router markers after the route: 0
+    Nets routed again for an earlier DRT-1231: 0
+
+The eight new flops took the branch ``net6864`` (94.8 ps at SS on placement estimates with them). The spare cells
+were left where they were. What followed is given below as far as it had run when this record was written.
