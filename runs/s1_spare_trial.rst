@@ -102,4 +102,4 @@ clean at the first attempt::
     Nets routed again for an earlier DRT-1231: 0
 
 The eight new flops took the branch ``net6864`` (94.8 ps at SS on placement estimates with them). The spare cells
-were left where they were. What followed is given below as far as it had run when this record was written.
+were locked through it. What followed is given below as far as it had run when this record was written.
