@@ -102,4 +102,8 @@ clean at the first attempt::
     Nets routed again for an earlier DRT-1231: 0
 
 The eight new flops took the branch ``net6864`` (94.8 ps at SS on placement estimates with them). The spare cells
-were locked through it. What followed is given below as far as it had run when this record was written.
+were locked through it. The timing ECO then took setup at SS from −39.3 to +4.5 ps with 18 cells given a faster Vt
+or size by its setup branch, all listed in its report; hold stayed at +1.1 ps at FF; 0 markers, no clock net
+rewired, no untouched cell moved. On the extracted wires at SS (shift mode), the branch ``net6864`` went from
+130.2 ps on the base (61 pins) to 165.0 ps on the revision (69 pins), against the limit of 320 ps. What followed is
+given below as far as it had run when this record was written.
