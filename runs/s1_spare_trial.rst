@@ -105,5 +105,16 @@ The eight new flops took the branch ``net6864`` (94.8 ps at SS on placement esti
 were locked through it. The timing ECO then took setup at SS from −39.3 to +4.5 ps with 18 cells given a faster Vt
 or size by its setup branch, all listed in its report; hold stayed at +1.1 ps at FF; 0 markers, no clock net
 rewired, no untouched cell moved. On the extracted wires at SS (shift mode), the branch ``net6864`` went from
-130.2 ps on the base (61 pins) to 165.0 ps on the revision (69 pins), against the limit of 320 ps. What followed is
-given below as far as it had run when this record was written.
+130.2 ps on the base (61 pins) to 165.0 ps on the revision (69 pins), against the limit of 320 ps.
+
+``signoff run signoff/tse_hyst.toml`` then ended ``SIGNOFF PASS tse_hyst: 29 passed; not applicable: lock,
+antenna, rebuilt, levels, faults``: cells added 145 (at most 150), removed 3, resized 43, moved 27, 602 nets
+rerouted, frozen 6 of 6, setup +4.5 ps at SS and hold +1.1 ps at FF, clock-pin slew 58.6 ps at TT, mutants 29 of
+30 and 19 of 20, gatesim 24 of 24::
+
+    setup/func/SS  0.004508 ns (at least 0), steer.s5_descriptor_reg/QN to steer.link[0].stats.fence[4]_reg/D
+    hold/func/FF   0.001089 ns (at least 0), steer.link[0].stats.w_word[41]_reg/QN to
+                   steer.link[0].stats.copy_b.memory/wdata_in[41]
+
+The revision's own checks and the trace comparison were still running when this record was written, and ended
+with the session; they were not judged on S1.

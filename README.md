@@ -56,8 +56,10 @@ check.
 Trial S1 (runs/s1_spare_trial.rst), the first base with spare cells, built at four threads from commit 9a7ae8b's
 flow, ended **SIGNOFF PASS tse** (28 passed; setup +10.7 ps at SS, hold +1.1 ps at FF, clock-pin slew 58.3 ps of
 the 60 ps limit at TT) with every own check of the base passing, the spare and hand-off SDC checks among them. The
-hysteresis revision on S1's base did not reach sign-off: its ECO stopped on DRT-1231 in all four attempts, which
-led to the change above. S1 is a trial, not a release: its synthesis predates the sorted assigns, and its figures
+hysteresis revision on S1's base first stopped on DRT-1231 in all four attempts of its ECO, which led to the change
+above; with it, the ECO routed clean at its first attempt and the revision ended **SIGNOFF PASS tse_hyst** (29
+passed; 145 cells added, 27 moved, setup +4.5 ps at SS, hold +1.1 ps at FF). The revision's own checks on S1 did
+not run to their end. S1 is a trial, not a release: its synthesis predates the sorted assigns, and its figures
 are those of four threads.
 
 ## Targets and results
