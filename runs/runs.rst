@@ -193,7 +193,7 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
    * - S1
      - 9a7ae8b with later ECO, picture and digest fixes copied in
      - trial at four threads: base with spare cells to GDS, sign-off (PASS), own checks; the revision stopped on
-       DRT-1231 in four attempts
+       DRT-1231 in four attempts, then with the mended ECO routed clean and signed off (PASS)
      - +10.7 (sign-off)
      - 0
      - +1.1 (sign-off)
