@@ -15,6 +15,7 @@
     "rtl/tse_charge_multiply.v",
     "rtl/tse_config.v",
     "rtl/tse_divide.v",
+    "rtl/tse_drain_rate.v",
     "rtl/tse_ingress.v",
     "rtl/tse_init.v",
     "rtl/tse_last_used.v",
@@ -76,11 +77,11 @@
       "+test=stall",
       "+test=rebalance",
       "+test=narrow,tags,registers",
-      "+test=resets",
+      "+test=resets,reset_edges",
       "+test=tsf",
       "+test=trace",
-      "+test=creep",
-      "+test=moveout_pass"
+      "+test=creep,backlog_bursts,backlog_moves,backlog_moves_back",
+      "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small"
     ]
   },
   "spec": "doc/interface.rst",

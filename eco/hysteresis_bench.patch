@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -60,6 +60,7 @@
+@@ -61,6 +61,7 @@
      "top": "tse_tb",
      "files": [
        "model/tse_model.sv",
@@ -8,7 +8,7 @@
        "tb/tse_tb.sv"
      ],
      "inc": [
-@@ -72,13 +73,13 @@
+@@ -73,13 +74,13 @@
        "+test=workload",
        "+test=sustained",
        "+test=random +seed=1",
@@ -17,12 +17,12 @@
        "+test=stall",
        "+test=rebalance",
        "+test=narrow,tags,registers",
-       "+test=resets",
+       "+test=resets,reset_edges",
        "+test=tsf",
 -      "+test=trace",
 +      "+test=trace +margin_zero=trace",
-       "+test=creep",
-       "+test=moveout_pass"
+       "+test=creep,backlog_bursts,backlog_moves,backlog_moves_back",
+       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small"
      ]
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
@@ -85,7 +85,7 @@
    logic [15:0] poll_addr [$];
    int client_pool [$];
  
-@@ -423,6 +468,9 @@
+@@ -429,6 +474,9 @@
    logic [11:0] sh_weights;
    logic [3:0] sh_high_water;
    logic [13:0] sh_rebalance;
@@ -95,7 +95,7 @@
  
    // Counters
    longint n_host;
-@@ -603,6 +651,8 @@
+@@ -613,6 +661,8 @@
      sh_weights = 12'h444;
      sh_high_water = 4'd8;
      sh_rebalance = {6'(REBALANCE_ENTRIES), 8'h01};
@@ -104,7 +104,7 @@
      for (int k = 0; k < LINKS; k++) begin
        mac_size[k] = 0;
        give_size[k] = 0;
-@@ -655,6 +705,20 @@
+@@ -671,6 +721,20 @@
      end
    endfunction
  
@@ -123,9 +123,9 @@
 +  endfunction
 +
    // Stream rules seen from the engine side
-   function automatic void check_streams(bit in_reset, bit reset_first);
+   function automatic void check_streams(bit in_reset);
      for (int k = 0; k < LINKS; k++) begin
-@@ -697,6 +761,12 @@
+@@ -717,6 +781,12 @@
          end
          A_HIGH_WATER: sh_high_water = data[3:0];
          A_REBALANCE_CTRL: sh_rebalance = {data[13:8], 7'd0, data[0]};
@@ -138,7 +138,7 @@
          default: ;
        endcase
      end
-@@ -710,7 +780,7 @@
+@@ -730,7 +800,7 @@
        A_LOSS_THRESHOLD: return 64'(sh_loss_thr);
        A_AVG_WEIGHTS: return 64'(sh_weights);
        A_HIGH_WATER: return 64'(sh_high_water);
@@ -147,7 +147,7 @@
        A_REBALANCE_CTRL: return 64'(sh_rebalance);
        default: ;
      endcase
-@@ -838,7 +908,10 @@
+@@ -858,7 +928,10 @@
          2: addr = A_AVG_WEIGHTS;
          3: addr = A_HIGH_WATER;
          4: begin addr = A_REBALANCE_CTRL; data[13:8] = 6'($urandom_range(32, 0)); end
@@ -159,16 +159,16 @@
        endcase
        p.data = pack_config(2'b01, addr, data);
      end else if (pick < 97) begin
-@@ -1766,6 +1839,8 @@
+@@ -1852,6 +1925,8 @@
                       read_expect.size()));
      if (in_reset && cyc >= 3) compare_on = 1'b1;
      if (compare_on) compare_outputs();
 +    if (compare_on && base_same) compare_base();
 +    if (compare_on && !base_same) n_base_skipped++;
-     if (compare_on) check_streams(in_reset, reset_first);
+     if (compare_on) check_streams(in_reset);
  
      // Reset ends
-@@ -2083,6 +2158,11 @@
+@@ -2169,6 +2244,11 @@
               test_name, n_reads, n_changed, n_tag255, movein_worst, moveout_worst, backlog_worst);
      $display("summary %s: %0d TSF edges moved by 1 ps off a clk edge, clk period %0d ps", test_name, tsf_nudges,
               clk_period_ps);
@@ -180,8 +180,8 @@
      if (latency_checked == 0)
        $display("summary %s: latency: no descriptor met the no-contention conditions, none checked", test_name);
      else
-@@ -2095,9 +2175,23 @@
-       $display("summary %s: backlog against in-flight charges: largest excess %0d units", test_name, backlog_excess);
+@@ -2182,9 +2262,23 @@
+                backlog_excess);
    endfunction
  
 +  // Whether a name is one of a comma-separated list
@@ -204,7 +204,7 @@
      passed = 1'b1;
      $display("BENCH PASS");
      $finish;
-@@ -2105,6 +2199,8 @@
+@@ -2192,6 +2286,8 @@
  
    // Counters and knobs back to their start, between the tests of one run
    function automatic void restart_counters();
@@ -213,7 +213,7 @@
      n_host = 0;
      n_desc = 0;
      n_assigned = 0;
-@@ -2241,6 +2337,7 @@
+@@ -2333,6 +2429,7 @@
      ready_rise_cyc = -1;
      first_host_after_reset = -1;
      poll_next = 0;
@@ -221,7 +221,7 @@
      tsf_count = 0;
      clear_core_state();
      defaults();
-@@ -2269,6 +2366,8 @@
+@@ -2369,6 +2466,8 @@
        test_name = (comma < 0) ? tests : tests.substr(0, comma - 1);
        tests = (comma < 0) ? "" : tests.substr(comma + 1, tests.len() - 1);
        restart_counters();
@@ -230,19 +230,19 @@
        run_one();
        if (tests.len() > 0) summary();
      end
-@@ -2288,6 +2387,7 @@
+@@ -2388,6 +2487,7 @@
        "tags": test_tags();
        "trace": test_trace();
        "registers": test_registers();
 +      "hysteresis": test_hysteresis();
        "creep": test_creep();
        "moveout_pass": test_moveout_pass();
-       default: fail($sformatf("unknown test %s", test_name));
+       "backlog_bursts": test_backlog_bursts();
 --- a/tb/tse_tests.svh
 +++ b/tb/tse_tests.svh
-@@ -1121,3 +1121,206 @@
-     end
-     check_quiet();
+@@ -1759,3 +1759,189 @@
+   task automatic test_stale_mark_small();
+     stale_mark(2, 6, 1, 5);
    endtask
 +
 +  // ---------------------------------------------------------------------------------------------
@@ -265,23 +265,6 @@
 +    push_descriptor(hyst_client, 0, held_len);
 +    settle();
 +  endtask
-+
-+  task automatic expect_link(string what, logic [31:0] handle, int link);
-+    if (!desc_tab.exists(handle) || desc_tab[handle].state != ST_ASSIGNED) begin
-+      fail($sformatf("%s: handle 0x%08h has no assignment", what, handle));
-+      return;
-+    end
-+    $display("%s: link %0d", what, desc_tab[handle].link);
-+    if (int'(desc_tab[handle].link) != link) fail($sformatf("%s went to link %0d, expected link %0d", what,
-+                                                            desc_tab[handle].link, link));
-+  endtask
-+
-+  function automatic logic [31:0] push_probe(int client, int len);
-+    host_packet_t p;
-+    p = make_descriptor(5'(client), 4'd0, 14'(len));
-+    host_q.push_back(p);
-+    return p.data[31:0];
-+  endfunction
 +
 +  task automatic release_all();
 +    for (int k = 0; k < LINKS; k++) svc_stop[k] = 1'b0;

@@ -1,8 +1,6 @@
-diff --git a/model/tse_model.sv b/model/tse_model.sv
-index 7084f01..95a69e8 100644
 --- a/model/tse_model.sv
 +++ b/model/tse_model.sv
-@@ -224,6 +224,7 @@ module tse_model #(
+@@ -237,6 +237,7 @@
    logic [11:0] avg_weights;
    logic [11:0] fold_weights;
    logic [3:0]  high_water;
@@ -10,7 +8,7 @@ index 7084f01..95a69e8 100644
    logic        rebalance_enable;
    logic [5:0]  rebalance_limit;
    logic [15:0] dropped;
-@@ -332,6 +333,7 @@ module tse_model #(
+@@ -361,6 +362,7 @@
      else if (address == 16'h0101) value = {56'd0, loss_threshold};
      else if (address == 16'h0102) value = {52'd0, avg_weights};
      else if (address == 16'h0103) value = {60'd0, high_water};
@@ -18,7 +16,7 @@ index 7084f01..95a69e8 100644
      else if (address == 16'h0105) value = {50'd0, rebalance_limit, 7'd0, rebalance_enable};
      else if (address >= 16'h0200 && address <= 16'h0202) begin
        k = int'(address) - 'h200;
-@@ -475,6 +477,7 @@ module tse_model #(
+@@ -504,6 +506,7 @@
      avg_weights = 12'h444;
      fold_weights = 12'h444;
      high_water = 4'd8;
@@ -26,15 +24,15 @@ index 7084f01..95a69e8 100644
      rebalance_enable = 1'b1;
      rebalance_limit = 6'(REBALANCE_ENTRIES);
      dropped = 16'd0;
-@@ -551,6 +554,7 @@ module tse_model #(
+@@ -591,6 +594,7 @@
      int           best;
      int           best_value;
      int           value;
 +    int           held;
      int           link;
      int           limit;
- 
-@@ -680,17 +684,20 @@ module tse_model #(
+     int           next_tag;
+@@ -727,17 +731,20 @@
        predicts = slot.predict;
        best = -1;
        best_value = 0;
@@ -57,7 +55,7 @@ index 7084f01..95a69e8 100644
        slot.choice = 2'(best);
        charge_now[best] = int'(charges[best * 18 +: 18]);
        slot.stamp = now_cycle + 18'(base[best]) + 18'(charge_now[best]);
-@@ -1026,6 +1033,7 @@ module tse_model #(
+@@ -1119,6 +1126,7 @@
          16'h0101: loss_threshold = write_data[7:0];
          16'h0102: avg_weights = write_data[11:0];
          16'h0103: high_water = write_data[3:0];

@@ -1,5 +1,5 @@
 diff --git a/rtl/tse.v b/rtl/tse.v
-index 6266bfb..ce94022 100644
+index be3712e..5f832fe 100644
 --- a/rtl/tse.v
 +++ b/rtl/tse.v
 @@ -113,6 +113,7 @@ module tse #(
@@ -10,7 +10,7 @@ index 6266bfb..ce94022 100644
    wire         cfg_rebalance_enable;
    wire [5:0]   cfg_rebalance_limit;
  
-@@ -300,6 +301,7 @@ module tse #(
+@@ -299,6 +300,7 @@ module tse #(
      .cfg_weight_apb       (cfg_weight_apb),
      .cfg_weight_loss      (cfg_weight_loss),
      .cfg_high_water       (cfg_high_water),
@@ -66,10 +66,10 @@ index a51ed95..302c007 100644
        16'h0200: read_data[17:0] = status_backlog0;
        16'h0201: read_data[17:0] = status_backlog1;
 diff --git a/rtl/tse_loop.v b/rtl/tse_loop.v
-index 0457ab2..e81b419 100644
+index 5ef0fa9..6ffb0ae 100644
 --- a/rtl/tse_loop.v
 +++ b/rtl/tse_loop.v
-@@ -17,6 +17,7 @@ module tse_loop (
+@@ -19,6 +19,7 @@ module tse_loop (
    input      [53:0] charge,
    input      [59:0] prediction,
    input      [2:0]  degraded,
@@ -77,7 +77,7 @@ index 0457ab2..e81b419 100644
  
    input      [2:0]  drain_own,
    input      [2:0]  drain_moved,
-@@ -205,9 +206,14 @@ module tse_loop (
+@@ -256,9 +257,14 @@ module tse_loop (
    wire lower02;
    wire lower12;
  
@@ -223,10 +223,10 @@ index 9306f7c..c77bde3 100644
  endmodule
  
 diff --git a/rtl/tse_steer.v b/rtl/tse_steer.v
-index e24d226..d96dd7c 100644
+index 649ccab..f03918a 100644
 --- a/rtl/tse_steer.v
 +++ b/rtl/tse_steer.v
-@@ -41,6 +41,7 @@ module tse_steer (
+@@ -43,6 +43,7 @@ module tse_steer (
    input  [3:0]  cfg_weight_delay,
    input  [3:0]  cfg_weight_apb,
    input  [3:0]  cfg_weight_loss,
@@ -234,7 +234,7 @@ index e24d226..d96dd7c 100644
  
    output        s6_valid,
    output [1:0]  s6_link,
-@@ -326,6 +327,7 @@ module tse_steer (
+@@ -356,6 +357,7 @@ module tse_steer (
      .charge        (charge),
      .prediction    (prediction),
      .degraded      (degraded),

@@ -57,7 +57,13 @@ module tse_model #(
   localparam int PASS_LOAD = 1;
   localparam int PASS_MOVE = 2;
 
+  // load mark states
+  localparam logic [1:0] MARK_NONE  = 2'd0;
+  localparam logic [1:0] MARK_AHEAD = 2'd1;
+  localparam logic [1:0] MARK_HELD  = 2'd2;
+
   localparam int MAX_18 = 262143;
+  localparam longint MAX_30 = 1073741823;
   localparam logic [63:0] RESET_WORD = (64'd256 << 42) | (64'd256 << 18);
   localparam logic [27:0] RESET_MASKS = 28'h0FFFFFF;
 
@@ -106,6 +112,7 @@ module tse_model #(
     logic        fold;
     logic [17:0] sample;
     logic [17:0] charge;
+    logic [17:0] charge_moved;
     logic        write;
     logic [6:0]  address;
     logic [63:0] word;
@@ -199,6 +206,12 @@ module tse_model #(
     return value;
   endfunction
 
+  function automatic longint clamp64(input longint value, input longint high);
+    if (value < 0) return 0;
+    if (value > high) return high;
+    return value;
+  endfunction
+
   function automatic int average(input int old, input int sample, input logic [3:0] weight);
     return old + ((sample - old) >>> weight);
   endfunction
@@ -237,6 +250,11 @@ module tse_model #(
   // loop
   logic [17:0] backlog [0:2];
   logic [15:0] in_flight [0:2];
+  logic [29:0] bytes_flight [0:2];
+  logic [15:0] drain_rate [0:2];
+  logic [2:0]  rate_phase;
+  logic [17:0] sample_backlog [0:2];
+  logic [30:0] sample_bytes [0:2];
   logic [1:0]  last_link [0:31];
   logic [31:0] last_valid;
 
@@ -266,6 +284,8 @@ module tse_model #(
   int          pass_refused;
   logic        bubble_request;
   int          load_mark [0:2];
+  logic [1:0]  mark_state [0:2];
+  logic [2:0]  mark_was_live;
   int          pass_resolved;
   logic [31:0] entry_record [0:REBALANCE_ENTRIES-1];
   logic [7:0]  entry_tag [0:REBALANCE_ENTRIES-1];
@@ -290,6 +310,9 @@ module tse_model #(
   int          queue_count [0:2];
 
   // port state
+  logic        host_tready_q;
+  logic [2:0]  cpl_ready_q;
+  logic [2:0]  asg_valid_q;
   int          init_count;
   logic        init_done;
   logic        host_ready;
@@ -310,6 +333,12 @@ module tse_model #(
   logic        seen_cycle;
   int          drain [0:2];
   int          flight_delta [0:2];
+  int          backlog_start [0:2];
+  longint      bytes_start [0:2];
+  longint      bytes_delta [0:2];
+  longint      length_s6 [0:2];
+  logic [2:0]  allocated;
+  int          allocated_tag [0:2];
   int          charge_now [0:2];
   logic [2:0]  range_write;
   logic        host_take;
@@ -383,6 +412,8 @@ module tse_model #(
     end else begin
       tag = 8'((oldest[link] + live[link]) % 255);
       live[link] = live[link] + 1;
+      allocated[link] = 1'b1;
+      allocated_tag[link] = int'(tag);
     end
   endtask
 
@@ -400,7 +431,8 @@ module tse_model #(
   endtask
 
   // Retirement stops at the oldest range of the pass with a written, unanswered move-out that was still live in the
-  // cycle after its S6 cycle. Those ranges stay live and in tag order, so the first of them is the oldest.
+  // cycle after its S6 cycle. A walk never passes the newest tag, so those ranges are in tag order and the first of
+  // them is the oldest.
   task automatic retire(input int link, input logic [7:0] tag);
     int position;
     int blocked;
@@ -418,8 +450,7 @@ module tse_model #(
   endtask
 
   // The averages change in cycle t + 10 with the weights of cycle t + 9, which fold_weights still holds. Copy B
-  // holds the word after every earlier completion, which is what the forwarding in the update gives, so the
-  // charge to drain is taken from it before this completion's own update.
+  // holds the word after every earlier completion, which is what the forwarding in the update gives.
   task automatic fold_completion(input int link, inout completion_t entry);
     logic [63:0] word;
     logic [63:0] data;
@@ -438,9 +469,7 @@ module tse_model #(
     delay = sign18(word[17:0]);
     apb = int'(word[33:18]);
     loss = int'(word[41:34]);
-    eff = word[57:42];
     bytes = int'(data[48:35]);
-    entry.charge = 18'(clamp((bytes * int'(eff)) >>> 10, MAX_18));
 
     if (status == DELIVERED || status == FAILED) begin
       if (status == DELIVERED) begin
@@ -481,9 +510,16 @@ module tse_model #(
     last_valid = 32'd0;
     degraded = 3'd0;
     degraded_prev = 3'd0;
+    rate_phase = 3'd0;
+    mark_was_live = 3'd0;
     for (int k = 0; k < 3; k++) begin
       backlog[k] = 18'd0;
       in_flight[k] = 16'd0;
+      bytes_flight[k] = 30'd0;
+      drain_rate[k] = 16'd256;
+      sample_backlog[k] = 18'd0;
+      sample_bytes[k] = 31'd0;
+      mark_state[k] = MARK_NONE;
       link_delay[k] = 18'd0;
       link_loss[k] = 8'd0;
       fence[k] = 16'd0;
@@ -539,6 +575,10 @@ module tse_model #(
     logic [2:0]   rise;
     logic         bubble_taken;
     logic         bubble_new;
+    logic [2:0]   mark_new;
+    logic [2:0]   mark_new_live;
+    logic [1:0]   mark_new_state [0:2];
+    logic [2:0]   mark_live;
     logic         stop;
     completion_t  entry;
     request_t     request;
@@ -553,6 +593,9 @@ module tse_model #(
     int           value;
     int           link;
     int           limit;
+    int           next_tag;
+    logic         starting;
+    logic         skip;
 
     // handshakes
     host_take = host_tvalid && host_ready;
@@ -564,6 +607,10 @@ module tse_model #(
     // start of cycle
     for (int k = 0; k < 3; k++) begin
       base[k] = in_flight[k] == 16'd0 ? 0 : int'(backlog[k]);
+      backlog_start[k] = int'(backlog[k]);
+      bytes_start[k] = longint'(bytes_flight[k]);
+      bytes_delta[k] = 0;
+      length_s6[k] = 0;
       occupancy[k] = queue_count[k];
       flight_start[k] = int'(in_flight[k]);
       oldest_start[k] = oldest[k];
@@ -715,7 +762,7 @@ module tse_model #(
     end
     slot_s5 = slot;
 
-    // drains of completions taken 13 cycles ago
+    // drains of completions taken 13 cycles ago, with their bytes in flight
     for (int k = 0; k < 3; k++) begin
       entry = completions[k * 16 + ((cycle - 13) & 15)];
       if (entry.valid) begin
@@ -723,12 +770,15 @@ module tse_model #(
         if (data[63:62] == DELIVERED || data[63:62] == FAILED) begin
           drain[k] = drain[k] + int'(entry.charge);
           flight_delta[k] = flight_delta[k] - 1;
+          bytes_delta[k] = bytes_delta[k] - longint'(data[48:35]);
         end else if (data[63:62] == MOVED) begin
           drain[k] = drain[k] + int'(entry.charge);
           flight_delta[k] = flight_delta[k] - 1;
+          bytes_delta[k] = bytes_delta[k] - longint'(data[48:35]);
           if (data[50:49] != 2'd3) begin
-            drain[data[50:49]] = drain[data[50:49]] - int'(entry.charge);
+            drain[data[50:49]] = drain[data[50:49]] - int'(entry.charge_moved);
             flight_delta[data[50:49]] = flight_delta[data[50:49]] + 1;
+            bytes_delta[data[50:49]] = bytes_delta[data[50:49]] + longint'(data[48:35]);
           end
         end
       end
@@ -749,6 +799,7 @@ module tse_model #(
 
     // S6: records and range tracking
     range_write = 3'd0;
+    allocated = 3'd0;
     written_push = 1'b0;
     slot = slot_s6;
     packet = slot.packet;
@@ -774,6 +825,8 @@ module tse_model #(
           record[93] = slot.changed;
           record[95:94] = 2'b00;
           queue_push(link, record);
+          length_s6[link] = longint'(packet[45:32]);
+          bytes_delta[link] = bytes_delta[link] + longint'(packet[45:32]);
         end
       end
       SLOT_MOVE_OUT: begin
@@ -907,13 +960,24 @@ module tse_model #(
     end
     if (seen_cycle) for (int k = 0; k < 3; k++) fence[k] = in_flight[k];
 
-    // statistics: degraded flags, word writes at t + 11, averages at t + 10
+    // statistics: degraded flags, word writes at t + 11, averages at t + 10, charges at t + 9 (a moved MSDU is
+    // charged on its destination at the destination's rate)
     for (int k = 0; k < 3; k++) begin
       degraded_next[k] = sign18(link_delay[k]) > int'({14'd0, delay_threshold}) || link_loss[k] > loss_threshold;
     end
     for (int k = 0; k < 3; k++) begin
       entry = completions[k * 16 + ((cycle - 11) & 15)];
       if (entry.valid && entry.write) stats_a[k * 128 + int'(entry.address)] = entry.word;
+    end
+    for (int k = 0; k < 3; k++) begin
+      entry = completions[k * 16 + ((cycle - 9) & 15)];
+      if (entry.valid) begin
+        data = entry.data;
+        entry.charge = 18'(clamp((int'(data[48:35]) * int'(drain_rate[k])) >>> 10, MAX_18));
+        if (data[63:62] == MOVED && data[50:49] != 2'd3)
+          entry.charge_moved = 18'(clamp((int'(data[48:35]) * int'(drain_rate[data[50:49]])) >>> 10, MAX_18));
+        completions[k * 16 + ((cycle - 9) & 15)] = entry;
+      end
     end
     for (int k = 0; k < 3; k++) begin
       entry = completions[k * 16 + ((cycle - 10) & 15)];
@@ -925,17 +989,32 @@ module tse_model #(
 
     // rebalancer: loading
     bubble_new = 1'b0;
+    mark_new = 3'd0;
+    for (int k = 0; k < 3; k++) mark_live[k] = live_tag(k, load_mark[k]);
     if (phase_start == PASS_LOAD) begin
       link = int'(pass_link);
+      starting = pass_first;
       if (pass_first) begin
-        pass_cursor = live_tag(link, load_mark[link]) ? load_mark[link] : oldest_start[link];
+        pass_cursor = mark_state[link] == MARK_HELD && live_tag(link, load_mark[link]) ? load_mark[link]
+                                                                                       : oldest_start[link];
         pass_first = 1'b0;
       end
+
+      // A mark ahead of every live range has nothing behind it to load. The walk stops when it comes round to the
+      // next free tag, the oldest one in a full window, so it never passes the newest tag, and a mark set there is
+      // ahead even though that tag is live.
+      skip = starting && mark_state[link] == MARK_AHEAD;
+      next_tag = (oldest_start[link] + live_start[link]) % 255;
       limit = int'(rebalance_limit) < REBALANCE_ENTRIES ? int'(rebalance_limit) : REBALANCE_ENTRIES;
       range = open_start[link];
-      stop = !live_tag(link, pass_cursor) || (range.valid && int'(range.tag) == pass_cursor) || pass_loaded >= limit;
+      stop = skip || !live_tag(link, pass_cursor) || (range.valid && int'(range.tag) == pass_cursor) ||
+             pass_loaded >= limit || (pass_loaded > 0 && pass_cursor == next_tag);
       if (stop) begin
         if (pass_loaded > 0) begin
+          mark_new[link] = 1'b1;
+          mark_new_live[link] = live_tag(link, pass_cursor);
+          mark_new_state[link] = pass_cursor == next_tag ? MARK_AHEAD
+                                 : live_tag(link, pass_cursor) ? MARK_HELD : MARK_NONE;
           load_mark[link] = pass_cursor;
           pass_phase = PASS_MOVE;
           pass_next = 0;
@@ -957,6 +1036,19 @@ module tse_model #(
       end
     end
     bubble_request = (bubble_start && !bubble_taken) || bubble_new;
+
+    // A held mark is forgotten once its tag retires, so a newer range that takes the tag is never taken for it. A
+    // mark ahead is held from the allocation of its tag on, also one allocated in the cycle that set it.
+    for (int k = 0; k < 3; k++) begin
+      if (mark_new[k]) begin
+        mark_state[k] = mark_new_state[k];
+        mark_was_live[k] = mark_new_live[k];
+      end else begin
+        if (mark_state[k] == MARK_HELD && !mark_live[k] && mark_was_live[k]) mark_state[k] = MARK_NONE;
+        mark_was_live[k] = mark_live[k];
+      end
+      if (mark_state[k] == MARK_AHEAD && allocated[k] && allocated_tag[k] == load_mark[k]) mark_state[k] = MARK_HELD;
+    end
 
     // rebalancer: pending passes and activation
     rise = degraded & ~degraded_prev;
@@ -1004,6 +1096,7 @@ module tse_model #(
       fresh_index = pass_resolved - 1;
     end
     fresh_valid = written_push;
+
     stop_valid = 1'b0;
     for (int i = REBALANCE_ENTRIES - 1; i >= 0; i--) begin
       if (entry_blocking[i]) begin
@@ -1034,6 +1127,22 @@ module tse_model #(
       endcase
     end
 
+    // bytes in flight, and the drain rate from the sample of eight cycles ago. The sample adds the S6 length to Y,
+    // so that it counts the MSDUs that B already holds, and an empty sample leaves the rate as it was.
+    for (int k = 0; k < 3; k++) begin
+      bytes_flight[k] = 30'(flight_start[k] == 0 ? clamp64(bytes_delta[k], MAX_30)
+                                                 : clamp64(bytes_start[k] + bytes_delta[k], MAX_30));
+    end
+    if (rate_phase == 3'd0) begin
+      for (int k = 0; k < 3; k++) begin
+        if (sample_bytes[k] != 31'd0)
+          drain_rate[k] = 16'(clamp64(longint'(sample_backlog[k]) * 1024 / longint'(sample_bytes[k]), 65535));
+        sample_backlog[k] = 18'(backlog_start[k]);
+        sample_bytes[k] = 31'(bytes_start[k] + length_s6[k]);
+      end
+    end
+    rate_phase = rate_phase + 3'd1;
+
     // ready flags for the next cycle
     host_ready = init_done && ingress_count < 2;
     cpl_ready = {3{init_done}};
@@ -1046,16 +1155,21 @@ module tse_model #(
   always @(posedge clk) begin
     if (!core_run) reset_core();
     else step_core();
-    host_tready <= host_ready;
-    cpl0_ready <= cpl_ready[0];
-    cpl1_ready <= cpl_ready[1];
-    cpl2_ready <= cpl_ready[2];
-    asg0_valid <= queue_count[0] != 0;
-    asg1_valid <= queue_count[1] != 0;
-    asg2_valid <= queue_count[2] != 0;
+    host_tready_q <= host_ready;
+    cpl_ready_q <= cpl_ready;
+    asg_valid_q <= {queue_count[2] != 0, queue_count[1] != 0, queue_count[0] != 0};
     asg0_data <= out_data[0];
     asg1_data <= out_data[1];
     asg2_data <= out_data[2];
   end
+
+  // rst_n closes the ports at once, also in the cycle in which it falls
+  assign host_tready = host_tready_q && rst_n;
+  assign cpl0_ready = cpl_ready_q[0] && rst_n;
+  assign cpl1_ready = cpl_ready_q[1] && rst_n;
+  assign cpl2_ready = cpl_ready_q[2] && rst_n;
+  assign asg0_valid = asg_valid_q[0] && rst_n;
+  assign asg1_valid = asg_valid_q[1] && rst_n;
+  assign asg2_valid = asg_valid_q[2] && rst_n;
 
 endmodule

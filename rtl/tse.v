@@ -199,8 +199,7 @@ module tse #(
   wire [95:0]  record;
   wire [2:0]   queue_valid;
   wire [2:0]   queue_transfer = queue_valid & {asg2_ready, asg1_ready, asg0_ready};
-
-  assign host_tready = host_ready;
+  wire [2:0]   cpl_ready;
 
   // Ingress, table stage and admission
   tse_ingress ingress (
@@ -313,13 +312,13 @@ module tse #(
     .tsf_clk             (tsf_clk),
     .tsf_rst_n           (tsf_rst_n),
     .cpl0_valid          (cpl0_valid),
-    .cpl0_ready          (cpl0_ready),
+    .cpl0_ready          (cpl_ready[0]),
     .cpl0_data           (cpl0_data),
     .cpl1_valid          (cpl1_valid),
-    .cpl1_ready          (cpl1_ready),
+    .cpl1_ready          (cpl_ready[1]),
     .cpl1_data           (cpl1_data),
     .cpl2_valid          (cpl2_valid),
-    .cpl2_ready          (cpl2_ready),
+    .cpl2_ready          (cpl_ready[2]),
     .cpl2_data           (cpl2_data),
     .engine_ready        (engine_ready),
     .init_active         (init_active),
@@ -334,6 +333,7 @@ module tse #(
     .s1_stats_read       (s1_stats_read),
     .s1_stats_link       (s1_stats_link),
     .s1_stats_addr       (s1_stats_addr),
+    .s6_length           (slot_payload[45:32]),
     .cfg_delay_threshold (cfg_delay_threshold),
     .cfg_loss_threshold  (cfg_loss_threshold),
     .cfg_weight_delay    (cfg_weight_delay),
@@ -592,8 +592,16 @@ module tse #(
     .out_data   (asg2_data)
   );
 
-  assign asg0_valid = queue_valid[0];
-  assign asg1_valid = queue_valid[1];
-  assign asg2_valid = queue_valid[2];
+  // Stream handshakes closed in reset
+  // The registers behind these outputs see a reset only at the next clk edge, so the reset port gates them
+  // directly and no stream transfers at an edge at which rst_n is low. On release those registers are still in
+  // reset, so the gates never open early.
+  assign host_tready = host_ready & rst_n;
+  assign cpl0_ready = cpl_ready[0] & rst_n;
+  assign cpl1_ready = cpl_ready[1] & rst_n;
+  assign cpl2_ready = cpl_ready[2] & rst_n;
+  assign asg0_valid = queue_valid[0] & rst_n;
+  assign asg1_valid = queue_valid[1] & rst_n;
+  assign asg2_valid = queue_valid[2] & rst_n;
 
 endmodule

@@ -4,7 +4,9 @@
 // picks the allowed link with the smallest prediction, the lower link on a tie. Both write-back values of
 // each backlog, both next in-flight counts and every stamp are formed beside the compare, so the one-hot
 // choice only drives the final muxes. The base is registered beside the backlog, already zero when
-// IN_FLIGHT[k] is zero, and the drains of the three statistics units are summed a cycle ahead into D[k].
+// IN_FLIGHT[k] is zero, and the drains of the three statistics units are summed a cycle ahead into D[k]. Each
+// lane also counts its bytes in flight Y[k] for the drain rate, from the S6 assignment and the drained bytes,
+// which are all registered, so that count stays off the choice.
 module tse_loop (
   input             clk,
   input             rst_n_core,
@@ -22,6 +24,11 @@ module tse_loop (
   input      [2:0]  drain_moved,
   input      [5:0]  drain_dest,
   input      [53:0] drain_amount,
+  input      [53:0] drain_moved_amount,
+  input      [41:0] drain_bytes,
+
+  input             s6_descriptor,
+  input      [13:0] s6_length,
 
   output     [2:0]  s5_choice,
   output reg        s6_valid,
@@ -31,7 +38,8 @@ module tse_loop (
 
   output     [53:0] backlog,
   output     [47:0] in_flight,
-  output     [47:0] in_flight_next
+  output     [47:0] in_flight_next,
+  output     [89:0] bytes_sample
 );
 
   function [17:0] clamp_backlog;
@@ -43,6 +51,18 @@ module tse_loop (
         clamp_backlog = 18'h3ffff;
       else
         clamp_backlog = value[17:0];
+    end
+  endfunction
+
+  function [29:0] clamp_bytes;
+    input [31:0] value;
+    begin
+      if (value[31])
+        clamp_bytes = 30'd0;
+      else if (value[30])
+        clamp_bytes = 30'h3fffffff;
+      else
+        clamp_bytes = value[29:0];
     end
   endfunction
 
@@ -180,9 +200,9 @@ module tse_loop (
       wire        into1 = drain_moved[1] & (drain_dest[3:2] == LINK);
       wire        into2 = drain_moved[2] & (drain_dest[5:4] == LINK);
       wire [19:0] own_drain = drain_own[k] ? {2'b00, drain_amount[18*k +: 18]} : 20'd0;
-      wire [19:0] moved_in0 = into0 ? {2'b00, drain_amount[17:0]} : 20'd0;
-      wire [19:0] moved_in1 = into1 ? {2'b00, drain_amount[35:18]} : 20'd0;
-      wire [19:0] moved_in2 = into2 ? {2'b00, drain_amount[53:36]} : 20'd0;
+      wire [19:0] moved_in0 = into0 ? {2'b00, drain_moved_amount[17:0]} : 20'd0;
+      wire [19:0] moved_in1 = into1 ? {2'b00, drain_moved_amount[35:18]} : 20'd0;
+      wire [19:0] moved_in2 = into2 ? {2'b00, drain_moved_amount[53:36]} : 20'd0;
 
       always @(posedge clk) begin
         if (!rst_n_core) begin
@@ -194,9 +214,40 @@ module tse_loop (
         end
       end
 
+      // Bytes in flight
+      // An assignment counts here at the end of its S6 cycle, one cycle after IN_FLIGHT, and the drained
+      // bytes are summed a cycle ahead like D[k]. Only the other two links can move MSDUs onto this one.
+      reg [29:0] bytes_q;
+      reg [15:0] bytes_drain_q;
+
+      wire [13:0] assigned = (s6_descriptor && s6_valid && (s6_link == LINK)) ? s6_length : 14'd0;
+      wire [29:0] bytes_base = (count_q == 16'd0) ? 30'd0 : bytes_q;
+      wire [31:0] bytes_total = {2'b00, bytes_base} + {18'd0, assigned} - {{16{bytes_drain_q[15]}}, bytes_drain_q};
+      wire [29:0] bytes_next = clamp_bytes(bytes_total);
+
+      wire [15:0] own_bytes = drain_own[k] ? {2'b00, drain_bytes[14*k +: 14]} : 16'd0;
+      wire [15:0] moved_bytes0 = (into0 && (k != 0)) ? {2'b00, drain_bytes[13:0]} : 16'd0;
+      wire [15:0] moved_bytes1 = (into1 && (k != 1)) ? {2'b00, drain_bytes[27:14]} : 16'd0;
+      wire [15:0] moved_bytes2 = (into2 && (k != 2)) ? {2'b00, drain_bytes[41:28]} : 16'd0;
+
+      always @(posedge clk) begin
+        if (!rst_n_core) begin
+          bytes_q <= 30'd0;
+          bytes_drain_q <= 16'd0;
+        end else begin
+          bytes_q <= bytes_next;
+          bytes_drain_q <= own_bytes - moved_bytes0 - moved_bytes1 - moved_bytes2;
+        end
+      end
+
       assign backlog[18*k +: 18] = backlog_q;
       assign in_flight[16*k +: 16] = count_q;
       assign in_flight_next[16*k +: 16] = s5_choice[k] ? count_charged : count_plain;
+      // The drain rate samples Y with the S6 length that joins it in the same cycle, so that it counts the same
+      // MSDUs as the backlog, which took that one at S5
+      wire [30:0] bytes_with_assigned = {1'b0, bytes_q} + {17'd0, assigned};
+
+      assign bytes_sample[30*k +: 30] = bytes_with_assigned[30] ? 30'h3fffffff : bytes_with_assigned[29:0];
     end
   endgenerate
 

@@ -133,6 +133,9 @@ module tse_rebalancer #(
   reg  [7:0] load_mark0;
   reg  [7:0] load_mark1;
   reg  [7:0] load_mark2;
+  reg  [2:0] mark_held;
+  reg  [2:0] mark_ahead;
+  reg  [2:0] mark_was_live;
 
   wire       activate = cfg_rebalance_enable && !pass_active && (pass_pending != 3'd0) && !moves_open;
   wire [1:0] first_pending = pass_pending[0] ? 2'd0 : (pass_pending[1] ? 2'd1 : 2'd2);
@@ -153,9 +156,13 @@ module tse_rebalancer #(
   wire [2:0]  open_mark_each = open_valid & {open_tag2 == load_mark2, open_tag1 == load_mark1, open_tag0 == load_mark0};
   wire [2:0]  open_oldest_each = open_valid & {open_tag2 == oldest_tag2, open_tag1 == oldest_tag1, open_tag0 == oldest_tag0};
   wire [2:0]  open_scan_each = open_valid & {open_tag2 == scan_tag, open_tag1 == scan_tag, open_tag0 == scan_tag};
+  wire [2:0]  next_scan_each = {next_tag2 == scan_tag, next_tag1 == scan_tag, next_tag0 == scan_tag};
+  wire [2:0]  next_mark_each = {next_tag2 == load_mark2, next_tag1 == load_mark1, next_tag0 == load_mark0};
 
-  wire        mark_live = |(pass_select & mark_live_each);
+  wire        mark_live = |(pass_select & mark_held & mark_live_each);
+  wire        mark_ahead_link = |(pass_select & mark_ahead);
   wire        scan_live = |(pass_select & scan_live_each);
+  wire        scan_next = |(pass_select & next_scan_each);
   wire        link_empty = |(pass_select & empty_each);
   wire        open_mark = |(pass_select & open_mark_each);
   wire        open_oldest = |(pass_select & open_oldest_each);
@@ -170,12 +177,14 @@ module tse_rebalancer #(
                                | ({32{pass_select[2]}} & range_read_data2);
 
   // Load phase
-  // The first load cycle picks the start tag from the window as it stands then. The start tag is live whenever
-  // the window is not empty, so its stop test needs no second window compare.
+  // The first load cycle picks the start tag from the window as it stands then: the mark while it is held and
+  // live, nothing while it is ahead, else the oldest tag. The start tag is live whenever the window is not empty,
+  // so its stop test needs no second window compare. The walk also stops when it comes round to the next free
+  // tag, which is the oldest tag when all 255 are live, so the entries are always in allocation order.
   wire [5:0]  limit = (cfg_rebalance_limit > ENTRIES) ? ENTRIES : cfg_rebalance_limit;
   wire        limit_reached = (reads >= limit);
-  wire        first_stop = mark_live ? open_mark : (link_empty || open_oldest);
-  wire        later_stop = open_scan || !scan_live;
+  wire        first_stop = mark_ahead_link || (mark_live ? open_mark : (link_empty || open_oldest));
+  wire        later_stop = open_scan || !scan_live || scan_next;
   wire        load_stop = limit_reached || (first_load ? first_stop : later_stop);
   wire [7:0]  cursor = first_load ? (mark_live ? link_mark : link_oldest) : scan_tag;
   wire        load_cycle = pass_active && loading;
@@ -272,17 +281,38 @@ module tse_rebalancer #(
   end
 
   // Load marks
+  // A mark is held when its tag is live as it is set, and ahead when it is the next free tag, in which case every
+  // live range has been loaded. An ahead mark is held once its tag is allocated. A held mark is let go when its tag
+  // retires, since a range that takes the tag again was never loaded. A mark set on any other tag was overtaken by
+  // retirement, so no live range has been loaded and no mark is kept.
+  wire       mark_set = stop && (reads != 6'd0);
+  wire [2:0] mark_set_each = mark_set ? pass_select : 3'd0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       load_mark0 <= 8'd0;
       load_mark1 <= 8'd0;
       load_mark2 <= 8'd0;
-    end else if (stop && (reads != 6'd0)) begin
+    end else if (mark_set) begin
       case (pass_link)
         2'd1: load_mark1 <= cursor;
         2'd2: load_mark2 <= cursor;
         default: load_mark0 <= cursor;
       endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mark_held <= 3'd0;
+      mark_ahead <= 3'd0;
+      mark_was_live <= 3'd0;
+    end else begin
+      mark_held <= (mark_set_each & {3{!scan_next && scan_live}})
+                   | (~mark_set_each & mark_ahead & ~next_mark_each)
+                   | (~mark_set_each & mark_held & ~(mark_was_live & ~mark_live_each));
+      mark_ahead <= (mark_set_each & {3{scan_next}}) | (~mark_set_each & mark_ahead & next_mark_each);
+      mark_was_live <= (mark_set_each & {3{scan_live}}) | (~mark_set_each & mark_live_each);
     end
   end
 
@@ -416,7 +446,8 @@ module tse_rebalancer #(
   assign moveout_source = pass_link;
 
   // Retirement stop
-  // The blocking entries are live and in tag order, so the first of them is the oldest. The pick is registered
+  // The blocking entries are live and in allocation order, since no walk passes the next free tag, so the first
+  // of them is the oldest. The pick is registered
   // from the next state, so a move-out blocks from the cycle after its S6 cycle.
   reg        stop_valid;
   reg  [7:0] stop_tag;

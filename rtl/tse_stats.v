@@ -4,8 +4,8 @@
 // its delay sample and meets the fence. Its apb sample is divided out by t+9 while the rest waits in a delay
 // line. The word is read from copy B in t+8, averaged in t+9 with forwarding from the three updates still in
 // flight, given its new eff in t+10 and written to both copies at the end of t+11. Every delivered, failed or
-// moved completion takes eff from the same forwarded word before its own update, and its charge is multiplied
-// out in t+10 and t+11 to drain the loop in t+13.
+// moved completion is charged its bytes at the link's drain rate as it stands in t+9, a moved one also at its
+// destination's rate, multiplied out in t+10 and t+11, and the charges and bytes reach the loop in t+13.
 module tse_stats (
   input             clk,
   input             rst_n_core,
@@ -25,6 +25,8 @@ module tse_stats (
   input      [17:0] now,
   input             tsf_seen,
   input      [15:0] in_flight_next,
+  input      [15:0] drain_rate,
+  input      [47:0] link_rates,
 
   input      [3:0]  weight_delay,
   input      [3:0]  weight_apb,
@@ -47,6 +49,8 @@ module tse_stats (
   output reg        drain_moved,
   output reg [1:0]  drain_dest,
   output reg [17:0] drain_amount,
+  output reg [17:0] drain_moved_amount,
+  output reg [13:0] drain_bytes,
 
   output reg [17:0] link_delay,
   output reg [7:0]  link_loss,
@@ -165,7 +169,7 @@ module tse_stats (
   reg        w_writer;
   reg [6:0]  w_addr;
   reg [57:0] w_word;
-  reg [57:0] h_word;
+  reg [41:0] h_word;
 
   // Forward selects for t+9, against the updates one, two and three cycles ahead
   wire [FLAG_BITS-1:0] e_flags = flag_line[7*FLAG_BITS +: FLAG_BITS];
@@ -209,34 +213,27 @@ module tse_stats (
   );
 
   // Average, t+9
-  wire [15:0] f_eff;
-
   reg  [17:0] source_delay;
   reg  [15:0] source_apb;
   reg  [7:0]  source_loss;
-  reg  [15:0] source_eff;
 
   always @(*) begin
     if (use_f) begin
       source_delay = f_delay;
       source_apb = f_apb;
       source_loss = f_loss;
-      source_eff = f_eff;
     end else if (use_w) begin
       source_delay = w_word[17:0];
       source_apb = w_word[33:18];
       source_loss = w_word[41:34];
-      source_eff = w_word[57:42];
     end else if (use_h) begin
       source_delay = h_word[17:0];
       source_apb = h_word[33:18];
       source_loss = h_word[41:34];
-      source_eff = h_word[57:42];
     end else begin
       source_delay = copy_b_word[17:0];
       source_apb = copy_b_word[33:18];
       source_loss = copy_b_word[41:34];
-      source_eff = copy_b_word[57:42];
     end
   end
 
@@ -288,7 +285,19 @@ module tse_stats (
   reg [17:0] f_sample;
   reg [1:0]  f_dest;
   reg [13:0] f_bytes;
-  reg [15:0] f_charge_eff;
+  reg [15:0] f_rate;
+  reg [15:0] f_dest_rate;
+  reg [15:0] dest_rate;
+
+  // Destination 3 breaks the MAC rules and is charged nothing
+  always @(*) begin
+    case (e_dest)
+      2'd0: dest_rate = link_rates[15:0];
+      2'd1: dest_rate = link_rates[31:16];
+      2'd2: dest_rate = link_rates[47:32];
+      default: dest_rate = 16'd0;
+    endcase
+  end
 
   always @(posedge clk) begin
     if (!rst_n_core) begin
@@ -308,13 +317,13 @@ module tse_stats (
     f_sample <= e_sample;
     f_dest <= e_dest;
     f_bytes <= e_bytes;
-    f_charge_eff <= source_eff;
+    f_rate <= drain_rate;
+    f_dest_rate <= dest_rate;
   end
 
   // New eff, t+10
   wire [24:0] eff_product = f_apb * {1'b1, f_loss};
-
-  assign f_eff = eff_product[24] ? 16'hffff : eff_product[23:8];
+  wire [15:0] f_eff = eff_product[24] ? 16'hffff : eff_product[23:8];
 
   // Link averages, t+10
   wire [17:0] link_delay_average;
@@ -358,12 +367,23 @@ module tse_stats (
   tse_charge_multiply charge_multiply (
     .clk    (clk),
     .count  (f_bytes),
-    .eff    (f_charge_eff),
+    .eff    (f_rate),
     .charge (w_charge)
+  );
+
+  // A moved MSDU is charged on its destination at the destination's own rate
+  wire [17:0] w_moved_charge;
+
+  tse_charge_multiply moved_charge_multiply (
+    .clk    (clk),
+    .count  (f_bytes),
+    .eff    (f_dest_rate),
+    .charge (w_moved_charge)
   );
 
   reg        w_moved;
   reg [1:0]  w_dest;
+  reg [13:0] w_bytes;
 
   always @(posedge clk) begin
     if (!rst_n_core) begin
@@ -376,6 +396,7 @@ module tse_stats (
     w_addr <= f_addr;
     w_word <= {f_eff, f_loss, f_apb, f_delay};
     w_dest <= f_dest;
+    w_bytes <= f_bytes;
   end
 
   // Write in t+11, drain out in t+12
@@ -389,7 +410,9 @@ module tse_stats (
     end
     drain_dest <= w_dest;
     drain_amount <= w_charge;
-    h_word <= w_word;
+    drain_moved_amount <= w_moved_charge;
+    drain_bytes <= w_bytes;
+    h_word <= w_word[41:0];
   end
 
   // Degraded flag, the unsigned threshold against a signed average

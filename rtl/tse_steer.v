@@ -2,7 +2,8 @@
 //
 // Slots admitted at S1 issue their copy-A reads here and carry kind, mask and client down to the loop at
 // S5, which registers its result for S6. The three statistics units fold the completions of their links and
-// hand their drains to the loop. The TSF domain and the core's view of it live here as well.
+// hand their drains to the loop, and each link's drain rate is divided out of the loop's backlog and bytes in
+// flight every eight cycles. The TSF domain and the core's view of it live here as well.
 module tse_steer (
   input         clk,
   input         rst_n_core,
@@ -35,6 +36,7 @@ module tse_steer (
   input         s1_stats_read,
   input  [1:0]  s1_stats_link,
   input  [6:0]  s1_stats_addr,
+  input  [13:0] s6_length,
 
   input  [17:0] cfg_delay_threshold,
   input  [7:0]  cfg_loss_threshold,
@@ -226,6 +228,23 @@ module tse_steer (
   wire [2:0]   drain_moved;
   wire [5:0]   drain_dest;
   wire [53:0]  drain_amount;
+  wire [53:0]  drain_moved_amount;
+  wire [41:0]  drain_bytes;
+  wire [53:0]  backlog;
+  wire [89:0]  bytes_sample;
+  wire [47:0]  drain_rate;
+
+  // Drain rate phase, one sample every eight cycles
+  reg [2:0] rate_phase;
+
+  always @(posedge clk) begin
+    if (!rst_n_core)
+      rate_phase <= 3'd0;
+    else
+      rate_phase <= rate_phase + 3'd1;
+  end
+
+  wire rate_sample = rate_phase == 3'd0;
 
   genvar k;
   generate
@@ -245,6 +264,8 @@ module tse_steer (
         .now               (now),
         .tsf_seen          (tsf_seen),
         .in_flight_next    (in_flight_next[16*k +: 16]),
+        .drain_rate        (drain_rate[16*k +: 16]),
+        .link_rates        (drain_rate),
         .weight_delay      (cfg_weight_delay),
         .weight_apb        (cfg_weight_apb),
         .weight_loss       (cfg_weight_loss),
@@ -264,9 +285,20 @@ module tse_steer (
         .drain_moved       (drain_moved[k]),
         .drain_dest        (drain_dest[2*k +: 2]),
         .drain_amount      (drain_amount[18*k +: 18]),
+        .drain_moved_amount (drain_moved_amount[18*k +: 18]),
+        .drain_bytes       (drain_bytes[14*k +: 14]),
         .link_delay        (link_delay[18*k +: 18]),
         .link_loss         (link_loss[8*k +: 8]),
         .degraded          (degraded[k])
+      );
+
+      tse_drain_rate rate_divide (
+        .clk             (clk),
+        .rst_n_core      (rst_n_core),
+        .sample          (rate_sample),
+        .backlog         (backlog[18*k +: 18]),
+        .bytes_in_flight (bytes_sample[30*k +: 30]),
+        .rate            (drain_rate[16*k +: 16])
       );
     end
   endgenerate
@@ -313,8 +345,6 @@ module tse_steer (
   );
 
   // Link-choice loop, S5
-  wire [53:0] backlog;
-
   tse_loop loop (
     .clk           (clk),
     .rst_n_core    (rst_n_core),
@@ -330,6 +360,10 @@ module tse_steer (
     .drain_moved   (drain_moved),
     .drain_dest    (drain_dest),
     .drain_amount  (drain_amount),
+    .drain_moved_amount (drain_moved_amount),
+    .drain_bytes   (drain_bytes),
+    .s6_descriptor (s6_descriptor),
+    .s6_length     (s6_length),
     .s5_choice     (s5_choice),
     .s6_valid      (s6_valid),
     .s6_link       (s6_link),
@@ -337,7 +371,8 @@ module tse_steer (
     .s6_changed    (s6_changed),
     .backlog       (backlog),
     .in_flight     (in_flight),
-    .in_flight_next (in_flight_next)
+    .in_flight_next (in_flight_next),
+    .bytes_sample  (bytes_sample)
   );
 
   // Status registers

@@ -293,6 +293,11 @@ module tse_tb;
 
   // Reset requests
   int rst_hold;
+  longint reset_edges;
+  bit edge_traffic;
+  bit edge_inputs;
+  bit reset_low;
+  bit reset_entry_inputs;
   bit tsf_go;
   bit tsf_active;
   int tsf_assert_slot;
@@ -309,6 +314,7 @@ module tse_tb;
   bit charge_bound_on;
   int latency_delay;
   bit bias_check_on;
+  logic [2:0] backlog_floor_on;
   logic [2:0] bias_links;
 
   // ---------------------------------------------------------------------------------------------
@@ -454,6 +460,10 @@ module tse_tb;
   int moveend_counts [LINKS][64];
   int pass_moveends [LINKS];
   int moveouts_by_client [32];
+  logic [7:0] moveout_log [LINKS][64];
+  int moveout_log_count [LINKS];
+  int moved_by_tag [LINKS][256];
+  int moved_completed [LINKS];
   int moveout_dest_by_client [32];
   longint accepted_by_client [32];
   bit arm_trigger [LINKS];
@@ -629,10 +639,16 @@ module tse_tb;
       asg_held[k] = 1'b0;
       trigger_cyc[k] = -1;
       flight_charge[k] = 0;
+      flight_bytes[k] = 0;
+      price_top[k] = 0;
+      price_ever[k] = 256;
       pace_free[k] = 0;
-      for (int i = 0; i < CHARGE_WINDOW; i++) charge_ring[k][i] = 0;
+      for (int i = 0; i < CHARGE_WINDOW; i++) begin
+        priced_ring[k][i] = 0;
+        charged_ring[k][i] = 0;
+      end
     end
-    charge_later.delete();
+    flight_later.delete();
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -656,7 +672,7 @@ module tse_tb;
   endfunction
 
   // Stream rules seen from the engine side
-  function automatic void check_streams(bit in_reset, bit reset_first);
+  function automatic void check_streams(bit in_reset);
     for (int k = 0; k < LINKS; k++) begin
       if (asg_held[k] && !in_reset) begin
         if (!dut_asg_valid[k]) fail($sformatf("asg%0d_valid fell before the transfer", k));
@@ -667,13 +683,17 @@ module tse_tb;
       if (dut_asg_valid[k] && !prev_asg_valid[k]) asg_valid_since[k] = cyc;
       prev_asg_valid[k] = dut_asg_valid[k];
     end
-    if (in_reset && !reset_first) begin
-      if (dut_host_tready) fail("host_tready high while rst_n is asserted");
-      for (int k = 0; k < LINKS; k++) begin
-        if (dut_cpl_ready[k]) fail($sformatf("cpl%0d_ready high while rst_n is asserted", k));
-        if (dut_asg_valid[k]) fail($sformatf("asg%0d_valid high while rst_n is asserted", k));
-      end
+  endfunction
+
+  // No port takes a transfer at a clk edge at which rst_n is low, the first edge of a reset included, and from
+  // power-up on, so the ports are sampled at every such edge whatever the comparison does
+  function automatic void check_reset_ports();
+    if (dut_host_tready) fail("host_tready high at a clk edge while rst_n is asserted");
+    for (int k = 0; k < LINKS; k++) begin
+      if (dut_cpl_ready[k]) fail($sformatf("cpl%0d_ready high at a clk edge while rst_n is asserted", k));
+      if (dut_asg_valid[k]) fail($sformatf("asg%0d_valid high at a clk edge while rst_n is asserted", k));
     end
+    reset_edges++;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1018,6 +1038,15 @@ module tse_tb;
     return (a > 262143) ? 18'h3FFFF : 18'(a);
   endfunction
 
+  function automatic longint clamp_charge(longint charge);
+    return (charge > 262143) ? 262143 : charge;
+  endfunction
+
+  // Price per byte of an MSDU on link k, the replica's eff
+  function automatic int price_of(int k, logic [4:0] client, logic [3:0] tid);
+    return eff_of(rep_apb[k][{client, access_category(tid)}], rep_loss[k][{client, access_category(tid)}]);
+  endfunction
+
   function automatic void stats_fold(int k, logic [63:0] c);
     int word;
     int sample;
@@ -1164,7 +1193,8 @@ module tse_tb;
     assigned_info[handle] = {r[93], 2'(k)};
     check_last_used(d.client);
     push_msdu(k, handle, d, r[92:75], r[74:67], charge_of(k, d.client, d.tid, d.len), 24'd0);
-    charge_add(k, longint'(charge_of(k, d.client, d.tid, d.len)), 0);
+    flight_add(k, longint'(charge_of(k, d.client, d.tid, d.len)), longint'(d.len), 0);
+    price_take(k, price_of(k, d.client, d.tid));
   endfunction
 
   // A move-out reads the mask at its T, which can be well before its record leaves a stalled queue, so a
@@ -1211,6 +1241,8 @@ module tse_tb;
     n_moveouts++;
     moves_since_reset = 1'b1;
     moveout_open[k][tag] = 1'b1;
+    if (moveout_log_count[k] < 64) moveout_log[k][moveout_log_count[k]] = tag;
+    moveout_log_count[k]++;
     moveouts_by_client[client]++;
     moveout_dest_by_client[client] = dest;
     if (range_moved[k][tag]) n_moved_again++;
@@ -1226,7 +1258,7 @@ module tse_tb;
     // The MAC gives up the range's MSDUs that it has not started, in sequence order
     for (int i = mac_size[k] - 1; i >= start_index[k]; i--) begin
       e = mac_at(k, i);
-      if (!e.marker && e.client == client && e.tid == tid && seq_offset(e.seq, first) <= span) begin
+      if (!e.marker && e.tag == tag && e.client == client && e.tid == tid && seq_offset(e.seq, first) <= span) begin
         taken.push_front(e);
         mac_delete(k, i);
       end
@@ -1346,6 +1378,10 @@ module tse_tb;
       fail($sformatf("LINK_DELAY[%0d] reads %0d, below minus the largest move-in charge sum so far (%0d)", addr - A_LINK_DELAY,
                      longint'(signed'(v)), -bias_floor));
     if (addr >= A_BACKLOG && addr < A_BACKLOG + 3) check_charge_bound(int'(addr - A_BACKLOG), longint'(v));
+    if (addr >= A_BACKLOG && addr < A_BACKLOG + 3 && backlog_floor_on[addr - A_BACKLOG] && v == 64'd0)
+      fail($sformatf("BACKLOG[%0d] reads 0 while MSDUs are in flight on the link", addr - A_BACKLOG));
+    if (addr >= A_IN_FLIGHT && addr < A_IN_FLIGHT + 3 && backlog_floor_on[addr - A_IN_FLIGHT] && v == 64'd0)
+      fail($sformatf("IN_FLIGHT[%0d] reads 0, but the test keeps MSDUs in flight there", addr - A_IN_FLIGHT));
     if (addr >= A_BACKLOG && addr < A_BACKLOG + 3 && longint'(v) > backlog_bound)
       fail($sformatf("BACKLOG[%0d] reads %0d, above the bound %0d", addr - A_BACKLOG, v, backlog_bound));
   endfunction
@@ -1414,8 +1450,11 @@ module tse_tb;
         n_completed++;
         in_flight[k]--;
         range_retire(k, e.tag);
-        charge_add(k, -longint'(e.charge), 16);
-        if (e.movein_charge != 0) movein_sample(k, e, c);
+        flight_add(k, -longint'(e.charge), -longint'(e.len), 16);
+        if (e.movein_charge != 0) begin
+          movein_sample(k, e, c);
+          moved_completed[k]++;
+        end
         stats_fold(k, c);
       end
       2'd1: begin
@@ -1425,10 +1464,11 @@ module tse_tb;
         if (moved_wait.exists(key)) fail($sformatf("seq %0d of client %0d tid %0d moved twice", e.seq, e.client, e.tid));
         m.handle = e.handle;
         m.dest = c[50:49];
-        m.charge = charge_of(k, e.client, e.tid, e.len);
+        m.charge = 18'(clamp_charge((longint'(e.len) * longint'(price_ever[c[50:49]])) >> 10));
         moved_wait[key] = m;
-        charge_add(k, -longint'(e.charge), 16);
-        charge_add(int'(c[50:49]), longint'(m.charge), 16);
+        flight_add(k, -longint'(e.charge), -longint'(e.len), 16);
+        flight_add(int'(c[50:49]), longint'(m.charge), longint'(e.len), 16);
+        price_take(int'(c[50:49]), price_ever[c[50:49]]);
         d = desc_tab[e.handle];
         d.state = ST_MOVED;
         desc_tab[e.handle] = d;
@@ -1442,6 +1482,7 @@ module tse_tb;
         start_index[k]--;
         moved_sent[k] = 0;
         moveout_open[k][e.tag] = 1'b0;
+        moved_by_tag[k][e.tag] = int'(e.count);
         if (pass_moveends[k] < 64) moveend_cycles[k][pass_moveends[k]] = cyc;
         if (pass_moveends[k] < 64) moveend_counts[k][pass_moveends[k]] = int'(e.count);
         pass_moveends[k]++;
@@ -1572,41 +1613,83 @@ module tse_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Backlog against the charges in flight
+  // Backlog against the bytes and charges in flight
   // ---------------------------------------------------------------------------------------------
 
-  // The loop adds each MSDU's charge when it is assigned and takes off its drain 13 cycles after its completion.
-  // While drains equal charges, BACKLOG[k] is the sum of the charges of the MSDUs in flight on k, counting those
-  // completed in the last 13 cycles, so the bench keeps that sum with a lag of 16 and bounds BACKLOG by its
-  // largest value over the last 512 cycles. The eighth and the 64 units on top cover the drift of eff between
-  // the lookup and the bench's estimate.
-  localparam int CHARGE_WINDOW = 512;
+  // The loop adds each MSDU's charge when it is assigned and drains each completion's bytes at the link's drain
+  // rate R, the backlog per byte in flight sampled at most 20 cycles before. While R is current a drain leaves
+  // B/Y where it was, and an assignment moves it toward the new MSDU's price per byte, so B stays within Y times
+  // the highest price per byte that the link has taken since it last emptied. A moved MSDU is charged on its
+  // destination at the destination's R, which an empty link keeps from before (256 after reset), so it counts at
+  // the highest price that the destination has taken since reset. The bench keeps the bytes and the charges in
+  // flight as it sees them at the ports, counting those completed in the last 13 cycles with a lag of 16, and
+  // bounds BACKLOG[k] by the largest Y times that price over the last 64 cycles. The eighth and the 64 units on
+  // top cover the lag of R and the drift of eff between the lookup and the bench's estimate of it.
+  localparam int CHARGE_WINDOW = 64;
+
+  typedef struct packed {
+    logic [63:0] due;
+    logic [1:0] link;
+    logic signed [31:0] charge;
+    logic signed [31:0] bytes;
+  } flight_change_t;
+
   longint flight_charge [LINKS];
-  longint charge_ring [LINKS][CHARGE_WINDOW];
-  longint charge_later [$];
+  longint flight_bytes [LINKS];
+  int price_top [LINKS];
+  int price_ever [LINKS];
+  longint priced_ring [LINKS][CHARGE_WINDOW];
+  longint charged_ring [LINKS][CHARGE_WINDOW];
+  flight_change_t flight_later [$];
   longint backlog_excess;
   longint backlog_last [LINKS];
   longint backlog_link_worst [LINKS];
   longint pace_free [LINKS];
 
-  function automatic void charge_add(int k, longint amount, int lag);
-    if (lag == 0) flight_charge[k] += amount;
-    else charge_later.push_back(((cyc + lag) << 24) | (longint'(k) << 22) | ((amount + 64'h200000) & 64'h3FFFFF));
+  function automatic void flight_add(int k, longint charge, longint bytes, int lag);
+    flight_change_t change;
+    if (lag == 0) begin
+      flight_charge[k] += charge;
+      flight_bytes[k] += bytes;
+    end else begin
+      change.due = 64'(cyc + lag);
+      change.link = 2'(k);
+      change.charge = 32'(charge);
+      change.bytes = 32'(bytes);
+      flight_later.push_back(change);
+    end
+  endfunction
+
+  function automatic void price_take(int k, int price);
+    if (price > price_top[k]) price_top[k] = price;
+    if (price > price_ever[k]) price_ever[k] = price;
   endfunction
 
   function automatic void charge_tick();
-    longint x;
-    while (charge_later.size() > 0 && (charge_later[0] >> 24) <= cyc) begin
-      x = charge_later.pop_front();
-      flight_charge[(x >> 22) & 3] += (x & 64'h3FFFFF) - 64'h200000;
+    flight_change_t change;
+    while (flight_later.size() > 0 && longint'(flight_later[0].due) <= cyc) begin
+      change = flight_later.pop_front();
+      flight_charge[change.link] += longint'(change.charge);
+      flight_bytes[change.link] += longint'(change.bytes);
     end
-    for (int k = 0; k < LINKS; k++) charge_ring[k][cyc % CHARGE_WINDOW] = flight_charge[k];
+    for (int k = 0; k < LINKS; k++) begin
+      priced_ring[k][cyc % CHARGE_WINDOW] = (flight_bytes[k] * longint'(price_top[k])) >> 10;
+      charged_ring[k][cyc % CHARGE_WINDOW] = flight_charge[k];
+    end
+  endfunction
+
+  // Largest charges in flight over the window, as priced
+  function automatic longint charge_peak(int k);
+    longint peak;
+    peak = 0;
+    for (int i = 0; i < CHARGE_WINDOW; i++) if (charged_ring[k][i] > peak) peak = charged_ring[k][i];
+    return peak;
   endfunction
 
   function automatic longint charge_bound(int k);
     longint peak;
     peak = 0;
-    for (int i = 0; i < CHARGE_WINDOW; i++) if (charge_ring[k][i] > peak) peak = charge_ring[k][i];
+    for (int i = 0; i < CHARGE_WINDOW; i++) if (priced_ring[k][i] > peak) peak = priced_ring[k][i];
     return peak + peak / 8 + 64;
   endfunction
 
@@ -1615,7 +1698,7 @@ module tse_tb;
     bound = charge_bound(k);
     if (value - bound > backlog_excess) backlog_excess = value - bound;
     if (charge_bound_on && value > bound)
-      fail($sformatf("BACKLOG[%0d] reads %0d, above the charges of its MSDUs in flight (bound %0d)", k, value, bound));
+      fail($sformatf("BACKLOG[%0d] reads %0d, above its bytes in flight at their highest price (bound %0d)", k, value, bound));
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1695,6 +1778,7 @@ module tse_tb;
       default: admits = 1'b1;
     endcase
     lat_front[x] = model.ingress_count == 1 && admits;
+    for (int k = 0; k < LINKS; k++) if (model.in_flight[k] == 16'd0) price_top[k] = 0;
     lat_rebalancer[(x + LATENCY_RING - 1) % LATENCY_RING] = model.slot_at_t.kind >= 3'd5;
   end
 
@@ -1747,26 +1831,28 @@ module tse_tb;
   // Per-cycle process
   // ---------------------------------------------------------------------------------------------
 
-  bit reset_seen;
   bit trace_records;
   bit trace_ready;
 
   always @(posedge clk) begin
     bit in_reset;
-    bit reset_first;
     longint offset;
     int slot;
     cyc = cyc + 1;
     in_reset = !rst_n;
-    reset_first = in_reset && !reset_seen;
-    reset_seen = in_reset;
+    edge_traffic = dut_host_tready && host_tvalid && dut_cpl_ready == 3'b111 && cpl_valid == 3'b111 &&
+                   dut_asg_valid == 3'b111 && asg_ready == 3'b111;
+    edge_inputs = host_tvalid && cpl_valid == 3'b111 && asg_ready == 3'b111;
+    if (in_reset) check_reset_ports();
+    if (in_reset && !reset_low) reset_entry_inputs = edge_inputs;
+    reset_low = in_reset;
     if (cyc - test_start > max_cycles)
       fail($sformatf("watchdog: %0d cycles, %0d descriptors waiting, %0d/%0d/%0d queued at the MACs, %0d host packets, %0d reads",
                      max_cycles, desc_tab.size(), mac_size[0], mac_size[1], mac_size[2], host_q.size(),
                      read_expect.size()));
     if (in_reset && cyc >= 3) compare_on = 1'b1;
     if (compare_on) compare_outputs();
-    if (compare_on) check_streams(in_reset, reset_first);
+    if (compare_on) check_streams(in_reset);
 
     // Reset ends
     if (in_reset) begin
@@ -2092,7 +2178,8 @@ module tse_tb;
       $display("summary %s: move-in bias: %0d moved samples, lowest %0d, bound %0d (largest move-in charge sum %0d)",
                test_name, bias_samples, bias_worst, bias_floor - 1, movein_sum_worst);
     if (backlog_excess > -64'sd1000000000)
-      $display("summary %s: backlog against in-flight charges: largest excess %0d units", test_name, backlog_excess);
+      $display("summary %s: backlog against the bytes in flight at their highest price: largest excess %0d units", test_name,
+               backlog_excess);
   endfunction
 
   task automatic pass();
@@ -2126,6 +2213,7 @@ module tse_tb;
     charge_bound_on = 1'b0;
     bias_check_on = 1'b0;
     bias_links = 3'b000;
+    backlog_floor_on = 3'b000;
     bias_worst = 0;
     bias_samples = 0;
     bias_floor = 0;
@@ -2141,6 +2229,9 @@ module tse_tb;
       pass_moveends[k] = 0;
       backlog_last[k] = 0;
       backlog_link_worst[k] = 0;
+      moveout_log_count[k] = 0;
+      moved_completed[k] = 0;
+      for (int t = 0; t < 256; t++) moved_by_tag[k][t] = -1;
     end
     for (int c = 0; c < 32; c++) begin
       accepted_by_client[c] = 0;
@@ -2171,8 +2262,9 @@ module tse_tb;
     compare_on = 1'b0;
     failed = 1'b0;
     passed = 1'b0;
-    reset_seen = 1'b0;
-    rst_n = 1'b0;
+    reset_edges = 0;
+    reset_low = 1'b0;
+    rst_n = 1'b1;
     tsf_rst_n = 1'b0;
     host_tvalid = 1'b0;
     host_tdata = '0;
@@ -2252,6 +2344,14 @@ module tse_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     max_cycles = 2000000;
 
+    // rst_n falls before the first clk edge, so that power-up asserts it with an edge whatever the start state
+    fork
+      begin
+        #(0.1);
+        rst_n = 1'b0;
+      end
+    join_none
+
     // TSF reset released once the TSF clock runs
     fork
       begin
@@ -2290,6 +2390,15 @@ module tse_tb;
       "registers": test_registers();
       "creep": test_creep();
       "moveout_pass": test_moveout_pass();
+      "backlog_bursts": test_backlog_bursts();
+      "backlog_moves": test_backlog_moves();
+      "backlog_moves_back": test_backlog_moves_back();
+      "reset_edges": test_reset_edges();
+      "wrapped_pass": test_wrapped_pass();
+      "mark_wrap": test_mark_wrap();
+      "mark_ahead": test_mark_ahead();
+      "stale_mark": test_stale_mark();
+      "stale_mark_small": test_stale_mark_small();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -69,6 +69,23 @@
     host_q.push_back(make_descriptor(5'(client), 4'(tid), 14'(len)));
   endfunction
 
+  function automatic logic [31:0] push_probe(int client, int len);
+    host_packet_t p;
+    p = make_descriptor(5'(client), 4'd0, 14'(len));
+    host_q.push_back(p);
+    return p.data[31:0];
+  endfunction
+
+  task automatic expect_link(string what, logic [31:0] handle, int link);
+    if (!desc_tab.exists(handle) || desc_tab[handle].state != ST_ASSIGNED) begin
+      fail($sformatf("%s: handle 0x%08h has no assignment", what, handle));
+      return;
+    end
+    $display("%s: link %0d", what, desc_tab[handle].link);
+    if (int'(desc_tab[handle].link) != link) fail($sformatf("%s went to link %0d, expected link %0d", what,
+                                                            desc_tab[handle].link, link));
+  endtask
+
   task automatic expect_in_range(string what, logic [15:0] addr, longint lo, longint hi);
     logic [63:0] v;
     longint value;
@@ -732,10 +749,11 @@
     check_link_delays(500);
 
     // More MSDUs in flight on link 0 than IN_FLIGHT counts, across a TSF reset. The fence loads the saturated
-    // count, IN_FLIGHT reaches 0 with twelve MSDUs still out, and only those twelve fold a delay sample.
+    // count, IN_FLIGHT reaches 0 with twelve MSDUs still out, and only those twelve fold a delay sample. Each
+    // client and TID of clients 9 to 11 takes 2048 of them, so no sequence number is in flight twice.
     max_cycles = cyc + 400000;
     gen_on = 1'b0;
-    set_client_mask(9, 3'b001);
+    for (int c = 9; c < 12; c++) set_client_mask(c, 3'b001);
     for (int k = 0; k < LINKS; k++) stamp_mode[k] = 1'b0;
     svc_stop[0] = 1'b1;
     mac_cap[0] = MAC_DEPTH;
@@ -743,7 +761,7 @@
     fill = 65535 + 12 - in_flight[0];
     for (int i = 0; i < fill; i++) begin
       while (host_q.size() >= 16) step(1);
-      push_descriptor(9, 0, 64);
+      push_descriptor(9 + i / 2048 / 16, i / 2048 % 16, 64);
     end
     while (in_flight[0] < 65535 + 12) step(10);
     cfg_expect(A_IN_FLIGHT, 64'hFFFF);
@@ -1056,7 +1074,7 @@
         $display("creep: cycle %0d, backlogs %0d %0d %0d, bounds %0d %0d %0d", cyc, backlog_last[0], backlog_last[1],
                  backlog_last[2], charge_bound(0), charge_bound(1), charge_bound(2));
     end
-    $display("creep: %0d descriptors, worst backlog %0d, largest excess over the in-flight charges %0d", n_desc,
+    $display("creep: %0d descriptors, worst backlog %0d, largest excess over the bound %0d", n_desc,
              backlog_worst, backlog_excess);
     drain(64);
     check_quiet();
@@ -1120,4 +1138,624 @@
       $display("LINK_DELAY[%0d] = %0d after the pass", k, longint'(signed'(v)));
     end
     check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Drains by share of the backlog: bursts of short and long MSDUs on one link
+  // ---------------------------------------------------------------------------------------------
+
+  // One client on link 0, one MSDU every 6 cycles, in bursts of forty 64-byte and forty 1500-byte MSDUs. The MAC
+  // takes 30 units plus 0.25 units a byte and completes 40 cycles after it starts, so a short MSDU samples an apb
+  // of 736 and a long one 276, and each burst moves the word most of the way. A long MSDU priced just after short
+  // ones completes after the long ones ahead have lowered the word, which is where a drain taken from the word at
+  // the completion loses count. The backlog is read at the end of every burst.
+  task automatic test_backlog_bursts();
+    int unsigned ids [60];
+    longint charges [60];
+    longint bytes [60];
+    longint backlog [60];
+    longint bound;
+    max_cycles = 40000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    cfg_write(A_DELAY_THRESHOLD, 64'h3FFFF);
+    cfg_write(A_AVG_WEIGHTS, 64'h444);
+    set_client_mask(0, 3'b001);
+    wait_host_empty();
+    air_fixed[0] = 30;
+    air_apb[0] = 256;
+    mac_cap[0] = 100000;
+    svc_window[0] = 8;
+    svc_gap_lo[0] = 0;
+    svc_gap_hi[0] = 0;
+    svc_lat_lo[0] = 40;
+    svc_lat_hi[0] = 40;
+    step(20);
+
+    for (int b = 0; b < 60; b++) begin
+      for (int i = 0; i < 40; i++) begin
+        push_descriptor(0, 0, (b % 2 == 0) ? 64 : 1500);
+        step(6);
+        if (i == 39) begin
+          read_ids++;
+          ids[b] = read_ids;
+          charges[b] = flight_charge[0];
+          bytes[b] = flight_bytes[0];
+          push_packet(pack_config(2'b10, A_BACKLOG, {$urandom, $urandom}), 1'b0, 64'd0, ids[b]);
+        end
+        if (b > 0 && in_flight[0] == 0) fail("link 0 emptied, so its backlog restarted from 0");
+      end
+    end
+    step(40);
+    for (int b = 0; b < 60; b++) begin
+      if (!read_values.exists(ids[b])) begin
+        fail($sformatf("no response to the read of BACKLOG[0] after burst %0d", b + 1));
+        return;
+      end
+      backlog[b] = longint'(read_values[ids[b]]);
+      read_values.delete(ids[b]);
+    end
+
+    // At a burst end every MSDU in flight has the burst's length. The share rule holds B/Y at a mean of the prices
+    // per byte of the MSDUs priced so far, weighted toward the last twenty of the burst (each assignment takes
+    // about a tenth). The earlier burst keeps under 1% of the weight at the end of a long burst and about 7% at
+    // the end of a short one, where its price is the lower. Over those twenty the eff moves 1/16 of its distance
+    // to 276 or 736 a completion, so their mean is within a tenth of the nine in flight. A quarter and 64 units
+    // on top cover the rate's lag of up to 20 cycles and the bench's view, which may count one MSDU more.
+    for (int b = 0; b < 60; b++) begin
+      bound = charges[b] + charges[b] / 4 + 64;
+      if (b % 10 == 9 || b >= 60 - 2)
+        $display("backlog_bursts: burst %0d (%0d bytes): BACKLOG[0] %0d, charges in flight %0d, %0d bytes in flight",
+                 b + 1, (b % 2 == 0) ? 64 : 1500, backlog[b], charges[b], bytes[b]);
+      if (backlog[b] > bound)
+        fail($sformatf("BACKLOG[0] reads %0d after burst %0d, above the %0d units of charges in flight by more than a quarter and 64",
+                       backlog[b], b + 1, charges[b]));
+    end
+
+    // The traffic repeats every two bursts, so with no build-up the backlog after bursts 19 to 60 stays within one
+    // MSDU's charge at eff 736 (46 and 1078 units) of its value after bursts 9 and 10
+    for (int b = 18; b < 60; b++) begin
+      if (backlog[b] > backlog[8 + b % 2] + ((b % 2 == 0) ? 46 : 1078))
+        fail($sformatf("BACKLOG[0] grows: %0d after burst %0d against %0d after burst %0d", backlog[b], b + 1,
+                       backlog[8 + b % 2], 9 + b % 2));
+    end
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Drains by share of the backlog: MSDUs moved between links of different airtime per byte
+  // ---------------------------------------------------------------------------------------------
+
+  // Client 1's word is trained to eff 2033 on one of links 0 and 2 and to eff 128 on the other (2.0 and 0.125
+  // units a byte). Link 1 holds ten 8000-byte MSDUs of client 8, 20,000 units that are really queued. Link 2
+  // carries one 400-byte MSDU of client 2 every 20 cycles with a MAC latency of 60, so it never empties. Link 0
+  // holds sixteen ranges of four 1500-byte MSDUs of client 1 and one MSDU of client 30; its first MSDU fails and
+  // its pass moves the other 63 to link 2. Each moved MSDU takes its share of link 0's backlog off link 0 and is
+  // charged on link 2 at link 2's own drain rate.
+  bit stream_on;
+
+  task automatic client_2_stream();
+    while (stream_on) begin
+      push_descriptor(2, 0, 400);
+      step(20);
+    end
+  endtask
+
+  task automatic moved_backlog(bit reverse);
+    logic [63:0] v;
+    logic [31:0] handle;
+    longint bound;
+    int eff_source;
+    int eff_dest;
+    max_cycles = 60000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    cfg_write(A_DELAY_THRESHOLD, 64'h3FFFF);
+    set_client_mask(1, 3'b001);
+    wait_host_empty();
+    fast_macs();
+    air_apb[0] = reverse ? 128 : 2048;
+    air_apb[2] = reverse ? 2048 : 128;
+    eff_source = reverse ? 128 : 2033;
+    eff_dest = reverse ? 2033 : 128;
+
+    // 120 MSDUs of 1024 bytes to each link bring apb to 2033 (the shift leaves 15 below 2048) and to 128
+    for (int k = 0; k < 3; k += 2) begin
+      set_client_mask(1, 3'b001 << k);
+      for (int i = 0; i < 120; i++) begin
+        push_descriptor(1, 0, 1024);
+        step(8);
+      end
+      drain(32);
+    end
+    read_now(A_STATS + 16'(4 * 1 + 1), v);
+    if (v[57:42] != 16'(eff_source)) fail($sformatf("client 1 has eff %0d on link 0, expected %0d", v[57:42], eff_source));
+    read_now(A_STATS + 16'(256 + 4 * 1 + 1), v);
+    if (v[57:42] != 16'(eff_dest)) fail($sformatf("client 1 has eff %0d on link 2, expected %0d", v[57:42], eff_dest));
+
+    // Link 1: 20,000 units held
+    set_client_mask(8, 3'b010);
+    set_client_mask(2, 3'b100);
+    set_client_mask(30, 3'b001);
+    set_client_mask(1, 3'b001);
+    set_client_mask(9, 3'b110);
+    wait_host_empty();
+    svc_stop[1] = 1'b1;
+    for (int i = 0; i < 10; i++) push_descriptor(8, 0, 8000);
+
+    // Link 0: sixteen ranges of four, then client 30
+    svc_stop[0] = 1'b1;
+    for (int r = 0; r < 16; r++) begin
+      seq_next[1][0] = seq_next[1][0] + 12'd5;
+      for (int i = 0; i < 4; i++) push_descriptor(1, 0, 1500);
+    end
+    push_descriptor(30, 0, 100);
+    wait_host_empty();
+
+    // Link 2: the stream of client 2
+    mac_cap[2] = 100000;
+    svc_window[2] = 64;
+    svc_lat_lo[2] = 60;
+    svc_lat_hi[2] = 60;
+    stream_on = 1'b1;
+    fork
+      client_2_stream();
+    join_none
+    step(400);
+    expect_in_range("BACKLOG[1]", A_BACKLOG + 16'd1, 20000, 20000);
+
+    // Link 0 degrades on its first MSDU, and the pass moves the other 63 to link 2
+    charge_bound_on = 1'b1;
+    backlog_floor_on = 3'b100;
+    poll_addr = {A_BACKLOG + 16'd2, A_IN_FLIGHT + 16'd2, A_BACKLOG, A_BACKLOG + 16'd2, A_BACKLOG + 16'd1};
+    poll_period = 6;
+    set_client_mask(1, 3'b101);
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    fail_force[0] = 1;
+    svc_budget[0] = 1;
+    svc_stop[0] = 1'b0;
+    while (n_moveouts < 16 && cyc - test_start < 40000) step(1);
+    if (n_moveouts != 16) fail($sformatf("the pass on link 0 issued %0d move-outs, expected 16", n_moveouts));
+    svc_budget[0] = -1;
+    while (moved_completed[2] < 63 && cyc - test_start < 50000) step(1);
+    $display("backlog_moves%s: %0d MSDUs moved, %0d completed on link 2 by cycle %0d", reverse ? " (reverse)" : "",
+             n_moved_msdus, moved_completed[2], cyc);
+    if (n_moved_msdus != 63 || moved_completed[2] != 63)
+      fail($sformatf("%0d MSDUs moved and %0d completed on link 2, expected 63", n_moved_msdus, moved_completed[2]));
+
+    // Every moved MSDU has completed on link 2. Each read of its backlog is held to the bench's bound, its bytes
+    // in flight at the highest price per byte that the link has taken. Whatever the moved MSDUs leave above client
+    // 2's charges is shared by client 2's 1600 bytes in flight, and each of its completions takes a quarter of it,
+    // so after ten (200 cycles) less than 6% is left and the backlog is within a quarter and 64 units of the
+    // charges in flight.
+    step(20);
+    for (int i = 0; i < 6; i++) begin
+      read_now(A_BACKLOG + 16'd2, v);
+      bound = charge_peak(2);
+      $display("backlog_moves%s: BACKLOG[2] %0d, %0d bytes in flight, charges in flight %0d (largest in 64 cycles %0d)",
+               reverse ? " (reverse)" : "", v, flight_bytes[2], flight_charge[2], bound);
+      if (i >= 4 && longint'(v) > bound + bound / 4 + 64)
+        fail($sformatf("BACKLOG[2] reads %0d %0d cycles after the last moved MSDU, above the %0d units of charges in flight",
+                       v, 20 + 40 * i, bound));
+      step(40);
+    end
+    handle = push_probe(9, 1000);
+    wait_host_empty();
+    step(40);
+    expect_link("client 9 with 20,000 units queued on link 1", handle, 2);
+    poll_period = 0;
+    stream_on = 1'b0;
+    backlog_floor_on = 3'b000;
+    step(100);
+    drain(64);
+    check_quiet();
+  endtask
+
+  task automatic test_backlog_moves();
+    moved_backlog(1'b0);
+  endtask
+
+  task automatic test_backlog_moves_back();
+    moved_backlog(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // rst_n falling inside a clk period with traffic on every port
+  // ---------------------------------------------------------------------------------------------
+
+  // Streams and completions are held for 40 cycles and let go together, so that for a few cycles a record waits
+  // on every assignment stream, a completion on every completion stream and a descriptor on the host stream, each
+  // taken at every edge. rst_n then falls at a chosen time after one such edge, and no port may take a transfer at
+  // the next edge, the first at which rst_n is low.
+  task automatic reset_inside_cycle(longint offset_ps, int cycles);
+    bit found;
+    longint edges;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        asg_hold[k] = 1'b1;
+        cpl_hold[k] = 1'b1;
+      end
+      step(40);
+      for (int k = 0; k < LINKS; k++) begin
+        asg_hold[k] = 1'b0;
+        cpl_hold[k] = 1'b0;
+      end
+      for (int i = 0; i < 16 && !found; i++) begin
+        @(posedge clk);
+        #(0.001);
+        found = edge_traffic;
+      end
+    end
+    if (!found) begin
+      fail("no clk edge with a transfer on every port");
+      return;
+    end
+    edges = reset_edges;
+    #(real'(offset_ps - 1) / 1000.0);
+    rst_n <= 1'b0;
+    rst_hold = cycles;
+    step(2);
+    gen_on = 1'b0;
+    host_flush();
+    $display("reset_edges: rst_n fell %0d ps after a clk edge with traffic on every port", offset_ps);
+    if (reset_edges == edges) fail("no clk edge sampled with rst_n low");
+    if (!reset_entry_inputs) fail("the inputs of a port fell before the first clk edge of the reset");
+    step(cycles);
+    wait_ready();
+    check_reset_values();
+  endtask
+
+  task automatic test_reset_edges();
+    longint offsets [7] = '{50, 250, 500, 554, 700, 900, 1050};
+    max_cycles = 60000;
+    bring_up();
+    fast_macs();
+    foreach (offsets[i]) begin
+      len_lo = 64;
+      len_hi = 200;
+      gen_pct = 100;
+      host_pct = 100;
+      gen_on = 1'b1;
+      step(200);
+      reset_inside_cycle(offsets[i], 4 + i % 3);
+    end
+    gen_on = 1'b1;
+    step(500);
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A pass on a link whose 255 tags are all live
+  // ---------------------------------------------------------------------------------------------
+
+  // Link 0 holds tags 6 to 254 and 0 to 4 behind live tag 5, whose MSDU has failed, and an untracked open range,
+  // so the next free tag is the oldest live one. Tags 0 to 4 have been allocated twice since reset.
+  task automatic fill_window();
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    cfg_write(A_DELAY_THRESHOLD, 64'h3FFFF);
+    for (int c = 0; c < 32; c++) set_client_mask(c, 3'b001);
+    wait_host_empty();
+    fast_macs();
+    mac_cap[0] = 100000;
+
+    // Tags 0 to 5; five delivered and the sixth failed retire tags 0 to 4
+    svc_stop[0] = 1'b1;
+    for (int i = 0; i < 6; i++) push_descriptor(i, 0, 100);
+    wait_host_empty();
+    step(20);
+    svc_budget[0] = 5;
+    svc_stop[0] = 1'b0;
+    while (n_completed < 5) step(1);
+    fail_force[0] = 1;
+    svc_budget[0] = 1;
+    while (n_completed < 6) step(1);
+    step(20);
+    cfg_expect(A_LIVE_RANGES, 64'd1);
+
+    // 254 ranges of 100 bytes held, tags 6 to 254 and 0 to 4, then an untracked open range
+    for (int i = 0; i < 254; i++) begin
+      seq_next[i % 32][0] = 12'(1000 + 2 * i);
+      push_descriptor(i % 32, 0, 100);
+    end
+    push_descriptor(7, 0, 100);
+    wait_host_empty();
+    step(20);
+    cfg_expect(A_LIVE_RANGES, 64'd255);
+    if (n_tag255 != 1) fail($sformatf("%0d assignments with tag 255, expected the last one alone", n_tag255));
+  endtask
+
+  // A pass with every link allowed and the given limit; returns the move-out tags in order
+  task automatic full_window_pass(int limit, int count, output string tags);
+    for (int c = 0; c < 32; c++) set_client_mask(c, 3'b111);
+    cfg_write(A_REBALANCE_CTRL, 64'(limit << 8 | 1));
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    while (n_moveouts < count && cyc - test_start < 50000) step(1);
+    step(200);
+    tags = "";
+    for (int i = 0; i < moveout_log_count[0] && i < 64; i++) tags = {tags, $sformatf(" %0d", moveout_log[0][i])};
+  endtask
+
+  // The fault's case. No mark is held after reset, so the pass starts at the oldest live tag 5 and loads tags 5
+  // to 12, and tag 5's move-out is the oldest blocked range. MAC 0 gives up the MSDUs of tags 6 to 12 and delivers
+  // the next one, of tag 13. Nothing may retire while tag 5's move-out is unanswered, so LIVE_RANGES stays 255 and
+  // a new range stays untracked.
+  task automatic test_wrapped_pass();
+    logic [63:0] v;
+    logic [31:0] handle;
+    string tags;
+    max_cycles = 60000;
+    fill_window();
+    full_window_pass(8, 8, tags);
+    $display("wrapped_pass: move-outs of tags%s", tags);
+    if (moveout_log_count[0] != 8) fail($sformatf("the pass wrote %0d move-outs, expected 8", moveout_log_count[0]));
+    for (int i = 0; i < 8 && i < moveout_log_count[0]; i++) begin
+      if (moveout_log[0][i] != 8'(5 + i))
+        fail($sformatf("move-out %0d of the pass names tag %0d, expected tag %0d", i, moveout_log[0][i], 5 + i));
+    end
+
+    svc_budget[0] = 1;
+    while (n_completed < 7) step(1);
+    step(20);
+    read_now(A_LIVE_RANGES, v);
+    $display("wrapped_pass: LIVE_RANGES[0] %0d after the MSDU of tag 13, with tag 5's move-out unanswered", v);
+    if (v != 64'd255) fail($sformatf("LIVE_RANGES[0] reads %0d while tag 5's move-out is unanswered, expected 255", v));
+    set_client_mask(31, 3'b001);
+    handle = push_probe(31, 100);
+    wait_host_empty();
+    step(20);
+    if (n_tag255 != 2) fail("a new range on link 0 got a tag while tag 5's move-out is unanswered");
+
+    // MAC 0 sends the rest and answers the move-outs
+    svc_budget[0] = -1;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // Passes whose move-outs find no destination move the load mark along the full window until it stands at tag
+  // 0, within reach of the newest tag 4. The next pass from the mark stops at the next free tag, which is the
+  // oldest live tag 5, so it loads tags 0 to 4 and never walks on into ranges that earlier passes loaded. Its mark
+  // is then ahead of every live range, so one more pass loads nothing.
+  task automatic chain_pass(int limit);
+    logic [63:0] v;
+    int waited;
+    cfg_write(A_REBALANCE_CTRL, 64'(limit << 8 | 1));
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    step(20);
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    waited = 0;
+    do begin
+      read_now(A_LINK_STATE, v);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("a pass on link 0 did not end (LINK_STATE 0x%0h)", v));
+        return;
+      end
+    end while (v[8] || v[5:3] != 3'd0);
+  endtask
+
+  task automatic test_mark_wrap();
+    string tags;
+    max_cycles = 60000;
+    fill_window();
+
+    // Fifteen passes of 16 and one of 10 from the oldest tag 5 leave the mark at tag 0
+    for (int p = 0; p < 16; p++) chain_pass(p < 15 ? 16 : 10);
+    if (n_moveouts != 0) fail($sformatf("%0d move-outs written with no other link allowed", n_moveouts));
+
+    full_window_pass(8, 5, tags);
+    $display("mark_wrap: move-outs of tags%s", tags);
+    if (moveout_log_count[0] != 5) fail($sformatf("the pass from the mark wrote %0d move-outs, expected 5", moveout_log_count[0]));
+    for (int i = 0; i < 5 && i < moveout_log_count[0]; i++) begin
+      if (moveout_log[0][i] != 8'(i))
+        fail($sformatf("move-out %0d of the pass from the mark names tag %0d, expected tag %0d", i, moveout_log[0][i], i));
+    end
+
+    // MAC 0 sends the rest, failing each MSDU so that the link can degrade again, and answers the move-outs. Every
+    // live range left has been loaded, so one more pass loads nothing.
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    fail_force[0] = 1000000;
+    svc_budget[0] = -1;
+    drain(64);
+    moveout_log_count[0] = 0;
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    step(400);
+    if (moveout_log_count[0] != 0)
+      fail($sformatf("a pass with every live range loaded before wrote %0d move-outs, the first naming tag %0d",
+                     moveout_log_count[0], moveout_log[0][0]));
+    fail_force[0] = 0;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // Link 0's last seven ranges, tags 248 to 254, stay live behind an untracked open range, so the next free tag 0
+  // is not allocated. A pass whose move-outs find no destination loads the seven and stops at tag 0, ahead of every
+  // live range. A second pass, with every link allowed, then has nothing to load. Once tags 0 and 1 are allocated
+  // the mark is held at tag 0, and a third pass loads tag 0 alone, before the open range.
+  task automatic mark_pass(int limit);
+    logic [63:0] v;
+    int waited;
+    cfg_write(A_REBALANCE_CTRL, 64'(limit << 8 | 1));
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    step(300);
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    waited = 0;
+    do begin
+      read_now(A_LINK_STATE, v);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("a pass on link 0 did not end (LINK_STATE 0x%0h)", v));
+        return;
+      end
+    end while (v[8] || v[5:3] != 3'd0);
+  endtask
+
+  task automatic test_mark_ahead();
+    max_cycles = 60000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    cfg_write(A_DELAY_THRESHOLD, 64'h3FFFF);
+    for (int c = 0; c < 32; c++) set_client_mask(c, 3'b001);
+    wait_host_empty();
+    fast_macs();
+    mac_cap[0] = 100000;
+
+    // Tags 0 to 254 and an untracked open range; the MSDUs of tags 0 to 248 complete, the last as failed
+    svc_stop[0] = 1'b1;
+    for (int i = 0; i < 255; i++) begin
+      seq_next[i % 32][0] = 12'(1000 + 2 * i);
+      push_descriptor(i % 32, 0, 100);
+    end
+    push_descriptor(7, 0, 100);
+    wait_host_empty();
+    step(20);
+    svc_budget[0] = 248;
+    svc_stop[0] = 1'b0;
+    while (n_completed < 248) step(1);
+    fail_force[0] = 1;
+    svc_budget[0] = 1;
+    while (n_completed < 249) step(1);
+    step(20);
+    cfg_expect(A_LIVE_RANGES, 64'd7);
+
+    mark_pass(16);
+    if (n_moveouts != 0) fail($sformatf("%0d move-outs written with no other link allowed", n_moveouts));
+    for (int c = 0; c < 32; c++) set_client_mask(c, 3'b111);
+    mark_pass(16);
+    $display("mark_ahead: the pass with the mark ahead of every live range wrote %0d move-outs", moveout_log_count[0]);
+    if (moveout_log_count[0] != 0)
+      fail($sformatf("a pass with every live range loaded before wrote %0d move-outs, the first naming tag %0d",
+                     moveout_log_count[0], moveout_log[0][0]));
+
+    // Tags 0 and 1 allocated, 1 open
+    set_client_mask(20, 3'b001);
+    set_client_mask(21, 3'b001);
+    push_descriptor(20, 0, 100);
+    push_descriptor(21, 0, 100);
+    wait_host_empty();
+    set_client_mask(20, 3'b111);
+    set_client_mask(21, 3'b111);
+    mark_pass(16);
+    $display("mark_ahead: the pass from the mark held at tag 0 wrote %0d move-outs, the first naming tag %0d",
+             moveout_log_count[0], moveout_log_count[0] > 0 ? int'(moveout_log[0][0]) : -1);
+    if (moveout_log_count[0] != 1 || moveout_log[0][0] != 8'd0)
+      fail($sformatf("the pass from the mark held at tag 0 wrote %0d move-outs, the first naming tag %0d, expected tag 0 alone",
+                     moveout_log_count[0], moveout_log[0][0]));
+    svc_budget[0] = -1;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A load mark whose tag has retired and been allocated again
+  // ---------------------------------------------------------------------------------------------
+
+  // Link s holds one-MSDU ranges of tags 0 to first - 1, the last one open, and the MSDUs of the first failed ones
+  // complete, so the oldest live tag is failed - 1. Pass 1 loads limit ranges from there and leaves its mark held at
+  // the open range's tag. That tag retires, tags wrap round, and ranges held from tag 3 on take it again. Pass 2
+  // must start at the oldest live tag 3 and load limit ranges from there, so the held MSDU of tag 4 is moved.
+  task automatic stale_mark(int link, int first, int failed, int limit);
+    int first_client;
+    int moved;
+    int start;
+    max_cycles = 80000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    cfg_write(A_DELAY_THRESHOLD, 64'h3FFFF);
+    cfg_write(A_REBALANCE_CTRL, 64'(limit << 8 | 1));
+    first_client = 6;
+    for (int c = first_client; c < first_client + 6; c++) set_client_mask(c, 3'b001 << link);
+    wait_host_empty();
+    fast_macs();
+    mac_cap[link] = 100000;
+
+    // Tags 0 to first - 1 held, the first failed ones completed
+    svc_stop[link] = 1'b1;
+    for (int i = 0; i < first; i++) push_descriptor(first_client + i % 6, 0, 50);
+    wait_host_empty();
+    step(20);
+    fail_force[link] = failed;
+    svc_budget[link] = failed;
+    svc_stop[link] = 1'b0;
+    while (n_completed < failed) step(1);
+    step(20);
+    cfg_expect(A_LIVE_RANGES + 16'(link), 64'(first - failed + 1));
+
+    // Pass 1 from the oldest live tag, failed - 1
+    for (int c = first_client; c < first_client + 6; c++) set_client_mask(c, 3'b111);
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    while (n_moveouts < limit && cyc - test_start < 40000) step(1);
+    step(20);
+    start = failed - 1;
+    for (int i = 0; i < limit; i++) begin
+      if (i >= moveout_log_count[link] || moveout_log[link][i] != 8'(start + i))
+        fail($sformatf("pass 1 on link %0d: move-out %0d names tag %0d, expected tag %0d", link, i,
+                       (i < moveout_log_count[link]) ? moveout_log[link][i] : -1, start + i));
+    end
+    svc_budget[link] = -1;
+    drain(64);
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    for (int c = first_client; c < first_client + 6; c++) set_client_mask(c, 3'b001 << link);
+    wait_host_empty();
+    step(20);
+
+    // Ranges up to tag 2 completed as they come, so the mark's tag retires and comes round again
+    fail_force[link] = 1000000;
+    for (int i = 0; i < 255 - first + 3; i++) begin
+      push_descriptor(first_client + i % 6, 0, 50);
+      while (host_q.size() > 8) step(1);
+    end
+    drain(64);
+    fail_force[link] = 0;
+
+    // Tags 3 to 40 held, the MSDU of tag 3 completed
+    svc_stop[link] = 1'b1;
+    for (int i = 0; i < 38; i++) push_descriptor(first_client + i % 6, 0, 50);
+    wait_host_empty();
+    step(20);
+    svc_budget[link] = 1;
+    svc_stop[link] = 1'b0;
+    step(100);
+    cfg_expect(A_LIVE_RANGES + 16'(link), 64'd38);
+
+    // Pass 2
+    moveout_log_count[link] = 0;
+    for (int t = 0; t < 256; t++) moved_by_tag[link][t] = -1;
+    for (int c = first_client; c < first_client + 6; c++) set_client_mask(c, 3'b111);
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    wait_host_empty();
+    step(400);
+    $display("stale_mark: pass 2 on link %0d wrote %0d move-outs, the first naming tag %0d", link, moveout_log_count[link],
+             moveout_log_count[link] > 0 ? int'(moveout_log[link][0]) : -1);
+    if (moveout_log_count[link] != limit)
+      fail($sformatf("pass 2 on link %0d wrote %0d move-outs, expected %0d", link, moveout_log_count[link], limit));
+    for (int i = 0; i < limit && i < moveout_log_count[link]; i++) begin
+      if (moveout_log[link][i] != 8'(3 + i))
+        fail($sformatf("pass 2 on link %0d: move-out %0d names tag %0d, expected tag %0d", link, i, moveout_log[link][i],
+                       3 + i));
+    end
+    svc_budget[link] = -1;
+    drain(64);
+    moved = 0;
+    for (int t = 4; t < 3 + limit; t++) if (moved_by_tag[link][t] == 1) moved++;
+    $display("stale_mark: %0d of the %0d held ranges from tag 4 on gave up their MSDU", moved, limit - 1);
+    if (moved != limit - 1) fail($sformatf("pass 2 moved the MSDUs of %0d of tags 4 to %0d", moved, 2 + limit));
+    check_quiet();
+  endtask
+
+  task automatic test_stale_mark();
+    stale_mark(1, 39, 23, 16);
+  endtask
+
+  task automatic test_stale_mark_small();
+    stale_mark(2, 6, 1, 5);
   endtask
