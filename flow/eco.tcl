@@ -405,7 +405,11 @@ dict for {net_name net} $limit_nets {
 # Each hold miss gets buffers in front of the failing pin alone, so a scan hop is delayed on its SI branch and the
 # functional D path of the same launching flop keeps its timing. The hold buffer is the one that timing repair
 # uses here, since the delay cells (HB*xp67) are on the flow's dont-use list. A buffer is added until the pin
-# clears the margin in both modes at every corner, at most three a pin.
+# clears the margin in both modes at every corner, at most three a pin. A sink of the same net whose hold slack is
+# within hold_sibling_guard of the margin joins the failing pin behind the same buffer: the net loses those loads
+# and is routed again, which took a sibling from above the margin to -5.1 ps at FF in a trial (two copies of one
+# statistics word sharing the write data).
+set hold_sibling_guard 10.0
 set hold_cell BUFx2_ASAP7_75t_R
 proc worst_hold {pin} {
   set worst ""
@@ -435,7 +439,11 @@ set added [dict create]
 set kept [dict create]
 set index 0
 set units [$block getDbUnitsPerMicron]
+set grouped [dict create]
 dict for {pin_name slack} $hold_pins {
+  if {[dict exists $grouped $pin_name]} {
+    continue
+  }
   set pin [get_pins $pin_name]
   if {$slack >= 0} {
     set setup [worst_setup $pin]
@@ -449,17 +457,36 @@ dict for {pin_name slack} $hold_pins {
   if {$iterm eq "NULL"} {
     set iterm [sta::sta_to_db_pin $pin]
   }
+
+  # Siblings near the margin on the same net
+  set group [list $pin]
+  foreach sibling [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set sibling_name [get_full_name $sibling]
+    if {$sibling_name eq $pin_name || [dict exists $grouped $sibling_name] || [dict exists $kept $sibling_name]} {
+      continue
+    }
+    set sibling_slack [worst_hold $sibling]
+    if {$sibling_slack ne "" && $sibling_slack < $hold_margin + $hold_sibling_guard} {
+      lappend group $sibling
+      dict set grouped $sibling_name $pin_name
+      puts [format "eco: %s joins %s, hold slack %.1f ps" $sibling_name $pin_name $sibling_slack]
+    }
+  }
+
   for {set count 0} {$count < 3 && $slack < $hold_margin} {incr count} {
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$index \
+    insert_buffer -buffer_cell $hold_cell -load_pins $group -buffer_name eco_hold_$index \
       -net_name eco_hold_net_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr index
     # The resizer appends a number to the names given, so the buffer is found as the pin's new driver
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set name [get_full_name [get_cells -of_objects $driver]]
-    dict set added $name [list $hold_cell $pin_name]
+    dict set added $name [list $hold_cell [lmap member $group {get_full_name $member}]]
     set slack [worst_hold $pin]
-    puts [format "eco: %s before %s, hold slack %.1f ps" $name $pin_name $slack]
+    foreach member [lrange $group 1 end] {
+      set slack [expr {min($slack, [worst_hold $member])}]
+    }
+    puts [format "eco: %s before %s, hold slack %.1f ps" $name [join [lmap member $group {get_full_name $member}] " "] $slack]
   }
 }
 
@@ -601,9 +628,9 @@ set failed_after [failures]
 puts $report ""
 puts $report "Cells added"
 dict for {name change} $added {
-  lassign $change master pin_name
+  lassign $change master pin_names
   lassign [dict get $cells_after $name] master x y orient
-  puts $report [format "  %-20s %-24s before %-45s at %.3f %.3f um" $name $master $pin_name \
+  puts $report [format "  %-20s %-24s before %-45s at %.3f %.3f um" $name $master [join $pin_names " "] \
     [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 puts $report ""

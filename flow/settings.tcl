@@ -30,8 +30,10 @@ set synth_load 3.898
 set floorplan_die {179.874 139.860}
 set floorplan_core {2.700 2.700 177.174 137.160}
 set floorplan_aspect 1.3
-# Starting utilization above this leaves too little room for the 8% that repair and the tree added in R2
-set floorplan_max_utilization 0.56
+# Starting utilization above this leaves too little room for the 8% that repair and the tree added in R2. The
+# drain-rate dividers and the bytes-in-flight counts took the fixed outline from 50.0% to 56.2%, and trial T1 routed
+# that with no overflow and no marker.
+set floorplan_max_utilization 0.57
 set floorplan_macro_spacing 14.0
 set floorplan_macro_halo 2.0
 set floorplan_channel_soft 20.0
