@@ -5,7 +5,8 @@ Each finding below was shown with a concrete failing case against the specificat
 (*Interface of the traffic steering engine*). DR-1 to DR-10 come from the review of the first plan, SR-1 to SR-6
 from the second review of the plan, SP-1 to SP-9 from working cases through the specification as written, MC-1
 and MC-2 from the model checks and the reference model, LR-1 to LR-5 from the first routed run (R1, see
-*Runs of tse*), and BR-1 and BR-2 from the bench runs. Bench runs are named by their ``test=`` argument.
+*Runs of tse*), BR-1 and BR-2 from the bench runs, BR-3 to BR-6 from directed tests at the ports, and CR-1 to CR-6
+from the review of their repairs. Bench runs are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +289,94 @@ and MC-2 from the model checks and the reference model, LR-1 to LR-5 from the fi
      - Every delivered, failed or moved completion drains its charge, min(2^18 − 1, (bytes · eff) >> 10) with eff
        of its word before its own update, from the multiplier that moved charges already used. The airtime feeds
        only the apb sample, and the delay average still takes in the whole prediction error. The backlog then stays
-       near the sum of the in-flight charges, off by what eff moved while they were in flight. Worst polled backlogs fell from 112,258 to 40,740 in test=random seed 2 and
+       near the sum of the in-flight charges, off by what eff moved while they were in flight (BR-3 then found that
+       drift and replaced this drain). Worst polled backlogs fell from 112,258 to 40,740 in test=random seed 2 and
        from 223,534 to 75,467 in seed 1. The drain stays at cycle t + 13.
      - worst polled backlog of bench runs test=random seed 2 (112,258 to 40,740) and test=sustained (23,082 to
        14,823); the directed run (test=creep) is not yet in the bench
+   * - BR-3 Backlogs drift from the charges of the MSDUs in flight
+     - A completion drained bytes times its word's eff as the word stood at the completion, which differs from the
+       charge that priced the MSDU whenever the word changed in between, and a moved MSDU was added to its
+       destination at the source's eff and drained there at the destination's. With one client sending bursts of
+       forty 64-byte and forty 1500-byte MSDUs, the backlog grew by about 23,000 units every ten bursts with
+       IN_FLIGHT near 9. Moving 63 MSDUs of 1500 bytes from a link at eff 2033 to one at eff 128 left 178,455 units
+       on the destination with 309 units in flight, so new MSDUs went to a link that was really queued.
+     - high
+     - Each link counts its bytes in flight Y, and every eight cycles a divider forms the drain rate R = B · 1024 /
+       Y. A completion drains (bytes · R) >> 10, its bytes' share of the backlog, and a moved MSDU is charged on
+       its destination at that link's R. Any difference between charges and drains is then spread over the bytes
+       in flight and decays as they turn over.
+     - bench run test=creep,backlog_bursts,backlog_moves,backlog_moves_back (a backlog within 5/4 of the charges in
+       flight plus 64 units at every burst end, no growth from burst 19 to 60, the client-9 descriptor on link 2, no
+       zero backlog with MSDUs in flight) and the bench-wide backlog bound
+   * - BR-4 Streams open at the edge after rst_n falls
+     - rst_n falling 50 to 1050 ps after an edge, with traffic on every port: at the next edge host_tready, every
+       cplk_ready and every asgk_valid were still high, because their registers see the synchronous core reset only
+       at that edge, so a descriptor, a completion and a record on each link transferred into a reset.
+     - medium
+     - The three kinds of output are gated by rst_n itself. The gate path is bounded to one period after rst_n's
+       input delay less the output budget, and the host and the MACs share rst_n.
+     - bench run test=resets,reset_edges (rst_n falling 50 to 1050 ps after an edge) and the bench-wide assertion at
+       every edge at which rst_n is low
+   * - BR-5 Retirement passes an unanswered move-out after a wrapped pass
+     - With all 255 tags live and the open range untracked, a pass from a live load mark walked past the newest
+       tag into the oldest. The retirement stop took the first blocking entry in entry order, so a completion
+       retired tags 5 to 7 while tag 5's move-out was unanswered, and tag 5 was allocated again.
+     - high
+     - Loading stops before the next free tag, which is the oldest live tag in a full window, so a pass never
+       wraps and its entries are in allocation order, where the first blocking entry is the oldest.
+     - bench run test=moveout_pass,wrapped_pass,mark_wrap,... (wrapped_pass: nothing retires and LIVE_RANGES stays
+       255; mark_wrap: a pass from a mark in a full window stops before the next free tag)
+   * - BR-6 A stale load mark skips ranges that no pass loaded
+     - The mark was a bare tag. After its tag retired and was allocated again to a new range, the next pass started
+       there and skipped every older live range, all of them unloaded (pass 2 wrote 2 move-outs instead of 16).
+     - high
+     - The mark has three states. It is held when its tag is live as it is set and let go when that tag retires,
+       it is ahead when it is the next free tag (the pass then loads nothing until the tag is allocated), and no
+       mark is kept when retirement overtook the walk.
+     - bench run test=moveout_pass,...,mark_ahead,stale_mark,stale_mark_small (pass 2 writes 16 move-outs for tags 3
+       to 18; an ahead mark loads nothing)
+   * - CR-1 Drain rate sampled one MSDU short
+     - B counts an assignment at S5 and Y at S6. With one 1500-byte MSDU every 32 cycles and the sample phase on
+       the S6 cycle, every sample paired a B with the new charge with a Y without its bytes, and B stayed one
+       charge short, 0 for 11 cycles in every 32 with an MSDU in flight.
+     - high
+     - The sample takes Y plus the length that joins it in the same cycle.
+     - the backlog tests of BR-3
+   * - CR-2 Moved charges carried at the source's price
+     - 63 moved MSDUs priced at the source's 2 units a byte put about 185,000 units on a destination where they cost
+       0.125 a byte. The move-in's stamp then lay beyond the ±2^17 lateness range, its lateness read as about
+       +92,000, and the destination degraded at the reset DELAY_THRESHOLD.
+     - high
+     - A moved MSDU is charged on its destination at the destination's drain rate. The rate is the destination's
+       average, so a moved client whose airtime differs from it is priced off by the difference while its MSDUs
+       are in flight (specification, "Statistics and drains").
+     - the backlog tests of BR-3
+   * - CR-3 Drain rate of an idle link
+     - With a rate of 0 from an idle sample, the first completions after a link started drained nothing (B up to
+       2,250 above the 6,000 units in flight with a one-cycle MAC), or drained twice their share from the first
+       busy sample, and B rang for about 250 cycles.
+     - medium
+     - A sample with nothing in flight keeps the last rate, and the rate is 256 (the reset eff) after reset.
+       Transients with MACs faster than about ten cycles remain and are stated in the specification.
+     - the backlog tests of BR-3
+   * - CR-4 Reset gate behind the synchronizer
+     - Gating the stream outputs with the synchronizer's output made the fall a path through an asynchronous set
+       arc, which the timer does not trace, so the constraint for it matched no path; the plain one-period rule
+       also cannot be met for a fall just before an edge.
+     - high
+     - Gate with rst_n itself and bound that path (one period after rst_n's input delay, less the output budget).
+       The documents state when the partners see the outputs fall.
+     - constraints, section "Resets"; the reset tests of BR-4
+   * - CR-5 Load mark set on a retired tag
+     - A pass overtaken by retirement stopped at a tag that had already retired. A mark held there is never let go,
+       since its tag never goes from live to not live, and when the tag came back the next pass skipped 26 ranges.
+     - high
+     - No mark is kept when the stop tag is neither live nor the next free tag (BR-6).
+     - the mark tests of BR-6
+   * - CR-6 Ranges loaded twice
+     - A mark at the next free tag is not live, so the next pass started at the oldest tag and loaded the last
+       pass's ranges again, spending the pass on ranges with nothing to move.
+     - medium
+     - An ahead mark loads nothing until its tag is allocated (BR-6).
+     - the mark tests of BR-6

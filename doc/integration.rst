@@ -51,12 +51,16 @@ Both clocks must run while their reset is asserted. ``rst_n`` must be held low f
 ``tsf_rst_n`` for at least 2 ``tsf_clk`` cycles (*Interface of the traffic steering engine*, section "Resets and
 initialization"). The two resets need no order between them, and either can be applied alone.
 
-While the core is in reset no port takes a transfer: ``host_tready``, every ``cplk_ready`` and every ``asgk_valid``
-are low. They stay low after ``rst_n`` rises while the core writes the reset values into its statistics memories
-and client table, 128 cycles after the synchronized release, so about 130 ``clk`` cycles in all. A core reset
-empties the ingress buffer, the pipeline, the queues, range tracking and the rebalancer, and returns every
-configuration register and the client table to its reset value, so software must write them again. The TSF count
-keeps running, so stamps continue from the same time base.
+While the core is in reset no port takes a transfer. ``host_tready``, every ``cplk_ready`` and every ``asgk_valid``
+are gated by ``rst_n`` itself. The gate is combinational, and the constraints time the path from ``rst_n`` through
+the gates to these ports over two periods, so a fall of ``rst_n`` within its input delay after an edge reaches the
+partners by the edge after next, and a fall at any other time within two periods. Until then a transfer can still
+take place, so the host and the MACs must be reset from the same ``rst_n`` and discard a transfer made while it is
+low. The outputs stay low after ``rst_n`` rises while the core writes the reset values into its statistics memories
+and client table. ``host_tready`` and ``cplk_ready`` rise at the 130th rising edge of ``clk`` at which ``rst_n`` is
+high (the 128th in test mode). A core reset empties the ingress buffer, the pipeline, the queues, range tracking and
+the rebalancer, and returns every configuration register and the client table to its reset value, so software must
+write them again. The TSF count keeps running, so stamps continue from the same time base.
 
 A TSF reset alone stops no port. The stamps in later assignment records restart from the cleared count, and the
 engine skips the delay samples of MSDUs stamped before the reset ended. Nothing outside needs to act.
@@ -100,8 +104,8 @@ other inputs and outputs               555 ps                  523 ps           
 
 The block's share is the 1111 ps period less the external delay and 33 ps of setup uncertainty. Hold uncertainty is
 8 ps, and minimum external delays are 0. ``host_tready`` and ``cplk_ready`` come from registers and depend on no
-input in the same cycle. Crossings between ``clk`` and ``tsf_clk`` are inside the block, and no port path crosses
-clocks.
+input in the same cycle, except that ``rst_n`` lowers them and every ``asgk_valid`` at once. Crossings between
+``clk`` and ``tsf_clk`` are inside the block, and no port path crosses clocks.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ Ports
 =====================  =====  =====  ===============================================================
 Port                   Dir    Width  Function
 =====================  =====  =====  ===============================================================
-``clk``                in     1      core clock, 900 MHz
+``clk``                in     1      core clock, 900 MHz, the only frequency specified
 ``rst_n``              in     1      core reset, active low, asserted asynchronously
 ``tsf_clk``            in     1      TSF reference, 100 MHz, asynchronous to ``clk``
 ``tsf_rst_n``          in     1      TSF reset, active low, asserted asynchronously
@@ -37,9 +37,10 @@ Port                   Dir    Width  Function
 ``scan_out``           out    9      scan chain outputs
 =====================  =====  =====  ===============================================================
 
-Every stream is a valid/ready handshake. A source keeps valid and data stable until the transfer. The engine
-never lowers ``asgk_valid`` or changes ``asgk_data`` before the transfer, and its ready outputs depend on no input
-in the same cycle (``host_tready`` and ``cplk_ready`` come from registers).
+Every stream is a valid/ready handshake. A source keeps valid and data stable until the transfer. Except in a
+core reset, which lowers ``asgk_valid`` at once, the engine never lowers ``asgk_valid`` or changes ``asgk_data``
+before the transfer. Its ready outputs depend on no input in the same cycle except ``rst_n``, which lowers them at
+once (``host_tready`` and ``cplk_ready`` come from registers, gated by ``rst_n``).
 
 In the RTL ``scan_out`` is driven low and ``scan_in`` is unread. The chains are stitched during layout.
 
@@ -68,6 +69,9 @@ Bits       Field        Meaning
 61:58      ``tid``      traffic identifier, 0 to 15
 66:62      ``client``   client index, 0 to 31
 =========  ===========  =========================================================
+
+The MSDUs of one client and TID that are in flight must carry distinct sequence numbers. A move-in names its
+MSDUs by client, TID and sequence range only, so only then can the destination MAC tell them apart.
 
 Configuration write and read:
 
@@ -176,12 +180,13 @@ The engine relies on these rules, and the testbench's MAC models keep them.
   A move-out record gets exactly one move-end completion. A read response gets none.
 - Completions come in the order of the link's records, with one exception. The MSDUs that a move-out gives up
   are completed as moved at the place of the move-out record, followed by its move-end.
-- A move-out names its range by client, TID and sequence range. The MAC gives up the range's MSDUs that it has not
-  started to send, which are always the last ones of the range in sequence order. The MSDUs it gives up are
-  completed as moved in sequence order.
+- A move-out names its range by tag, client, TID and sequence range. The range's MSDUs are those whose records
+  carry the move-out's tag, client and TID and a sequence number in its span (``first`` to ``last``, modulo 4096).
+  The MAC gives up the range's MSDUs that it has not started to send, which are always the last ones of the range
+  in sequence order. The MSDUs it gives up are completed as moved in sequence order.
 - While ``rst_n`` is asserted, each MAC discards every outstanding record and never completes it.
 - A delivered, failed or moved completion reports the MSDU's length from its record in ``bytes``, even when
-  fewer bytes were sent, because the drain is computed from it.
+  fewer bytes were sent, because the drain and the count of bytes in flight are computed from it.
 - A MAC takes records on its assignment stream whether or not its completions are being taken, so that
   ``asgk_ready`` never waits on ``cplk_ready``. Airtime above 8191 units is reported as 8191.
 - A moved completion names a destination other than its own link and other than 3. The engine's response to one
@@ -190,8 +195,9 @@ The engine relies on these rules, and the testbench's MAC models keep them.
 Configuration registers
 -----------------------
 
-A register write takes effect at the end of the cycle in which the write is admitted (stage S1). Unlisted addresses
-read as 0 and ignore writes. Read-only registers ignore writes.
+A register write takes effect at the end of the cycle in which the write is admitted (stage S1). A read returns
+the register's value during the read's S2 cycle. Unlisted addresses read as 0 and ignore writes. Read-only
+registers ignore writes.
 
 ============================  ======  ==================  ==============================================
 Address                       Access  Reset               Contents
@@ -206,7 +212,7 @@ Address                       Access  Reset               Contents
 0x0105 ``REBALANCE_CTRL``     RW      0x1001              [0] enable, [13:8] moves per pass (limit)
 0x0200 + k ``BACKLOG``        RO      0                   [17:0] backlog B[k] of link k
 0x0204 + k ``IN_FLIGHT``      RO      0                   [15:0] MSDUs in flight on link k
-0x0208 ``LINK_STATE``         RO      0                   [2:0] degraded, [5:3] pass pending, [7:6] pass link, [8] pass active
+0x0208 ``LINK_STATE``         RO      0                   [2:0] degraded, [5:3] pass pending, [7:6] link of the latest pass (0 after reset), [8] pass active
 0x020C + k ``LINK_DELAY``     RO      0                   link k's delay average, sign-extended to 64 bits
 0x0210 + k ``LINK_LOSS``      RO      0                   [7:0] link k's loss average
 0x0214 + k ``LIVE_RANGES``    RO      0                   [8:0] range tags in use on link k
@@ -215,7 +221,7 @@ Address                       Access  Reset               Contents
 ============================  ======  ==================  ==============================================
 
 The reset value of the moves-per-pass limit is ``REBALANCE_ENTRIES`` (16 in this revision). A larger written limit
-acts as ``REBALANCE_ENTRIES``.
+acts as ``REBALANCE_ENTRIES`` and reads back as written.
 
 Client table
 ~~~~~~~~~~~~
@@ -316,7 +322,9 @@ cycle, and base[k] = B[k] otherwise. For a descriptor with a non-empty mask it c
 each allowed link and chooses the link j with the smallest P (signed), the lowest link on a tie. At the end of the cycle
 
 - B[k] = clamp(base[k] + A[k] − D[k]) for the chosen link and clamp(base[k] − D[k]) for the others, where clamp
-  limits to 0 and 2^18 − 1 and D[k] is the drain of the cycle (below);
+  limits to 0 and 2^18 − 1 and D[k], the signed drain of the cycle, is the charge of link k's delivered, failed or
+  moved completion whose drain acts in this cycle less the destination charges of the other links' moved
+  completions whose destination is k and whose drain acts in this cycle (see "Completions, statistics and drains");
 - IN_FLIGHT[j] counts the new MSDU (together with any change from completions in the same cycle);
 - the client's last-used link becomes j.
 
@@ -369,38 +377,64 @@ these effects.
 - Cycle t + 1: the tag retires ranges (see Range tracking), and the delay sample is formed as the lateness
   ``now − stamp`` modulo 2^18, read as a signed 18-bit value, with ``now`` of cycle t + 1. A move-end updates
   its move-out's entry in the rebalancer at the end of cycle t + 1.
+- End of cycle t + 10: link k's own delay and loss averages are updated. ``LINK_STATE`` degraded bits follow at the
+  end of cycle t + 11.
 - End of cycle t + 11: the statistics word of (client, access category) on link k is written to copies A and B. A
   copy-A lookup issued in cycle t + 11 reads the old word, one issued in cycle t + 12 or later reads the new one.
   Successive completions of one word on one link each see all earlier ones.
-- End of cycle t + 10: link k's own delay and loss averages are updated. ``LINK_STATE`` degraded bits follow at the
-  end of cycle t + 11.
-- Cycle t + 13: the completion's drain acts in the loop and IN_FLIGHT changes.
+- Cycle t + 13: the completion's drain acts in the loop, and IN_FLIGHT and the bytes in flight Y change.
 
 Each average moves by new = old + ((sample − old) >>> w), with the arithmetic shift rounding toward minus
 infinity and w the field's weight from ``AVG_WEIGHTS`` as it stands in cycle t + 9, for the word and for the link
 averages alike.
 
 =============  ============================================================  ============================
-Status         Samples folded into the word and the link averages            Drain and in-flight change
+Status         Samples folded into the word and the link averages            Changes in cycle t + 13
 =============  ============================================================  ============================
 delivered      delay (unless fenced), apb = min(65535, (airtime << 10) /      D[k] += charge,
-               bytes) when bytes > 0, loss 0                                  IN_FLIGHT[k] − 1
+               bytes) when bytes > 0, loss 0                                  IN_FLIGHT[k] − 1,
+                                                                             Y[k] − bytes
 failed         loss 255                                                      D[k] += charge,
-                                                                             IN_FLIGHT[k] − 1
-moved          none                                                          D[k] += charge,
-                                                                             D[dest] −= charge,
                                                                              IN_FLIGHT[k] − 1,
-                                                                             IN_FLIGHT[dest] + 1
+                                                                             Y[k] − bytes
+moved          none                                                          D[k] += charge,
+                                                                             D[dest] −= charge at dest,
+                                                                             IN_FLIGHT[k] − 1,
+                                                                             IN_FLIGHT[dest] + 1,
+                                                                             Y[k] − bytes,
+                                                                             Y[dest] + bytes
 move-end       none                                                          none
 =============  ============================================================  ============================
 
-The charge of a completion is min(2^18 − 1, (bytes · eff) >> 10), with eff from link k's word for the
-completion's client and access category as it stands after every earlier completion of that word, so before the
-completion's own samples are folded. eff is recomputed from apb and loss whenever they change. The reported
-airtime feeds only the apb sample and never the drain. A link's backlog therefore holds the charges of its MSDUs
-in flight, recomputed with the current words, and stays bounded while the link keeps up. The link delay and loss
-averages use the same weights and samples as the words. Division rounds toward zero. IN_FLIGHT saturates at 0 and
-at 65535.
+The charge of a delivered, failed or moved completion of link k is min(2^18 − 1, (bytes · R[k]) >> 10), with the
+link's drain rate R[k] (below) as it stands during cycle t + 9. A moved completion's charge at its destination d is
+min(2^18 − 1, (bytes · R[d]) >> 10), with R[d] as it stands during the same cycle, so a moved MSDU is priced on
+its destination at that link's own rate. The statistics word's eff prices each descriptor at S4 and enters no
+drain. eff is recomputed from apb and loss whenever they change. The reported airtime feeds only
+the apb sample and never the drain. The link delay and loss averages use the same weights and samples as the words.
+Division rounds toward zero. IN_FLIGHT takes the net change of its cycle, saturated at 0 and at 65535.
+
+Each link counts its bytes in flight in Y[k], 30 bits, 0 after reset. At the end of every cycle Y[k] is loaded
+with clamp(Ybase[k] + L[k] + M[k] − O[k]), where clamp limits to 0 and 2^30 − 1 and
+
+- Ybase[k] is 0 when IN_FLIGHT[k] is 0 during the cycle and Y[k] otherwise, as base[k] is for B[k],
+- L[k] is the ``length`` of the descriptor in S6 in the cycle when its chosen link is k, and 0 otherwise,
+- O[k] is the ``bytes`` of link k's delivered, failed or moved completion whose drain acts in the cycle (its cycle
+  t + 13), and 0 otherwise,
+- M[k] is the sum of the ``bytes`` of the other links' moved completions whose destination is k and whose drain
+  acts in the cycle, and 0 otherwise.
+
+Y thus counts an assignment at the end of its S6 cycle, one cycle after IN_FLIGHT does.
+
+Each link also keeps a drain rate R[k], 16 bits, unsigned, in 32 ns units a byte with 10 fraction bits like apb and
+eff, and 256 after reset (the reset eff). A phase count runs modulo 8. The core reset clears it, so it is 0 in the
+first cycle after the reset, and it advances by one at the end of every cycle. Initialization takes 128 cycles, so
+the phase is also 0 in the first cycle in which ``host_tready`` is high after a reset. In every cycle whose phase is
+0, B[k] and Y[k] + L[k] as they stand during that cycle are sampled, so that the sample counts the assignment that
+B[k] took at S5 and Y[k] takes at the end of S6. At the end of the next cycle whose phase is 0, eight cycles later,
+R[k] is loaded from that sample with min(65535, floor(B · 1024 / (Y + L))), or keeps its value when the sampled
+Y + L is 0. A sample taken during reset has Y + L = 0. R[k] during cycles n + 9 to n + 16 therefore comes from the
+sample of cycle n. A completion thus drains about its bytes' share of the backlog, B[k] · bytes / Y[k].
 
 Link k is degraded while its delay average, a signed value, exceeds ``DELAY_THRESHOLD``, taken as unsigned (so a
 negative average never degrades a link), or its loss average exceeds
@@ -441,13 +475,13 @@ A range record holds bits 4:0 client, 8:5 TID, 20:9 first sequence number and 31
 A delivered, failed or moved completion whose tag is live and newer than the oldest live tag retires older tags at
 the end of its cycle t + 1. It retires every tag older than its own, except that it never retires the tag of a
 range whose move-out has been written at S6 and whose move-end has not yet been taken, nor any tag after that one.
-The block holds from the cycle after the move-out's S6 cycle to the end of cycle t + 1 of its move-end, and the
-oldest blocked range is the one that stops retirement. A range that is no longer live at the start of the cycle
-after its move-out's S6 cycle has nothing left to move and is not blocked, even if its tag is allocated again
-before the move-end.
-Other tags (255, tags no longer live, and every move-end) retire nothing. "Newer" and "older" count positions in
-the allocation order from the oldest live tag. The newest range retires only when a newer one completes, so
-LIVE_RANGES stays at 1 or more once a link has been used.
+The block holds from the cycle after the move-out's S6 cycle to the end of cycle t + 1 of its move-end. Of the
+blocked ranges, the one whose tag comes first in allocation order, counted from the oldest live tag, stops
+retirement. A range that is no longer live at the start of the cycle after its move-out's S6 cycle has nothing left
+to move and is not blocked, even if its tag is allocated again before the move-end. Other tags (255, tags no longer
+live, and every move-end) retire nothing. "Newer" and "older" count positions in the allocation order from the
+oldest live tag. The newest range retires only when a newer one completes, so LIVE_RANGES stays at 1 or more once a
+link has been used.
 
 Rebalancer
 ~~~~~~~~~~
@@ -455,17 +489,28 @@ Rebalancer
 A pass for link k becomes pending at the end of the first cycle in which ``LINK_STATE`` shows k degraded after a
 cycle in which it did not. Passes run one at a time while ``REBALANCE_CTRL`` bit 0 is set. At the end of a cycle in
 which no pass is active, a pass is pending and every move-out of the earlier passes was answered by the start of
-the cycle, the lowest pending link's pass becomes active and its pending bit clears.
+the cycle, the lowest pending link's pass becomes active and its pending bit clears. A new degraded edge in the
+cycle in which the link's pass becomes active sets its pending bit again.
 
-A pass on link s first loads ranges into its flop entries. It starts at the link's load mark (the first tag that no
-earlier pass of s has loaded), or at the oldest live tag when the mark is not live, and takes tags in order. It
-stops before the open range's tag, at the first tag that is not allocated, or when it holds as many entries as the
-moves-per-pass limit. In each cycle of this phase it reads the next tag's record unless S6 writes a range record
-into that memory in the same cycle, and the record loads an entry at the end of the next cycle. After four refused
-reads in a row it requests one bubble slot, which reaches S6 with no write. The count of refusals restarts when a
-read is granted or a bubble is requested, and at most one requested bubble waits for T. When loading stops, the
-load mark moves past the last tag loaded. A pass that loads no entry ends at the end of the cycle in which loading
-stops.
+A pass on link s first loads ranges into its flop entries. A link's load mark is the first tag after the last one
+that a pass of the link loaded. It is held until that tag retires, and a pass starts there only while it is held.
+Exactly, when a pass stops loading after at least one read, the mark is set to the tag at which it stopped. If that
+tag is the link's next free tag, the mark is ahead, since every live range has then been loaded, and it is held from
+the cycle after a range is allocated the tag. If the tag is live, the mark is held. Otherwise retirement overtook the
+walk, no live range has been loaded, and no mark is kept. A held mark is let go at the end of the first cycle in
+which its tag is not live though it was live in the cycle before. No mark is kept after reset. The start tag is
+chosen from the tags live during the pass's first load cycle, the cycle after it becomes active. The pass starts at
+the load mark when the mark is held and its tag is live in that cycle, loads nothing when the mark is ahead, and
+otherwise starts at the oldest live tag.
+
+The pass takes tags in order from there and stops before the open range's tag, at the first tag that is not live,
+before the link's next free tag (which is the oldest live tag when all 255 are live, so a pass never walks past the
+newest tag into the oldest), or when it holds as many entries as the moves-per-pass limit. In each cycle of this phase it reads the next tag's
+record unless S6 writes a range record into that memory in the same cycle, and the record loads an entry at the end
+of the next cycle. Every fourth refused read in a row requests one bubble slot, which reaches S6 with no write, and
+restarts the count of refusals. A request made while a requested bubble still waits for T is absorbed, and one made
+in the cycle in which the waiting bubble takes T stands. The count also restarts when a read is granted. A pass
+that loads no entry ends at the end of the cycle in which loading stops.
 
 In the cycle after the last entry loads (or at once when none loaded), the pass requests a move-out slot for the
 first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T,
@@ -493,21 +538,26 @@ Resets and initialization
 Each clock has its own reset, asserted asynchronously and released through a two-stage reset synchronizer. In test
 mode the synchronized resets follow ``rst_n`` and ``tsf_rst_n`` directly.
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles while ``clk`` runs. While the core is in reset and until it
-has initialized, ``host_tready`` and every ``cplk_ready`` are low and every ``asgk_valid`` is low. Reset empties
-the ingress buffer, the pipeline, the queues, range tracking and the rebalancer with its entries, and returns
-every register to its reset value. After release the core writes the reset word into all 128 addresses of the six
-statistics memories and the reset value into all 64 client-table words, which takes 128 cycles, and then raises
-``host_tready`` and ``cplk_ready``. A core reset alone leaves the TSF count running.
+``rst_n`` must be held low for at least 4 ``clk`` cycles while ``clk`` runs. ``host_tready``, every ``cplk_ready``
+and every ``asgk_valid`` are gated by ``rst_n`` itself, so they are low at every edge at which ``rst_n`` is low,
+from the first. The gate is combinational. At the partners, a fall of ``rst_n`` within its input delay after an edge
+(integration notes, port timing) is seen by the edge after next, and a fall at any other time within two ``clk``
+periods. The host and the MACs are reset by the same ``rst_n`` and discard a transfer made while it is low. Reset
+empties the ingress buffer, the pipeline, the queues, range tracking and the rebalancer with its entries, and
+returns every register to its reset value. After release the core writes the reset word into all 128 addresses of
+the six statistics memories and the reset value into all 64 client-table words, which takes 128 cycles, and the
+three kinds of port stay closed until then. ``host_tready`` and ``cplk_ready`` rise at the 130th rising edge of
+``clk`` at which ``rst_n`` is high (the 128th in test mode). A core reset alone leaves the TSF count running.
 
-``tsf_rst_n`` must be held low for at least 2 ``tsf_clk`` cycles while ``tsf_clk`` runs. The TSF domain's reset state
-is a register set while its synchronized reset is asserted. The count is cleared one ``tsf_clk`` cycle after the
-state is set and counts again from the edge after the state clears. The state crosses to the core through a
+``tsf_rst_n`` must be held low for at least 2 ``tsf_clk`` cycles while ``tsf_clk`` runs. The TSF domain's reset
+state is a register set while its synchronized reset is asserted. The count is cleared one ``tsf_clk`` cycle after
+the state is set and counts again from the edge after the state clears. The state crosses to the core through a
 synchronizer of its own (two flops, so the core sees in cycle *n* the state at edge *n* − 2). A completion whose
 cycle t + 1 finds the seen state set folds no delay sample. At the end of every cycle in which the seen state is
 set, the fence of each link is loaded with the value that IN_FLIGHT[k] takes at the end of that cycle. In other
-cycles each delivered, failed or moved completion counts the fence down by one at the end of its cycle t + 1, and
-one whose cycle t + 1 finds the fence above zero folds no delay sample. A TSF reset alone stops no port.
+cycles each delivered, failed or moved completion counts the fence down by one (a fence at 0 stays at 0) at the end
+of its cycle t + 1, and one whose cycle t + 1 finds the fence above zero folds no delay sample. A TSF reset alone
+stops no port.
 
 Where requests meet
 -------------------
@@ -531,7 +581,7 @@ pass pending while move-outs of an earlier pass  it becomes active only after ev
 are unanswered
 last-used link read and written in one cycle     the read forwards the write of the slot ahead
 completions of three links in one cycle          each link's drains and counts add in the same loop cycle
-two links moving MSDUs to one destination in     both charges are added to the destination in that cycle
-one cycle
+two links moving MSDUs to one destination in     both charges and both byte counts are added to the destination in that
+one cycle                                        cycle
 register write and register read                 in packet order
 ===============================================  ==========================================================================

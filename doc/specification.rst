@@ -64,8 +64,9 @@ queues that its mask allows. Admission is the only place where the pipeline wait
 stage a cycle, so nothing between them can stall. Each link has an output queue of nine records (the output register
 and eight entries). A descriptor is admitted only when every queue in its mask can still take every record that may
 reach it, and host packets never use the last entry of a queue, which is kept for a move. A link whose queue is
-above the high-water mark is dropped from a descriptor's mask while another allowed link remains, so one MAC that
-holds its stream stops only the descriptors that can use nothing else. The exact rules are in the interface
+above the high-water mark is dropped from a descriptor's mask while another allowed link remains, so a MAC that
+holds its stream stops a descriptor only while a link of its reduced mask has no room for it, and every packet
+behind that descriptor, configuration writes included, waits with it. The exact rules are in the interface
 document, section "Admission".
 
 The engine sustains one descriptor a cycle while every assignment stream is ready. The ingress buffer then holds
@@ -156,31 +157,74 @@ project's loop-slack script measures the real figure at placement and at sign-of
 Statistics and drains
 ---------------------
 
-A completion taken in cycle t forms its delay sample in cycle t + 1 and retires range tags in that cycle. The link's
-own delay and loss averages are updated at the end of t + 10 and the statistics word at the end of t + 11. The drain
-acts in the loop in cycle t + 13, and the in-flight count changes with it. Every average moves by a shifted
-difference with a weight from ``AVG_WEIGHTS``. The samples, the effective airtime per byte and the drain of each
-status are tabulated in the interface document, section "Completions, statistics and drains".
+A completion taken in cycle t forms its delay sample in cycle t + 1 and retires range tags in that cycle. The
+link's own delay and loss averages are updated at the end of t + 10 and the statistics word at the end of t + 11.
+The drain acts in the loop in cycle t + 13, and the in-flight count and the bytes in flight change with it. Every
+average moves by a shifted difference with a weight from ``AVG_WEIGHTS``. The samples, the effective airtime per
+byte and the drain of each status are tabulated in the interface document, section "Completions, statistics and
+drains".
 
 Stamps and ``now`` are 18 bits, so a lateness is exact only within ±2^17 units (4.19 ms). A later completion
 gives an aliased sample. The backlog is not drained while a link holds its MSDUs, so it keeps steering new MSDUs
 away from such a link meanwhile.
 
-Every delivered, failed or moved completion drains its charge, bytes times the eff of its word as the word stands
-before the completion is folded, the same product that priced the MSDU. A moved MSDU also adds that charge to the
-destination, because it will be sent and drained there. The reported airtime only feeds the apb sample. The backlog
-is then the sum of the charges of the link's MSDUs in flight, and it stays bounded while the link keeps up. Any
-difference between the charge and the real airtime shows up as lateness, and the delay average takes it into the
-next prediction.
+Every delivered, failed or moved completion drains its bytes' share of its link's backlog. Each link counts the
+bytes of its MSDUs in flight, Y, which grows by the length of each assignment and by the bytes of each MSDU moved
+onto the link and falls by the bytes of each completion. Every eight cycles a divider per link samples B and Y and
+forms the drain rate R = B · 1024 / Y, the backlog per byte in flight with the ten fraction bits of eff. A
+completion of b bytes then drains (b · R) >> 10, about B · b / Y. A moved completion drains that share from its
+source and adds (b · R) >> 10 at the destination's own rate to the destination, together with its bytes, because
+the MSDU will be sent and drained there. An empty link keeps its last rate (256, the reset eff, after reset), so
+the first MSDUs moved onto it or completed on it still have a price.
 
-We used to drain the reported airtime, but nothing makes the charges add up to the airtimes, and whatever they
-differ by stays in the backlog for as long as the link has MSDUs in flight. Two effects make the charges too large.
-The loss factor in eff adds loss / 256 of the airtime to each charge (a fifth at 20% failures), which no completion
-reports. And apb is an average of ratios, so with a fixed overhead per MSDU the charges of a mix of lengths exceed
-the airtimes. For example, with 30 units of overhead and 0.25 units a byte, MSDUs of 64 and 1500 bytes take 46 and
-405 units, their apb samples are 736 and 276 (in 2^−10 units a byte), and at their mean of 506 they are charged 31
-and 741 units, 321 more than the pair took. Under steady traffic either effect pushes the backlog to its clamp,
-and a drop in a link's real airtime per byte does the same for as long as the averages lag.
+For example, link 1 has three MSDUs in flight, two of 1500 bytes and one of 64, so Y is 3064, and its backlog is
+900 units. R is floor(900 · 1024 / 3064) = 300. With R at 300 the completion of the 64-byte MSDU drains 18 units and
+that of a 1500-byte one 439, whatever each MSDU was charged when it was assigned. Had the 64-byte MSDU been moved to
+link 2 while R of link 2 stood at 128, its completion would take 18 units off link 1 and add 8 units and 64 bytes
+to link 2. The few units that
+rounding leaves go when the last MSDU completes, because a link with nothing in flight has its backlog cleared.
+
+We drain a share because the engine cannot keep the charge of each MSDU. No field of the records is free to carry
+it, and a count of bytes in flight for each statistics word would not fit the memories. Bytes times the eff of the
+word at the completion is no substitute. It differs from the charge that priced the MSDU whenever the word has
+changed in between, and a moved MSDU, priced at its source's eff, would be drained at its destination's. Whatever
+such drains differ by would stay in the backlog for as long as the link has anything in flight, so the backlog
+would creep toward its clamp.
+
+When R is current, a completion leaves the backlog per byte in flight, B / Y, where it was, so B follows Y times
+the average charge per byte of the link's MSDUs in flight. Any difference between the charges that priced the MSDUs
+and their drains is spread over the bytes in flight. Each completion of b bytes removes b / Y of it, and an arrival
+leaves it alone, so it decays by about a factor of e for each turnover of the bytes in flight and cannot build up
+while the link keeps up. B is 0 once nothing is in flight, because base is then 0. The sample pairs B with Y plus
+the length that joins Y in the same cycle, since B counts an assignment at S5 and Y a cycle later at S6, so both
+count the same MSDUs. The R that a completion uses comes from a sample taken 13 to 20 cycles before its drain acts.
+With MAC latencies of ten cycles and more that age is small against the turnover. With faster MACs the backlog
+rings for a few turnovers after a change of traffic and then settles. B never exceeds its clamp of 2^18 − 1, and
+drains never make it negative, because the loop clamps it at 0.
+
+Pricing a moved MSDU at its destination's rate keeps the destination's backlog in proportion to what its own
+traffic costs there. Carried over at the source's price, 63 MSDUs of 1500 bytes moved from a link at 2 units a byte
+to one at 0.125 would put some 185,000 units on the destination. Its move-in's stamp would then lie beyond the
+lateness range, and the destination would read as 15 times its real queue while they are in flight. The rate of the
+destination is an average over its own clients, so a moved client whose airtime there differs from that average is
+still priced off by the difference until its MSDUs complete.
+
+Y is 30 bits, enough for 65,535 MSDUs in flight (the limit of IN_FLIGHT) at the largest length of 16,383 bytes. R
+has the width and scale of eff, so a drain has the range of a charge. It saturates at 65535 (64 units a byte), the
+largest eff. The divider makes two quotient bits a cycle, so its 16-bit quotient takes the eight cycles between
+samples.
+
+The reported airtime is not drained, because nothing makes the charges add up to the airtimes, and a backlog
+drained by airtime keeps whatever they differ by for as long as the link has MSDUs in flight. Two effects make the
+charges too large. The loss factor in eff adds loss / 256 of the airtime to each charge (a fifth at 20% failures),
+which no completion reports. And apb is an average of ratios, so with a fixed overhead per MSDU the charges of a
+mix of lengths exceed the airtimes. For example, with 30 units of overhead and 0.25 units a byte, MSDUs of 64 and
+1500 bytes take 46 and 405 units, their apb samples are 736 and 276 (in 2^−10 units a byte), and at their mean of
+506 they are charged 31 and 741 units, 321 more than the pair took. Under steady traffic either effect would push
+such a backlog to its clamp, and a drop in a link's real airtime per byte would do the same for as long as the
+averages lag. The share drain takes the charges out again, so an excess of the charges over the airtimes stays in
+proportion to the bytes in flight and leaves with them. Any difference between the charges and the real airtime
+shows up in the lateness, and the delay average takes it into the next prediction.
 
 A link counts as degraded while its delay average is above ``DELAY_THRESHOLD`` or its loss average is above
 ``LOSS_THRESHOLD``.
@@ -227,7 +271,7 @@ completes an MSDU before the source has handed it over:
 For example, range tag 17 on link 0 holds client 4, TID 6, sequence numbers 200 to 231, and link 0 degrades. The
 move-out picks link 2. By the time MAC 0 reaches the move-out, it has sent 200 to 209. It completes those as usual,
 then 210 to 231 as moved (22 completions naming link 2), then a move-end with first 210 and count 22. Each moved
-completion shifts its charge from B[0] to B[2] and one in-flight MSDU from link 0 to link 2. The move-end becomes a
+completion shifts its share of B[0] to B[2], and its bytes and one in-flight MSDU from link 0 to link 2. The move-end becomes a
 move-in for link 2 with sequence numbers 210 to 231.
 
 A new pass starts only when every move-out of the last pass is answered, because its entries are still in use
@@ -368,11 +412,12 @@ pipeline glue between the units                     2,000       709
 ==================================================  ==========  ===========
 
 Two units account for most of the difference. Each link's statistics unit holds a pipelined divider for the
-airtime-per-byte sample, five averaging units, the effective-airtime multiply, the charge multiplier that every
-completion's drain now uses, and the forwarding and delay line of a twelve-stage read-modify-write, about 9,300
-cells a link where the plan counted 4,000. The loop computes both write-back values of every backlog, in-flight
-count and stamp in parallel with its compares, and timing repair to the loop's margin upsizes it further, so it is
-more than five times the plan's figure. We have not broken these units down further.
+airtime-per-byte sample, five averaging units, the effective-airtime multiply, the charge multiplier of every
+completion's drain, and the forwarding and delay line of a twelve-stage read-modify-write, about 9,300 cells a link
+where the plan counted 4,000. The loop computes both write-back values of every backlog, in-flight count and stamp
+in parallel with its compares, and timing repair to the loop's margin upsizes it further, so it is more than five
+times the plan's figure. We have not broken these units down further. Each link's count of bytes in flight and its
+drain-rate divider (section "Statistics and drains") are not in R3's design, so these counts leave them out.
 
 Placement, the tree and repair then bring the block to 71,331 placed cells in R3 (taps and fill left out).
 
