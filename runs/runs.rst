@@ -201,6 +201,16 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 72,218
      - 9,429
+   * - T1
+     - 441ead7 with the repaired RTL of the working tree copied in
+     - trial at eight threads: base to GDS, no sign-off
+     - +9.0 (ECO stage, extracted)
+     - 0
+     - +3.1 (ECO stage, extracted)
+     - 0
+     - 0 router markers, sign-off DRC not run
+     - 84,326 (after the tree)
+     - not recorded
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -218,4 +228,5 @@ both revisions built and signed off by one ``make signoff`` at a618ff5. ``signof
 figures of both revisions and ``layout.png`` is R6's routed base. ``d1_repeatable_build.rst`` compares two builds
 of one commit stage by stage and records the three causes of unrepeatable builds and their fixes, and
 ``h4_scan_enable_branch.rst`` the hysteresis ECO with its new flops on a scan-enable branch. ``s1_spare_trial.rst``
-is the first base with spare cells, through sign-off.
+is the first base with spare cells, through sign-off. ``t1_repaired_rtl_trial.rst`` is the first base with the share drain, the reset gate and the
+mended load mark, to GDS.

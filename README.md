@@ -33,7 +33,27 @@ each, and the trace comparison; nothing in it was run by hand (record in runs/r6
 `signoff/pending` is empty. What stays open is listed under "Open items" below; none of it is a failing sign-off
 check.
 
-**Release 1.1 is not declared yet.** Main carries its changes, which no release run has built yet:
+**Main's RTL is not signed off.** Four faults of the RTL were found at the ports after release 1.0 (design
+review BR-3 to BR-6), and main carries their repairs with the changes that the review of those repairs asked for
+(CR-1 to CR-6):
+
+- A completion drains its bytes' share of its link's backlog, at a drain rate that a divider per link forms every
+  eight cycles from the backlog and the bytes in flight, and a moved MSDU is charged on its destination at that
+  link's rate. Backlogs no longer drift from the charges of the MSDUs in flight (specification, "Statistics and
+  drains"). The dividers and counts add about 13,000 synthesized cells and took the fixed outline's utilization
+  from 50.0% to 56.2%.
+- `host_tready`, every `cplk_ready` and every `asgk_valid` are gated by `rst_n` itself, so none is high at an edge
+  at which `rst_n` is low. The gate paths are timed over two periods.
+- A rebalance pass stops before the link's next free tag, so it never walks past the newest range into the oldest,
+  and the load mark is held only while its tag is live (or ahead of every allocated tag), so no pass skips a range
+  that no pass loaded.
+
+Trial T1 (runs/t1_repaired_rtl_trial.rst) laid these out to GDS in 66 minutes at eight threads: no overflow, no
+router marker, setup +9.0 ps at SS and hold +3.1 ps at FF in the ECO stage's reading, and it ran no sign-off. Every
+figure in the table below is release 1.0's, on the RTL before these repairs. A clean `make signoff` of both
+revisions on main is the next run.
+
+Main also carries the changes since release 1.0 that no release run has built yet:
 
 - Builds repeat. Run D1 (runs/d1_repeatable_build.rst) built one commit in two folders and compared every stage by
   the digest that `make digests` writes. Three causes were found and fixed where they arose: the floorplan sorted
@@ -106,6 +126,18 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
+- Main's RTL (the repairs above) has not been through sign-off, own checks or the hysteresis revision; trial T1
+  built only the base to GDS.
+- A fall of `rst_n` reaches the partners by the edge after next when it comes within its input delay, and within
+  two periods otherwise, since the port budgets leave no room for the next edge. A transfer in that time is made
+  into a reset, and the host and the MACs, which share `rst_n`, must discard it (integration notes, "Clocks and
+  resets"). The bench's assertion that the outputs are low at every edge at which `rst_n` is low holds in zero-delay
+  simulation.
+- A moved MSDU is charged at its destination's average rate, so a moved client whose airtime there differs from that
+  average is priced off by the difference while its MSDUs are in flight (CR-2). With MACs faster than about ten
+  cycles, the drain rate's 13 to 20 cycles of age make the backlog ring for a few turnovers after a change of traffic
+  (CR-3). The backlog bound is the bench's measurement on its workloads, not a proof.
+
 - A clean rebuild of release 1.0 can stop in the hysteresis revision's ECO stage. Its placement differs from R6's
   (R6's build does not repeat, see above), and on one such base the eight new margin flops, whose scan enable the
   revision's script took from the `scan_en` port's own net, took that net to 322 to 324 ps against the 320 ps limit
@@ -137,8 +169,7 @@ came out larger than planned. Neither function nor padding was changed to move t
   start so: a link's window keeps at least one live range once the link has been used (interface document,
   "Range tracking"), and only a core reset empties it, which also clears the rebalancer. A bench test of a pass
   with nothing to load (only the open range live) was written and passed on the RTL, and left this mutant alive,
-  so it was not added: the run list is at the design check's twelve, and the hysteresis bench patch, which stays
-  as it is, holds that list as context.
+  so it was not added.
 - The two surviving mutants weaken resets: the init address counter running on after initialization, and
   `w_writer` and `w_moved` in the statistics unit without their core reset. The bench's resets test explains why
   no port can show them under the interface's reset rules. A model check of the statistics unit's flags and
@@ -155,7 +186,7 @@ reason and its bench test:
 
 - Completions drain their charge, not their reported airtime (design review BR-2). The drain and the charge
   differed by the loss factor and by a lagging or ratio-biased airtime-per-byte average, so a busy link's backlog
-  climbed to the clamp. Bench run test=creep keeps every backlog within the sum of its in-flight charges.
+  climbed to the clamp. That drain was replaced later (see below).
 - Every move-out of a rebalance pass can be unanswered at once, and each rebalancer entry holds its move-end until
   its move-in leaves (BR-1). With four unanswered move-outs and in-order MACs, only the first four move-outs of a
   pass found unsent MSDUs. Bench run test=rebalance now moves 64 MSDUs in a pass on link 0, where it moved 22, and
@@ -164,6 +195,11 @@ reason and its bench test:
 - Each carry tree and sign of the loop's compares is a kept module of its own (DR-10). The sum and carry nets had
   kept their names but were not a cut, so the hysteresis ECO could not put its carry-save level between them. The
   outputs are the same cycle for cycle, as the bench's trace run (test=trace) shows against the reference model.
+
+The freeze was reopened once more for the repairs of BR-3 to BR-6 and CR-1 to CR-6 alone (share drain, reset gate,
+rebalancer walk and load mark), each with its directed bench test, and the hysteresis revision's RTL, model and
+bench patches were carried onto the mended files. Bench run test=creep and the backlog tests joined to it hold every
+backlog within 5/4 of the charges of its MSDUs in flight plus 64 units, measured as the bench prices them.
 
 From here an RTL change needs a reason from a report, a review or a failing test.
 
