@@ -334,7 +334,7 @@ from the review of their repairs. Bench runs are named by their ``test=`` argume
      - The mark has three states. It is held when its tag is live as it is set and let go when that tag retires,
        it is ahead when it is the next free tag (the pass then loads nothing until the tag is allocated), and no
        mark is kept when retirement overtook the walk.
-     - bench run test=moveout_pass,...,mark_ahead,stale_mark,stale_mark_small (pass 2 writes 16 move-outs for tags 3
+     - bench run test=moveout_pass,...,stale_mark,stale_mark_small,retire_stop (pass 2 writes 16 move-outs for tags 3
        to 18; an ahead mark loads nothing)
    * - CR-1 Drain rate sampled one MSDU short
      - B counts an assignment at S5 and Y at S6. With one 1500-byte MSDU every 32 cycles and the sample phase on

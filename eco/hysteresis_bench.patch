@@ -22,7 +22,7 @@
 -      "+test=trace",
 +      "+test=trace +margin_zero=trace",
        "+test=creep,backlog_bursts,backlog_moves,backlog_moves_back",
-       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small"
+       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop"
      ]
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
@@ -240,7 +240,7 @@
        "backlog_bursts": test_backlog_bursts();
 --- a/tb/tse_tests.svh
 +++ b/tb/tse_tests.svh
-@@ -1759,3 +1759,189 @@
+@@ -1838,3 +1838,189 @@
    task automatic test_stale_mark_small();
      stale_mark(2, 6, 1, 5);
    endtask

@@ -2399,6 +2399,7 @@ module tse_tb;
       "mark_ahead": test_mark_ahead();
       "stale_mark": test_stale_mark();
       "stale_mark_small": test_stale_mark_small();
+      "retire_stop": test_retire_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

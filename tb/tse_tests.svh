@@ -1481,7 +1481,7 @@
     for (int i = 0; i < moveout_log_count[0] && i < 64; i++) tags = {tags, $sformatf(" %0d", moveout_log[0][i])};
   endtask
 
-  // The fault's case. No mark is held after reset, so the pass starts at the oldest live tag 5 and loads tags 5
+  // No mark is held after reset, so the pass starts at the oldest live tag 5 and loads tags 5
   // to 12, and tag 5's move-out is the oldest blocked range. MAC 0 gives up the MSDUs of tags 6 to 12 and delivers
   // the next one, of tag 13. Nothing may retire while tag 5's move-out is unanswered, so LIVE_RANGES stays 255 and
   // a new range stays untracked.
@@ -1513,6 +1513,85 @@
 
     // MAC 0 sends the rest and answers the move-outs
     svc_budget[0] = -1;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // Link 0 holds nine ranges of two MSDUs, tags 0 to 8, the last open. The first MSDU fails, so a pass with a limit
+  // of 8 loads tags 0 to 7, while MAC 0 has already started every MSDU of tags 0 to 3 and none after. Their
+  // completions meet tag 0's unanswered move-out and retire nothing, and their move-ends report no moved MSDU. The
+  // oldest blocked range is then tag 4, four positions after the oldest live tag, and tag 4's moved completions
+  // must retire tags 0 to 3.
+  task automatic test_retire_stop();
+    logic [63:0] v;
+    string counts;
+    max_cycles = 40000;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    cfg_write(A_DELAY_THRESHOLD, 64'h1FFFF);
+    cfg_write(A_REBALANCE_CTRL, 64'(8 << 8 | 1));
+    for (int c = 0; c < 9; c++) set_client_mask(c, 3'b001);
+    wait_host_empty();
+    fast_macs();
+    svc_stop[0] = 1'b1;
+    step(20);
+    for (int r = 0; r < 9; r++) begin
+      for (int j = 0; j < 2; j++) push_descriptor(r, 0, 100);
+    end
+    wait_host_empty();
+    step(40);
+    cfg_expect(A_LIVE_RANGES, 64'd9);
+    for (int c = 0; c < 9; c++) set_client_mask(c, 3'b111);
+    wait_host_empty();
+    step(20);
+
+    // The failed MSDU degrades the link, and the seven behind it complete long after the move-outs
+    fail_force[0] = 1;
+    svc_lat_lo[0] = 4;
+    svc_lat_hi[0] = 4;
+    svc_budget[0] = 1;
+    svc_stop[0] = 1'b0;
+    while (svc_budget[0] != 0) step(1);
+    svc_lat_lo[0] = 300;
+    svc_lat_hi[0] = 300;
+    svc_budget[0] = 7;
+    while (n_moveouts < 8 && cyc - test_start < 20000) step(1);
+    if (n_moveouts != 8) fail($sformatf("the pass on link 0 wrote %0d move-outs, expected 8", n_moveouts));
+    for (int i = 0; i < 8 && i < moveout_log_count[0]; i++) begin
+      if (moveout_log[0][i] != 8'(i))
+        fail($sformatf("move-out %0d of the pass names tag %0d, expected tag %0d", i, moveout_log[0][i], i));
+    end
+    svc_budget[0] = -1;
+
+    // Held after tag 2's move-end, so tag 3's move-end alone is taken before the read
+    while (pass_moveends[0] < 3 && cyc - test_start < 20000) step(1);
+    cpl_hold[0] = 1'b1;
+    step(20);
+    read_now(A_LIVE_RANGES, v);
+    $display("retire_stop: LIVE_RANGES[0] %0d after the move-ends of tags 0 to 3", v);
+    if (v != 64'd9) fail($sformatf("LIVE_RANGES[0] reads %0d before tag 4's moved completions, expected 9", v));
+
+    // Held after tag 4's second moved completion, so its move-end alone follows
+    cpl_hold[0] = 1'b0;
+    while (n_moved_msdus < 2 && cyc - test_start < 20000) step(1);
+    cpl_hold[0] = 1'b1;
+    step(20);
+    counts = "";
+    for (int i = 0; i < pass_moveends[0] && i < 64; i++) counts = {counts, $sformatf(" %0d", moveend_counts[0][i])};
+    $display("retire_stop: moved counts of the move-ends so far:%s", counts);
+    if (pass_moveends[0] != 5 || n_moved_msdus != 2)
+      fail($sformatf("%0d move-ends and %0d moved MSDUs taken, expected 5 and 2", pass_moveends[0], n_moved_msdus));
+    for (int i = 0; i < 5 && i < pass_moveends[0]; i++) begin
+      if (moveend_counts[0][i] != (i < 4 ? 0 : 2))
+        fail($sformatf("the move-end of tag %0d reports %0d moved MSDUs, expected %0d", i, moveend_counts[0][i],
+                       i < 4 ? 0 : 2));
+    end
+    read_now(A_LIVE_RANGES, v);
+    $display("retire_stop: LIVE_RANGES[0] %0d after tag 4's moved completions", v);
+    if (v != 64'd5)
+      fail($sformatf("LIVE_RANGES[0] reads %0d after tag 4's moved completions, expected 5 (tags 4 to 8)", v));
+
+    cpl_hold[0] = 1'b0;
     drain(64);
     check_quiet();
   endtask
