@@ -77,13 +77,15 @@ set_input_delay -clock tsf_clk -min 0 [get_ports tsf_rst_n]
 # Both resets are asynchronous and reach their reset synchronizers. The assertion is bounded to one core period so
 # that it lands within a cycle, and the release is timed by the synchronizers.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n tsf_rst_n}] -to [all_registers -async_pins]
-set_false_path -hold -from [get_ports {rst_n tsf_rst_n}]
-# rst_n also gates host_tready, cplk_ready and asgk_valid directly, so that they are low whenever rst_n is. A fall
-# that comes within rst_n's input delay after an edge reaches the partners by the edge after next, one period
-# later, which both budgets leave room for. Within that period a transfer into the reset can still take place, and
-# the host and the MACs, which share rst_n, discard it. The testbench asserts the three kinds of output low at
-# every edge at which rst_n is low.
+set_false_path -hold -from [get_ports {rst_n tsf_rst_n}] -to [all_registers -async_pins]
+# rst_n also gates host_tready, cplk_ready and asgk_valid directly, so that they are low whenever rst_n is. Both port
+# budgets leave no room for the next edge, so these paths are timed over two periods, against the same clock edges
+# as every port path: a fall within rst_n's input delay after an edge reaches the partners by the edge after next.
+# Until then a transfer into the reset can still take place, and the host and the MACs, which share rst_n, discard
+# it. Hold stays at the launch edge. The testbench asserts the three kinds of output low at every edge at which
+# rst_n is low.
 set_multicycle_path 2 -setup -from [get_ports rst_n] -to [get_ports {host_tready cpl*_ready asg*_valid}]
+set_multicycle_path 1 -hold -from [get_ports rst_n] -to [get_ports {host_tready cpl*_ready asg*_valid}]
 
 # Crossings
 # The TSF count crosses in Gray code through two-flop synchronizers, so only its skew matters. Bounding it to one
