@@ -163,6 +163,9 @@ came out larger than planned. Neither function nor padding was changed to move t
   read within 0.2 ps of sign-off at every corner. It repairs to a 3 ps margin in the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
   is never below minus the sum of the move-in's charges.
+- After the RTL repairs the draw held one new survivor, `range0.stop_tag[2]` inverted in the range unit's
+  retirement stop compare; bench test retire_stop (a stop four tags after the oldest live tag) now catches it.
+  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving.
 - The sign-off command draws other mutants in other runs. A CI run of main drew one more survivor,
   `rebalancer.empty_each[0]` stuck at 0 (`rtl/tse_rebalancer.v` line 152), beside `rst_n_core` below, and still
   caught 29 of 30 and 19 of 20. The flag tells a rebalance pass that its link holds no live range, and no pass can
