@@ -211,6 +211,17 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0 router markers, sign-off DRC not run
      - 84,326 (after the tree)
      - not recorded
+   * - R7
+     - f4412a8
+     - make signoff of both revisions: GDS, sign-off FAIL in both (constrained; the revision also electrical),
+       own checks of the base pass
+     - +11.1 (sign-off), revision +5.5
+     - 0
+     - +3.5 (sign-off), revision +3.5
+     - 0
+     - 0
+     - 84,842, revision 84,986
+     - 10,853.9, revision 10,878.0
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -229,4 +240,5 @@ figures of both revisions and ``layout.png`` is R6's routed base. ``d1_repeatabl
 of one commit stage by stage and records the three causes of unrepeatable builds and their fixes, and
 ``h4_scan_enable_branch.rst`` the hysteresis ECO with its new flops on a scan-enable branch. ``s1_spare_trial.rst``
 is the first base with spare cells, through sign-off. ``t1_repaired_rtl_trial.rst`` is the first base with the share drain, the reset gate and the
-mended load mark, to GDS.
+mended load mark, to GDS. ``r7_repaired_rtl.rst`` is the first make signoff of both
+revisions on the repaired RTL, with the two items that failed and their fixes.

@@ -48,10 +48,26 @@ review BR-3 to BR-6), and main carries their repairs with the changes that the r
   and the load mark is held only while its tag is live (or ahead of every allocated tag), so no pass skips a range
   that no pass loaded.
 
-Trial T1 (runs/t1_repaired_rtl_trial.rst) laid these out to GDS in 66 minutes at eight threads: no overflow, no
-router marker, setup +9.0 ps at SS and hold +3.1 ps at FF in the ECO stage's reading, and it ran no sign-off. Every
-figure in the table below is release 1.0's, on the RTL before these repairs. A clean `make signoff` of both
-revisions on main is the next run.
+Trial T1 (runs/t1_repaired_rtl_trial.rst) laid these out to GDS in 66 minutes at eight threads. Run R7
+(runs/r7_repaired_rtl.rst), one `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R7` in a fresh clone of f4412a8,
+then built both revisions and ran the sign-off command and every own check on each:
+
+| R7, commit f4412a8 | Base | Hysteresis revision |
+|---|---|---|
+| Sign-off command | SIGNOFF FAIL: 27 passed, constrained failed (`port_hold: rst_n`) | SIGNOFF FAIL: 27 passed, constrained and electrical failed (`port_buffers: rst_n`) |
+| Setup at SS, hold at FF | +11.1 ps, +3.5 ps | +5.5 ps, +3.5 ps |
+| Placed cells, cell area, utilization | 84,842, 10,853.9 um², 58.7% | 84,986, 10,878.0 um², 58.8% |
+| Clock skew, port skew, clock-pin slew at TT | 48.6 ps, 16.4 ps, 33.7 ps | 49.8 ps, 16.9 ps, 40.6 ps |
+| Power on the workload, IR drop | 73.7 mW, 1.56% per rail | 73.8 mW, 1.56% per rail |
+| ECO size | - | 147 added (at most 150), 3 moved, frozen 6 of 6 |
+| Own checks | all pass (loop slack 158.6 ps, clock skew 56.2 ps at SS of the own 60 ps) | see runs/r7_repaired_rtl.rst |
+
+Both failures are mended on main and neither touches the base's layout. The constrained item came from cutting hold
+on every path from `rst_n` (commit 8167f8d: the cut now names the synchronizers alone), and the command's timing
+group on R7's base databases with the mended constraints passed all eight checks. The electrical item came from
+the revision's script putting a gate on the `rst_n` port's own net, since repair had split that net between two
+buffers (the script now follows a port net whose loads are all buffers). So neither revision is signed off on main's RTL yet: a clean `make signoff` at the
+current commit is the next run, and release 1.1 is not declared.
 
 Main also carries the changes since release 1.0 that no release run has built yet:
 
@@ -126,8 +142,11 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- Main's RTL (the repairs above) has not been through sign-off, own checks or the hysteresis revision; trial T1
-  built only the base to GDS.
+- Main's RTL (the repairs above) is not signed off: R7 failed one item in each revision, both mended since, and no
+  run has built the current commit. The base's clock skew at SS was 56.2 ps against the own limit of 60 ps in R7
+  (36.5 ps in R6); the latest sink is a statistics memory's write clock.
+- No ECO script or patch became unneeded with the new layout: the hysteresis script and its patches run on it as
+  before, with the port fix above.
 - A fall of `rst_n` reaches the partners by the edge after next when it comes within its input delay, and within
   two periods otherwise, since the port budgets leave no room for the next edge. A transfer in that time is made
   into a reset, and the host and the MACs, which share `rst_n`, must discard it (integration notes, "Clocks and
