@@ -86,20 +86,25 @@ proc resolve {reference} {
       set net [[[$block findInst $name] findITerm D] getNet]
     }
     port {
-      # A port's own net feeds only its input buffer (and hold buffers ahead of it), so a new gate takes the net
-      # after the last of them. On the port's own net it met the port with no buffer between, which sign-off's
-      # port_buffers item fails (rst_n in trial H3a).
+      # A port's own net feeds only its input buffers (and hold buffers ahead of them), so a new gate takes the
+      # net after the last of them. On the port's own net it met the port with no buffer between, which sign-off's
+      # port_buffers item fails (rst_n in trial H3a, and in R7, where repair had split rst_n's net between two
+      # buffers). With several buffers the first by name is taken, so that the choice repeats.
       set net [[$block findBTerm $name] getNet]
       for {set depth 0} {$depth < 4} {incr depth} {
-        set loads {}
+        set buffers {}
+        set others 0
         foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[string match BUF* [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL"} {
+            lappend buffers [$inst getName]
+          } else {
+            incr others
           }
         }
-        if {[llength $loads] != 1} break
-        set inst [[lindex $loads 0] getInst]
-        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getFirstOutput] eq "NULL"} break
+        if {$others || ![llength $buffers]} break
+        set inst [$block findInst [lindex [lsort $buffers] 0]]
         set net [[$inst getFirstOutput] getNet]
       }
     }
