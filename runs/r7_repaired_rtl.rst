@@ -2,8 +2,8 @@ R7: make signoff of both revisions on the repaired RTL
 ======================================================
 
 R7 ran ``make signoff SIGNOFF_FLAGS=--record RUN_NAME=R7`` in a fresh clone of commit f4412a8 with an empty build
-folder and eight threads, from 15:28. The base's flow to GDS took 62 minutes, and the sign-off command, the own
-checks and the hysteresis ECO followed in the same step. Nothing was run by hand inside the target. Both
+folder and eight threads, from 15:28 to 17:58 (2 h 30 min). The base's flow to GDS took 62 minutes, and the
+sign-off command, the own checks and the hysteresis ECO followed in the same step. Nothing was run by hand inside the target. Both
 revisions came out ``SIGNOFF FAIL`` on the same item of the constrained check, which the constraints of f4412a8
 caused and commit 8167f8d mends (below), and the revision failed one electrical item more, which the revision's
 script caused and a later commit mends. R7 is therefore no release. Its ``runs/signoff.csv`` was not taken over.
@@ -62,6 +62,11 @@ ECO script             147 cells added, 3 removed, 3 moved, 413 nets touched, ro
 timing ECO             setup −58.5 ps at SS before, +5.5 ps after; hold +3.5 ps at FF
 sign-off               27 passed; failed: electrical, constrained; not applicable: antenna, rebuilt, levels,
                        faults, record; frozen 6 of 6 and the goals (147 added of 150, 3 moved of 1,475) passed
+own checks             every one ran and passed, among them the revision's loop slack 30.0 ps (required 0),
+                       clock skew 57.5 ps at SS (own limit 60), scan shift through 9 chains of 9,139 flops,
+                       the frozen macros and their planted fault, the sustained run
+trace comparison       PASS: 18 runs of one stimulus, every run of the revision compared with the base model at
+                       every compared cycle
 =====================  ======================================================================================
 
 The electrical check failed::
@@ -72,7 +77,8 @@ The revision's patch rebuilds the reset synchronizer's test bypass for the new m
 ``rst_n`` and ``test_mode`` ports. The script takes a port's net after its input buffer, but it followed only a net
 with one load, and on R7's base repair had split rst_n's net between two buffers (``load_slew398`` and
 ``wire396``), so the gate landed on the port's own net. The script now follows a net whose loads are all buffers,
-taking the first by name. Sign-off's figures of the revision: setup +5.5 ps at SS, hold +3.5 ps at FF, clock skew
+taking the first by name. Run again on R7's base database, it left rst_n's net with its two buffers alone (146
+cells added, 3 moved, 0 router markers); that database was not taken further. Sign-off's figures of the revision: setup +5.5 ps at SS, hold +3.5 ps at FF, clock skew
 49.8 ps, clock-pin slew 40.6 ps at TT, 84,986 placed cells, 10,878.0 um2, power 73.8 mW::
 
     setup/func/SS: 0.005458 ns (at least 0), steer.s5_descriptor_reg/QN to steer.link[0].stats.fence[12]_reg/D
@@ -81,6 +87,5 @@ taking the first by name. Sign-off's figures of the revision: setup +5.5 ps at S
 Not run or not judged
 ---------------------
 
-The revision's own checks and the trace comparison were still running when this record was written; see the run
-table for their outcome. The stage digests of R7 were not compared with a second build. ``--release`` was not run,
+The stage digests of both revisions were written and not compared with a second build. ``--release`` was not run,
 since neither revision passed.

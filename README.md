@@ -60,7 +60,7 @@ then built both revisions and ran the sign-off command and every own check on ea
 | Clock skew, port skew, clock-pin slew at TT | 48.6 ps, 16.4 ps, 33.7 ps | 49.8 ps, 16.9 ps, 40.6 ps |
 | Power on the workload, IR drop | 73.7 mW, 1.56% per rail | 73.8 mW, 1.56% per rail |
 | ECO size | - | 147 added (at most 150), 3 moved, frozen 6 of 6 |
-| Own checks | all pass (loop slack 158.6 ps, clock skew 56.2 ps at SS of the own 60 ps) | see runs/r7_repaired_rtl.rst |
+| Own checks | all pass (loop slack 158.6 ps, clock skew 56.2 ps at SS of the own 60 ps) | all pass (loop slack 30.0 ps, clock skew 57.5 ps at SS); trace comparison PASS |
 
 Both failures are mended on main and neither touches the base's layout. The constrained item came from cutting hold
 on every path from `rst_n` (commit 8167f8d: the cut now names the synchronizers alone), and the command's timing
