@@ -52,6 +52,9 @@ corners, clocks, electrical, parasitics. The layout was built with f4412a8's con
 paths had hundreds of picoseconds of slack, so repair had nothing to do on them. A release run must still build it
 from the mended commit.
 
+``r7_layout.png`` is R7's routed base, drawn by ``flow/layout_image.py`` from its GDS with the 120 spare groups
+outlined in white; the fake SRAMs have no layout and show as the dark columns.
+
 Hysteresis revision
 -------------------
 
