@@ -235,18 +235,18 @@ on the placed database and the floorplan check, in about 20 minutes.
 
 Other targets: `make signoff` (both revisions: the base's flow to GDS, then its sign-off command run and own checks
 beside the hysteresis ECO on the base's routed database with its own sign-off, own checks and the trace comparison;
-4 h 13 min on 8 threads from an empty build in R6), `make signoff_base` (the base alone), `make final` (flow to
-GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own_checks`, `make views` (hand-off
-views), `make sustained_long` (4.5 million cycles of the sustained workload against the model, about three minutes
-with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of the move protocol
-and the range pipeline; both pass), and the hysteresis revision's targets in eco/eco.mk (`signoff_hyst` chains
-them, `trace_comparison` writes runs/trace_comparison.rst; see eco/README.md). `make digests` and `make hyst_digests`
-write each stage's content digest of the base and of the revision (`make signoff` ends with both), and `make
-digests_compare DIGESTS_OTHER=<other checkout>` compares them with another build's and fails at the first stage that
-differs. Each own check has a target that plants a fault and asserts that the check fails: `check_demo_vt`,
-`check_demo_m7`, `check_demo_lef_m7`, `check_demo_clock`, `check_demo_spares`, `check_demo_handoff_sdc`,
-`scan_shift_broken`, `reset_x_cut`, `sustained_long_planted`, `hyst_macros_broken`; `loop_slack` fails with
-`LOOP_MIN_SLACK=400`.
+4 h 13 min on 8 threads from an empty build in R6, 2 h 30 min in R7), `make signoff_base` (the base alone), `make
+final` (flow to GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own_checks`, `make
+views` (hand-off views), `make sustained_long` (4.5 million cycles of the sustained workload against the model,
+about three minutes with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of
+the move protocol and the range pipeline; both pass), and the hysteresis revision's targets in eco/eco.mk
+(`signoff_hyst` chains them, `trace_comparison` writes runs/trace_comparison.rst; see eco/README.md). `make digests`
+and `make hyst_digests` write each stage's content digest of the base and of the revision (`make signoff` ends with
+both), and `make digests_compare DIGESTS_OTHER=<other checkout>` compares them with another build's and fails at the
+first stage that differs. Each own check has a target that plants a fault and asserts that the check fails:
+`check_demo_vt`, `check_demo_m7`, `check_demo_lef_m7`, `check_demo_clock`, `check_demo_spares`,
+`check_demo_handoff_sdc`, `scan_shift_broken`, `reset_x_cut`, `sustained_long_planted`, `hyst_macros_broken`;
+`loop_slack` fails with `LOOP_MIN_SLACK=400`.
 
 ## Tools
 
