@@ -64,12 +64,13 @@ then built both revisions and ran the sign-off command and every own check on ea
 
 Both failures are mended on main and neither touches the base's layout. The constrained item came from cutting hold
 on every path from `rst_n` (commit 8167f8d: the cut now names the synchronizers alone), and the command's timing
-group on R7's base databases with the mended constraints passed all eight checks. The electrical item came from
-the revision's script putting a gate on the `rst_n` port's own net, since repair had split that net between two
-buffers (the script now follows a port net whose loads are all buffers). So neither revision is signed off on main's RTL yet: a clean `make signoff` at the
-current commit is the next run, and release 1.1 is not declared.
+group on R7's base databases with the mended constraints passed all eight checks. The electrical item came from the
+revision's script putting a gate on the `rst_n` port's own net, since repair had split that net between two buffers
+(the script now follows a port net whose loads are all buffers). So neither revision is signed off on main's RTL
+yet: a clean `make signoff` at the current commit is the next run, and release 1.1 is not declared.
 
-Main also carries the changes since release 1.0 that no release run has built yet:
+Main also carries these changes since release 1.0, which R7 built as well (its spare groups, hand-off SDCs and
+spare check passed):
 
 - Builds repeat. Run D1 (runs/d1_repeatable_build.rst) built one commit in two folders and compared every stage by
   the digest that `make digests` writes. Three causes were found and fixed where they arose: the floorplan sorted
