@@ -222,6 +222,16 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 84,842, revision 84,986
      - 10,853.9, revision 10,878.0
+   * - R8
+     - 9b809f9
+     - make signoff of both revisions: GDS, SIGNOFF PASS in both, every own check and the trace comparison pass
+     - +5.2 (sign-off), revision +4.4
+     - 0
+     - +3.2 (sign-off), revision +3.2
+     - 0
+     - 0
+     - 84,844, revision 84,987
+     - 10,854.1, revision 10,878.0
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -235,10 +245,12 @@ clean build of the second freeze and ``h1_hysteresis_trial.rst`` the first trial
 the hysteresis ECO's trials with the held-flag copies and the sizing step. ``h3_hysteresis_trials.rst`` holds the
 ECO stage's port-path reading and hold margin, the hysteresis ECO with every new net routed and the setup repair on
 extracted wires, and ``r5_release.rst`` the base's sign-off in R5 and the revision's attempts there. ``r6_release.rst`` is release 1.0:
-both revisions built and signed off by one ``make signoff`` at a618ff5. ``signoff.csv`` now holds R6's main
-figures of both revisions and ``layout.png`` is R6's routed base. ``d1_repeatable_build.rst`` compares two builds
+both revisions built and signed off by one ``make signoff`` at a618ff5. ``signoff.csv`` held R6's main
+figures of both revisions, and ``layout.png`` showed R6's routed base, until R8. ``d1_repeatable_build.rst`` compares two builds
 of one commit stage by stage and records the three causes of unrepeatable builds and their fixes, and
 ``h4_scan_enable_branch.rst`` the hysteresis ECO with its new flops on a scan-enable branch. ``s1_spare_trial.rst``
 is the first base with spare cells, through sign-off. ``t1_repaired_rtl_trial.rst`` is the first base with the share drain, the reset gate and the
 mended load mark, to GDS. ``r7_repaired_rtl.rst`` is the first make signoff of both
-revisions on the repaired RTL, with the two items that failed and their fixes.
+revisions on the repaired RTL, with the two items that failed and their fixes, and ``r8_release.rst`` the make
+signoff at 9b809f9 that signed both revisions off; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
+now R8's.
