@@ -84,9 +84,20 @@ ps, clock-pin slew 36.5 ps at TT, IR drop 1.56% per rail, power 73.8 mW, 84,987 
     setup/func/SS: 0.004449 ns (at least 0), steer.s5_descriptor_reg/QN to steer.link[0].stats.fence[12]_reg/D
     hold/func/FF: 0.003225 ns (at least 0), steer.link[2].stats.w_word[54]_reg/QN to steer.link[2].stats.copy_a.memory/wdata_in[54]
 
+Release runs
+------------
+
+After R8, in the same checkout and build and with an empty home folder, ``signoff run signoff/tse.toml --release
+-j 6 --out build/signoff/tse_release`` (22:06 to 22:36) ended ``SIGNOFF PASS tse: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, its record check passing 17 of 17 against R8's ``signoff.csv``. Then
+``signoff run signoff/tse_hyst.toml --release -j 6 --out build/signoff/tse_hyst_release`` (22:36 to 23:10) ended
+``SIGNOFF PASS tse_hyst: 30 passed; not applicable: antenna, rebuilt, levels, faults``, record 17 of 17 and frozen
+6 of 6. Release 1.1 is declared at 9b809f9.
+
 Not run or not judged
 ---------------------
 
 The clock skew of the base at SS, 56.0 ps, is within 4 ps of the own limit, and the revision's 57.4 ps within 3;
 the latest sink is a statistics memory's write clock in both. Three of the revision's routing attempts stopped on
-DRT-1231 on pins next to its changes; the scripts' reruns routed them.
+DRT-1231 on pins next to its changes; the scripts' reruns routed them. The configurations list no ``[[rebuilt]]``
+view and no ``[[fault]]``, so those checks had nothing to judge.

@@ -11,15 +11,16 @@ hysteresis revision is an ECO script on the base's routed database.
 
 <img src="runs/layout.png" alt="Routed tse" width="420">
 
-*Routed layout of the base in run R6, commit a618ff5, signal metals M2 (blue) to M7 (cyan); the fake SRAMs have no
-layout and show as gaps (runs/runs.rst).*
+*Routed layout of the base in run R8, commit 9b809f9, signal metals M2 (blue) to M7 (cyan), the 120 spare groups
+outlined in white; the fake SRAMs have no layout and show as gaps (runs/r8_release.rst).*
 
 ## Status
 
-**Release 1.0 is declared at commit a618ff5.** In run R6, one `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R6`
-in a fresh clone of a618ff5 with an empty build folder built both revisions (the base from RTL to GDS, then the
-hysteresis revision as an ECO on the base's routed database) and ran the sign-off command and every own check on
-each, and the trace comparison; nothing in it was run by hand (record in runs/r6_release.rst):
+**Both revisions of commit 9b809f9 are signed off (run R8).** One `make signoff SIGNOFF_FLAGS=--record
+RUN_NAME=R8` in a fresh clone of 9b809f9 with an empty build folder built both revisions (the base from RTL to
+GDS, then the hysteresis revision as an ECO on the base's routed database) and ran the sign-off command and every
+own check on each, and the trace comparison; nothing in it was run by hand (record in runs/r8_release.rst, 3 h 46
+min at eight threads):
 
 - Base: **SIGNOFF PASS** for `tse` (28 passed; frozen, antenna, rebuilt, levels, faults and record have nothing to
   judge in a run that writes the record), every own check passing.
@@ -27,115 +28,88 @@ each, and the trace comparison; nothing in it was run by hand (record in runs/r6
   every own check of the base passing on it, and the trace comparison of both revisions passing
   (runs/trace_comparison.rst).
 - Then, in the same checkout and build, `signoff run signoff/tse.toml --release` ended **SIGNOFF PASS tse: 29
-  passed** (the record compared with R6's figures), and `signoff run signoff/tse_hyst.toml --release` ended
+  passed** (the record compared with R8's figures), and `signoff run signoff/tse_hyst.toml --release` ended
   **SIGNOFF PASS tse_hyst: 30 passed** (the record compared as well).
 
+**Release 1.1 is declared at commit 9b809f9.**
+
 `signoff/pending` is empty. What stays open is listed under "Open items" below; none of it is a failing sign-off
-check.
+check. Commits after 9b809f9 change only this README and runs/.
 
-**Main's RTL is not signed off.** Four faults of the RTL were found at the ports after release 1.0 (design
-review BR-3 to BR-6), and main carries their repairs with the changes that the review of those repairs asked for
-(CR-1 to CR-6):
+Commit 9b809f9 carries these changes since release 1.0 (commit a618ff5, run R6, runs/r6_release.rst):
 
-- A completion drains its bytes' share of its link's backlog, at a drain rate that a divider per link forms every
-  eight cycles from the backlog and the bytes in flight, and a moved MSDU is charged on its destination at that
-  link's rate. Backlogs no longer drift from the charges of the MSDUs in flight (specification, "Statistics and
-  drains"). The dividers and counts add about 13,000 synthesized cells and took the fixed outline's utilization
-  from 50.0% to 56.2%.
-- `host_tready`, every `cplk_ready` and every `asgk_valid` are gated by `rst_n` itself, so none is high at an edge
-  at which `rst_n` is low. The gate paths are timed over two periods.
-- A rebalance pass stops before the link's next free tag, so it never walks past the newest range into the oldest,
-  and the load mark is held only while its tag is live (or ahead of every allocated tag), so no pass skips a range
-  that no pass loaded.
-
-Trial T1 (runs/t1_repaired_rtl_trial.rst) laid these out to GDS in 66 minutes at eight threads. Run R7
-(runs/r7_repaired_rtl.rst), one `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R7` in a fresh clone of f4412a8,
-then built both revisions and ran the sign-off command and every own check on each:
-
-| R7, commit f4412a8 | Base | Hysteresis revision |
-|---|---|---|
-| Sign-off command | SIGNOFF FAIL: 27 passed, constrained failed (`port_hold: rst_n`) | SIGNOFF FAIL: 27 passed, constrained and electrical failed (`port_buffers: rst_n`) |
-| Setup at SS, hold at FF | +11.1 ps, +3.5 ps | +5.5 ps, +3.5 ps |
-| Placed cells, cell area, utilization | 84,842, 10,853.9 um², 58.7% | 84,986, 10,878.0 um², 58.8% |
-| Clock skew, port skew, clock-pin slew at TT | 48.6 ps, 16.4 ps, 33.7 ps | 49.8 ps, 16.9 ps, 40.6 ps |
-| Power on the workload, IR drop | 73.7 mW, 1.56% per rail | 73.8 mW, 1.56% per rail |
-| ECO size | - | 147 added (at most 150), 3 moved, frozen 6 of 6 |
-| Own checks | all pass (loop slack 158.6 ps, clock skew 56.2 ps at SS of the own 60 ps) | all pass (loop slack 30.0 ps, clock skew 57.5 ps at SS); trace comparison PASS |
-
-Both failures are mended on main and neither touches the base's layout. The constrained item came from cutting hold
-on every path from `rst_n` (commit 8167f8d: the cut now names the synchronizers alone), and the command's timing
-group on R7's base databases with the mended constraints passed all eight checks. The electrical item came from the
-revision's script putting a gate on the `rst_n` port's own net, since repair had split that net between two buffers
-(the script now follows a port net whose loads are all buffers). So neither revision is signed off on main's RTL
-yet: a clean `make signoff` at the current commit is the next run, and release 1.1 is not declared.
-
-Main also carries these changes since release 1.0, which R7 built as well (its spare groups, hand-off SDCs and
-spare check passed):
-
+- RTL repairs of four faults found at the ports (design review BR-3 to BR-6), with the changes that the review of
+  those repairs asked for (CR-1 to CR-6):
+  - A completion drains its bytes' share of its link's backlog, at a drain rate that a divider per link forms every
+    eight cycles from the backlog and the bytes in flight, and a moved MSDU is charged on its destination at that
+    link's rate, so a backlog stays within the charges of its MSDUs in flight (specification, "Statistics and
+    drains"). The dividers and counts add about 13,000 synthesized cells and take the fixed outline's utilization
+    at floorplan to 56.2% (50.0% in release 1.0).
+  - `host_tready`, every `cplk_ready` and every `asgk_valid` are gated by `rst_n` itself, so none is high at an
+    edge at which `rst_n` is low. The gate paths are timed over two periods.
+  - A rebalance pass stops before the link's next free tag, so it never walks past the newest range into the
+    oldest, and the load mark is held only while its tag is live (or ahead of every allocated tag), so no pass
+    skips a range that no pass loaded.
 - Builds repeat. Run D1 (runs/d1_repeatable_build.rst) built one commit in two folders and compared every stage by
   the digest that `make digests` writes. Three causes were found and fixed where they arose: the floorplan sorted
   the timer's port handles, whose text holds an address, so the east pins came out in another order in every run;
   OpenROAD's `optimize_mirroring` takes nets in the order of a hash table keyed by address, and the flow now
   mirrors by the same rule in its own fixed order; Yosys wrote two aliases of the kept compare in either order
-  (about one run in three), and synthesis now sorts each module's assigns. With equal placements, every later stage
-  of the base was equal through GDS at eight threads, two placements in two folders were equal, and a build with
-  `place_density` changed failed the comparison at placement.
+  (about one run in three), and synthesis now sorts each module's assigns.
 - The base carries 855 spare cells in 120 groups (specification, section "Spare cells"), checked by
   `make check_spares`, with a planted fault in `make check_demo_spares`.
 - The hysteresis ECO's new flops take their scan enable from a branch of the scan-enable network (run H4,
   runs/h4_scan_enable_branch.rst), the ECO stage buffers a port's net that misses a limit or stops naming it, lists
-  every resized cell of both its branches, and meets a DRT-1231 stop by running again from the routed database with
-  that net routed from the start.
+  every resized cell of both its branches, gives a hold buffer the near-margin sinks of its net along, and meets a
+  DRT-1231 stop by running again from the routed database with that net routed from the start. The revision's
+  script follows a port's net through all of its input buffers.
 - The hand-off SDCs are written by the timer from the final layout for each mode and corner and source nothing;
   `make check_handoff_sdc` times every port from the views alone and from `constraints/` and requires them to agree
-  within 0.5 ps (0.00 ps on D1's base), and `make check_demo_handoff_sdc` must fail on a changed budget.
+  within 0.5 ps (0.00 ps in R8), and `make check_demo_handoff_sdc` must fail on a changed budget.
 
-Trial S1 (runs/s1_spare_trial.rst), the first base with spare cells, built at four threads from commit 9a7ae8b's
-flow, ended **SIGNOFF PASS tse** (28 passed; setup +10.7 ps at SS, hold +1.1 ps at FF, clock-pin slew 58.3 ps of
-the 60 ps limit at TT) with every own check of the base passing, the spare and hand-off SDC checks among them. The
-hysteresis revision on S1's base first stopped on DRT-1231 in all four attempts of its ECO, which led to the change
-above; with it, the ECO routed clean at its first attempt and the revision ended **SIGNOFF PASS tse_hyst** (29
-passed; 145 cells added, 27 moved, setup +4.5 ps at SS, hold +1.1 ps at FF). The revision's own checks on S1 did
-not run to their end. S1 is a trial, not a release: its synthesis predates the sorted assigns, and its figures
-are those of four threads.
+Runs before R8 on the way there, each recorded in runs/: trial S1 (the first base with spare cells, signed off at
+four threads), trial T1 (the repaired RTL to GDS), and run R7 at f4412a8, in which each revision failed one item
+of the sign-off command: constrained (`port_hold: rst_n`, a hold cut on the clock-timed reset gate paths) and, in
+the revision, electrical (`port_buffers: rst_n`, its script's gate on the port's own net). Commits 8167f8d and
+7c6b51f mended them, and R8 is the first make signoff after them.
 
 ## Targets and results
 
-Every figure comes from run R6: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R6` at commit a618ff5, which built
-both revisions and ran the sign-off command and every own check on each (record in runs/r6_release.rst). The
+Every figure comes from run R8: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R8` at commit 9b809f9, which built
+both revisions and ran the sign-off command and every own check on each (record in runs/r8_release.rst). The
 sign-off command's main figures are in `runs/signoff.csv`; the own checks' figures are from their output in the
 same run.
 
-| Target | Specification | Base: R6, a618ff5 | Hysteresis revision: R6, a618ff5 |
+| Target | Specification | Base: R8, 9b809f9 | Hysteresis revision: R8, 9b809f9 |
 |---|---|---|---|
 | Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | 1000 |
 | Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24); test=trace compared with the base model at every compared cycle |
-| Uncontended latency | at most 8 cycles | bench assertion on every uncontended descriptor, worst 8 cycles | as base, bench assertion passing |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 19 of 20 (the two reset mutants explained at the bench's resets test) | 29 of 30 and 19 of 20 (the same two reset mutants) |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% |
-| Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units | 4,500,000 cycles, 1,346,941 descriptors, worst backlog 15,288 units |
-| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +10.5 ps (worst of both modes and all corners) | WNS +10.5 ps |
-| Hold at SS, TT, FF, both modes | no violation | met, worst +4.0 ps at FF (SS +16.4 ps, TT +10.7 ps) | met, worst +4.1 ps at FF (SS +16.8 ps, TT +10.8 ps) |
-| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 175.6 ps | above 0 required: 34.5 ps (`make hyst_loop_slack`); setup at SS −58.0 ps before the ECO stage's sizing |
+| Uncontended latency | at most 8 cycles | bench assertion on every uncontended descriptor, passing | as base, bench assertion passing |
+| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20 (the survivor a reset mutant explained at the bench's resets test) | 30 of 30 and 19 of 20 (the same reset mutant) |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | 99.2% and 98.7% |
+| Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,345,744 descriptors, worst backlog 13,308 units | 4,500,000 cycles, 1,345,744 descriptors, worst backlog 13,308 units |
+| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +5.2 ps (worst of both modes and all corners) | WNS +4.4 ps |
+| Hold at SS, TT, FF, both modes | no violation | met, worst +3.2 ps at FF (SS +7.3 ps, TT +10.7 ps) | met, worst +3.2 ps at FF (SS +7.5 ps, TT +11.2 ps) |
+| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 158.5 ps | above 0 required: 28.7 ps (`make hyst_loop_slack`); setup at SS −60.1 ps before the ECO stage's sizing |
 | Static IR drop | at most 3% per rail | 1.56% per rail | 1.56% per rail |
 | DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers |
 | Slew, capacitance | Liberty's and the SDC's limits | met at every corner | met at every corner |
-| Clock-pin slew | at most 60 ps | 38.2 ps | 38.2 ps |
-| Clock skew, every corner and mode | 60 ps (own target) | 36.5 ps at SS, 32.3 at TT, 29.4 at FF; port skew 14.7 ps (sign-off) | 37.4 ps at SS, 32.8 at TT, 29.8 at FF; port skew 14.6 ps (sign-off) |
+| Clock-pin slew | at most 60 ps | 34.1 ps | 36.5 ps |
+| Clock skew, every corner and mode | 60 ps (own target) | 56.0 ps at SS, 47.7 at TT, 42.7 at FF; port skew 15.6 ps (sign-off) | 57.4 ps at SS, 48.7 at TT, 43.4 at FF; port skew 15.9 ps (sign-off) |
 | Outline | fixed at the first freeze, die at most 25,160 um² | 179.874 x 139.860 um, 25,157.2 um², 1.298:1 | frozen with the base's outline, pins and clock tree |
-| ECO size | at most 150 cells added, at most 2% of instances moved | - | 147 added (at most 150), 20 moved (at most 1,475, 2% of 73,761); frozen ports, pins, pin order, outline and clock tree pass |
-| Placed cells | about 50,000 (statement's estimate) | 71,346 | 71,490 |
-| Utilization at floorplan | starting figure of the fixed outline | 50.0% (52.3% routed) | 50.2% with its cells on the base's floorplan |
+| ECO size | at most 150 cells added, at most 2% of instances moved | - | 146 added (at most 150), 3 moved (at most 1,475); frozen ports, pins, pin order, outline and clock tree pass |
+| Placed cells | about 50,000 (statement's estimate) | 84,844 | 84,987 |
+| Utilization at floorplan | starting figure of the fixed outline | 56.2% (58.7% routed) | 56.4% with its cells on the base's floorplan |
 | Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on the 937 reserved tracks | frozen pins and outline pass; 0 wires on the reserved tracks |
 | Abstract LEF | reserved M7 tracks open | 0 obstructions or pins on a reserved track | 0 obstructions or pins on a reserved track |
-| SLVT share | at most 25% | 1.04% | 1.10% |
-| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 8,420 flops | pass, 9 chains of 8,428 flops (the 8 margin flops joined) |
+| SLVT share | at most 25% | 0.71% | 0.78% |
+| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 9,131 flops | pass, 9 chains of 9,139 flops (the 8 margin flops joined) |
 | Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | pass (Icarus, 400 cycles) |
-| Power on the workload | none stated | 70.9 mW | 71.0 mW |
+| Power on the workload | none stated | 73.7 mW | 73.8 mW |
 
-Both columns are from R6 at a618ff5: the sign-off command's reports (`build/signoff/tse` and
+Both columns are from R8 at 9b809f9: the sign-off command's reports (`build/signoff/tse` and
 `build/signoff/tse_hyst`, main figures in `runs/signoff.csv`) and the own checks that `make signoff` ran in the
-same step; runs/r6_release.rst gives the stages.
+same step; runs/r8_release.rst gives the stages.
 
 The statement's 50,000 placed cells was an estimate made before synthesis. The specification's section
 "Outline and utilization" gives the measured counts by unit and by kind, and why the statistics units and the loop
@@ -143,9 +117,9 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- Main's RTL (the repairs above) is not signed off: R7 failed one item in each revision, both mended since, and no
-  run has built the current commit. The base's clock skew at SS was 56.2 ps against the own limit of 60 ps in R7
-  (36.5 ps in R6); the latest sink is a statistics memory's write clock.
+- The clock skew at SS is 56.0 ps in the base and 57.4 ps in the revision against the own limit of 60 ps (36.5 ps
+  in R6, before the repairs' cells); the latest sink is a statistics memory's write clock, whose buffer's size the
+  tree step picks by estimated parasitics. Not worked on.
 - No ECO script or patch became unneeded with the new layout: the hysteresis script and its patches run on it as
   before, with the port fix above.
 - A fall of `rst_n` reaches the partners by the edge after next when it comes within its input delay, and within
@@ -164,9 +138,9 @@ came out larger than planned. Neither function nor padding was changed to move t
   at SS. The ECO stage's slew repair takes the driver of every net over a limit to be a cell, found none on a port's
   net, and stopped with a Tcl error (`STA-2204`, `flow/eco.tcl` line 316) before the revision reached sign-off. In
   R6 that net stayed under its limit. Both scripts are mended on main, but release 1.0 stays as it was built.
-- The revision's loop keeps 34.5 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
-  sizing on extracted wires (15 cells given a faster Vt) was needed to close it (setup −58.0 ps at SS after the
-  route, on the loop and on the statistics units' fence registers).
+- The revision's loop keeps 28.7 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
+  sizing on extracted wires (38 cells given a faster Vt or size in R8) was needed to close it (setup −60.1 ps at SS
+  after the route, on the statistics units' fence registers and the loop).
 - Release 1.0's ECO report listed under "Cells resized" only the hold branch's changes; in R6's revision it listed
   none of the 15 cells that its log shows resized (RSZ-0051). On main the report lists both branches (H4).
 - Routing ECOs stop on DRT-1231 on pins that the change does not touch: in R6 on `queue1.entry[3].data[14]_reg/D`,
@@ -175,17 +149,22 @@ came out larger than planned. Neither function nor padding was changed to move t
   point, and the router stops in a later pass. Both ECO scripts then run again from the routed database with the
   net routed from the start, up to eight times. The revision's script routed every scan-enable branch again, a
   workaround from R5; it now routes only the branches that its new flops join, and on D1's base it then routed
-  clean at the first attempt (runs/h4_scan_enable_branch.rst). The cause inside the router has not been found.
+  clean at the first attempt (runs/h4_scan_enable_branch.rst). In R8 the revision stopped three times: its script
+  on `steer.link[0].stats.e_failed_reg/SE`, and its ECO stage on `hyst_128/B` and then on
+  `config_registers.cfg_hyst_margin[3]_reg/SI`; the reruns routed each clean. The cause inside the router has not
+  been found.
 - Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed on main
   (D1), but two clean builds of one commit have not yet been compared end to end, with the spare cells, for both
   revisions.
 - The ECO stage reads hold from a session with three corners. In R5 it read 3.4 ps above sign-off at SS; in R6 it
-  read within 0.2 ps of sign-off at every corner. It repairs to a 3 ps margin in the base.
+  read within 0.2 ps of sign-off at every corner; in R8 it read +3.2 ps at FF (sign-off +3.2) and +4.8 ps at SS
+  (sign-off +7.3). It repairs to a 3 ps margin in the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
   is never below minus the sum of the move-in's charges.
 - After the RTL repairs the draw held one new survivor, `range0.stop_tag[2]` inverted in the range unit's
   retirement stop compare; bench test retire_stop (a stop four tags after the oldest live tag) now catches it.
-  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving.
+  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving; R8 caught 30 of 30 and 19
+  of 20 in both revisions, `w_writer`'s reset surviving.
 - The sign-off command draws other mutants in other runs. A CI run of main drew one more survivor,
   `rebalancer.empty_each[0]` stuck at 0 (`rtl/tse_rebalancer.v` line 152), beside `rst_n_core` below, and still
   caught 29 of 30 and 19 of 20. The flag tells a rebalance pass that its link holds no live range, and no pass can
@@ -198,7 +177,7 @@ came out larger than planned. Neither function nor padding was changed to move t
   no port can show them under the interface's reset rules. A model check of the statistics unit's flags and
   control outputs supports that for the second, and its data words are argued, not proved.
 - The rtl check's proof leaves compare points to 20,000 random cycles, the charge multipliers' first among them
-  (a note of the command): in R6 92 of 27,009 in the base and 99 of 27,036 in the revision.
+  (a note of the command): in R8 48 of 29,131 in the base and 48 of 29,155 in the revision.
 - The macros have typical timing views only, so paths through them are estimates at SS and FF.
 
 ## RTL freeze
@@ -236,7 +215,8 @@ on the placed database and the floorplan check, in about 20 minutes.
 
 Other targets: `make signoff` (both revisions: the base's flow to GDS, then its sign-off command run and own checks
 beside the hysteresis ECO on the base's routed database with its own sign-off, own checks and the trace comparison;
-4 h 13 min on 8 threads from an empty build in R6, 2 h 30 min in R7), `make signoff_base` (the base alone), `make
+4 h 13 min on 8 threads from an empty build in R6, 2 h 30 min in R7, 3 h 46 min in R8 with three DRT-1231 reruns
+in the revision), `make signoff_base` (the base alone), `make
 final` (flow to GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own_checks`, `make
 views` (hand-off views), `make sustained_long` (4.5 million cycles of the sustained workload against the model,
 about three minutes with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of
