@@ -94,6 +94,18 @@ frozen, antenna, rebuilt, levels, faults``, its record check passing 17 of 17 ag
 ``SIGNOFF PASS tse_hyst: 30 passed; not applicable: antenna, rebuilt, levels, faults``, record 17 of 17 and frozen
 6 of 6. Release 1.1 is declared at 9b809f9.
 
+Second build
+------------
+
+A second fresh clone of 9b809f9 with its own empty build folder ran ``make rebuild`` (both revisions' stages and
+hand-off views without the sign-off command) at eight threads from 22:06, beside the release runs. ``make
+digests`` in it and ``flow/digest.py compare`` against R8's ``build/flow/digests.txt`` found all 13 base stages
+equal, synthesis to GDS. ``flow/digest.py write`` on the revision's stages that had ended and ``compare`` against
+R8's lines found ``hyst_synth``, ``hyst_patch`` and ``hyst_route`` equal; the revision's script stopped on DRT-1231
+at ``steer.link[0].stats.e_failed_reg/SE`` in its first attempt there too. The revision's timing ECO (three
+attempts in R8), final database, netlist and GDS were not compared: the build was stopped at 23:50, before they
+ended.
+
 Not run or not judged
 ---------------------
 

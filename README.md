@@ -55,7 +55,11 @@ Commit 9b809f9 carries these changes since release 1.0 (commit a618ff5, run R6, 
   the timer's port handles, whose text holds an address, so the east pins came out in another order in every run;
   OpenROAD's `optimize_mirroring` takes nets in the order of a hash table keyed by address, and the flow now
   mirrors by the same rule in its own fixed order; Yosys wrote two aliases of the kept compare in either order
-  (about one run in three), and synthesis now sorts each module's assigns.
+  (about one run in three), and synthesis now sorts each module's assigns. A second clean build of 9b809f9 (`make rebuild` in
+  another fresh clone, eight threads) had every base stage equal to R8's through GDS (13 of 13 digests) and the
+  revision's synthesis, patch script and ECO route equal too, the route after the same DRT-1231 stop and rerun;
+  its last stages (the revision's timing ECO, final database, netlist and GDS) were not compared, since that build
+  was stopped before they ended (runs/r8_release.rst).
 - The base carries 855 spare cells in 120 groups (specification, section "Spare cells"), checked by
   `make check_spares`, with a planted fault in `make check_demo_spares`.
 - The hysteresis ECO's new flops take their scan enable from a branch of the scan-enable network (run H4,
@@ -153,9 +157,9 @@ came out larger than planned. Neither function nor padding was changed to move t
   on `steer.link[0].stats.e_failed_reg/SE`, and its ECO stage on `hyst_128/B` and then on
   `config_registers.cfg_hyst_margin[3]_reg/SI`; the reruns routed each clean. The cause inside the router has not
   been found.
-- Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed on main
-  (D1), but two clean builds of one commit have not yet been compared end to end, with the spare cells, for both
-  revisions.
+- Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed (D1).
+  Release 1.1's second build matched R8 through the base's GDS and the revision's ECO route; the revision's timing
+  ECO, final database and GDS of a second build have not been compared.
 - The ECO stage reads hold from a session with three corners. In R5 it read 3.4 ps above sign-off at SS; in R6 it
   read within 0.2 ps of sign-off at every corner; in R8 it read +3.2 ps at FF (sign-off +3.2) and +4.8 ps at SS
   (sign-off +7.3). It repairs to a 3 ps margin in the base.
