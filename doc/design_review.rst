@@ -323,8 +323,9 @@ from the review of their repairs. Bench runs are named by their ``test=`` argume
        tag into the oldest. The retirement stop took the first blocking entry in entry order, so a completion
        retired tags 5 to 7 while tag 5's move-out was unanswered, and tag 5 was allocated again.
      - high
-     - Loading stops before the next free tag, which is the oldest live tag in a full window, so a pass never
-       wraps and its entries are in allocation order, where the first blocking entry is the oldest.
+     - Loading stops before the next free tag when it reaches that tag from the tag before, so a pass never wraps.
+       An entry whose range retired after its read blocks nothing, so the blocking entries are in allocation
+       order and the first of them is the oldest.
      - bench run test=moveout_pass,wrapped_pass,mark_wrap,... (wrapped_pass: nothing retires and LIVE_RANGES stays
        255; mark_wrap: a pass from a mark in a full window stops before the next free tag)
    * - BR-6 A stale load mark skips ranges that no pass loaded

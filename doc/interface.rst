@@ -477,8 +477,9 @@ the end of its cycle t + 1. It retires every tag older than its own, except that
 range whose move-out has been written at S6 and whose move-end has not yet been taken, nor any tag after that one.
 The block holds from the cycle after the move-out's S6 cycle to the end of cycle t + 1 of its move-end. Of the
 blocked ranges, the one whose tag comes first in allocation order, counted from the oldest live tag, stops
-retirement. A range that is no longer live at the start of the cycle after its move-out's S6 cycle has nothing left
-to move and is not blocked, even if its tag is allocated again before the move-end. Other tags (255, tags no longer
+retirement. A range that retires at any time from the cycle in which the pass reads it to the start of the cycle
+after its move-out's S6 cycle has nothing left to move and is not blocked, even if its tag is allocated again to a
+newer range before the move-out is written or before the move-end. Other tags (255, tags no longer
 live, and every move-end) retire nothing. "Newer" and "older" count positions in the allocation order from the
 oldest live tag. The newest range retires only when a newer one completes, so LIVE_RANGES stays at 1 or more once a
 link has been used.
@@ -504,10 +505,11 @@ the load mark when the mark is held and its tag is live in that cycle, loads not
 otherwise starts at the oldest live tag.
 
 The pass takes tags in order from there and stops before the open range's tag, at the first tag that is not live,
-before the link's next free tag (which is the oldest live tag when all 255 are live, so a pass never walks past the
-newest tag into the oldest), or when it holds as many entries as the moves-per-pass limit. In each cycle of this phase it reads the next tag's
-record unless S6 writes a range record into that memory in the same cycle, and the record loads an entry at the end
-of the next cycle. Every fourth refused read in a row requests one bubble slot, which reaches S6 with no write, and
+before the link's next free tag when the walk reaches it from the tag before (which is the oldest live tag when all
+255 are live, so a pass never walks past the newest tag into the oldest), or when it holds as many entries as the
+moves-per-pass limit. In each cycle of this phase it reads the next tag's record unless S6 writes a range record
+into that memory in the same cycle, and the record loads an entry at the end of the next cycle. A refused read is
+made again in the next cycle at the same tag, so in a full window a refused first read only delays the pass. Every fourth refused read in a row requests one bubble slot, which reaches S6 with no write, and
 restarts the count of refusals. A request made while a requested bubble still waits for T is absorbed, and one made
 in the cycle in which the waiting bubble takes T stands. The count also restarts when a read is granted. A pass
 that loads no entry ends at the end of the cycle in which loading stops.

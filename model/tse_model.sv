@@ -292,6 +292,7 @@ module tse_model #(
   request_t    entry_moved [0:REBALANCE_ENTRIES-1];
   logic [REBALANCE_ENTRIES-1:0] entry_written;
   logic [REBALANCE_ENTRIES-1:0] entry_blocking;
+  logic [REBALANCE_ENTRIES-1:0] entry_gone;
   logic [REBALANCE_ENTRIES-1:0] entry_movein;
   logic        fresh_valid;
   int          fresh_index;
@@ -543,6 +544,7 @@ module tse_model #(
     pass_resolved = 0;
     entry_written = '0;
     entry_blocking = '0;
+    entry_gone = '0;
     entry_movein = '0;
     fresh_valid = 1'b0;
     stop_valid = 1'b0;
@@ -1001,8 +1003,8 @@ module tse_model #(
       end
 
       // A mark ahead of every live range has nothing behind it to load. The walk stops when it comes round to the
-      // next free tag, the oldest one in a full window, so it never passes the newest tag, and a mark set there is
-      // ahead even though that tag is live.
+      // next free tag from the tag before, the oldest one in a full window, so it never passes the newest tag, and
+      // a mark set there is ahead even though that tag is live.
       skip = starting && mark_state[link] == MARK_AHEAD;
       next_tag = (oldest_start[link] + live_start[link]) % 255;
       limit = int'(rebalance_limit) < REBALANCE_ENTRIES ? int'(rebalance_limit) : REBALANCE_ENTRIES;
@@ -1030,6 +1032,7 @@ module tse_model #(
       end else begin
         entry_record[pass_loaded] = range_mem[link * 256 + pass_cursor];
         entry_tag[pass_loaded] = 8'(pass_cursor);
+        entry_gone[pass_loaded] = 1'b0;
         pass_loaded = pass_loaded + 1;
         pass_cursor = (pass_cursor + 1) % 255;
         pass_refused = 0;
@@ -1088,11 +1091,15 @@ module tse_model #(
       ingress[ingress_count] = host_tdata;
       ingress_count = ingress_count + 1;
     end
-    // A move-out whose range retired by the end of its S6 cycle has nothing left to move and never blocks.
+    // A move-out whose range retired at any time from its read to the end of its S6 cycle has nothing left to
+    // move and never blocks, even when its tag has been allocated again since.
+    for (int i = 0; i < REBALANCE_ENTRIES; i++) begin
+      if (!live_tag(int'(pass_link), int'(entry_tag[i]))) entry_gone[i] = 1'b1;
+    end
     if (fresh_valid && !live_tag(int'(pass_link), int'(entry_tag[fresh_index]))) entry_blocking[fresh_index] = 1'b0;
     if (written_push) begin
       entry_written[pass_resolved - 1] = 1'b1;
-      entry_blocking[pass_resolved - 1] = 1'b1;
+      entry_blocking[pass_resolved - 1] = !entry_gone[pass_resolved - 1];
       fresh_index = pass_resolved - 1;
     end
     fresh_valid = written_push;

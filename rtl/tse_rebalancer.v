@@ -173,6 +173,10 @@ module tse_rebalancer #(
                           | ({8{pass_select[2]}} & load_mark2);
   wire [7:0]  link_oldest = ({8{pass_select[0]}} & oldest_tag0) | ({8{pass_select[1]}} & oldest_tag1)
                             | ({8{pass_select[2]}} & oldest_tag2);
+  wire [7:0]  link_next = ({8{pass_select[0]}} & next_tag0) | ({8{pass_select[1]}} & next_tag1)
+                          | ({8{pass_select[2]}} & next_tag2);
+  wire [8:0]  link_live = ({9{pass_select[0]}} & live_ranges0) | ({9{pass_select[1]}} & live_ranges1)
+                          | ({9{pass_select[2]}} & live_ranges2);
   wire [31:0] link_read_data = ({32{pass_select[0]}} & range_read_data0) | ({32{pass_select[1]}} & range_read_data1)
                                | ({32{pass_select[2]}} & range_read_data2);
 
@@ -180,11 +184,12 @@ module tse_rebalancer #(
   // The first load cycle picks the start tag from the window as it stands then: the mark while it is held and
   // live, nothing while it is ahead, else the oldest tag. The start tag is live whenever the window is not empty,
   // so its stop test needs no second window compare. The walk also stops when it comes round to the next free
-  // tag, which is the oldest tag when all 255 are live, so the entries are always in allocation order.
+  // tag from the tag before, so it never passes the newest tag. That test waits for the first granted read,
+  // since in a full window the start tag is the next free tag too, and a refused first read must only delay it.
   wire [5:0]  limit = (cfg_rebalance_limit > ENTRIES) ? ENTRIES : cfg_rebalance_limit;
   wire        limit_reached = (reads >= limit);
   wire        first_stop = mark_ahead_link || (mark_live ? open_mark : (link_empty || open_oldest));
-  wire        later_stop = open_scan || !scan_live || scan_next;
+  wire        later_stop = open_scan || !scan_live || (scan_next && (reads != 6'd0));
   wire        load_stop = limit_reached || (first_load ? first_stop : later_stop);
   wire [7:0]  cursor = first_load ? (mark_live ? link_mark : link_oldest) : scan_tag;
   wire        load_cycle = pass_active && loading;
@@ -332,10 +337,13 @@ module tse_rebalancer #(
 
   // Entry states
   // An entry is written from its move-out's S6 cycle to its move-end, and blocking over the same time unless its
-  // range was no longer live in the cycle after S6. Such a range has nothing left to move, so it must not block,
-  // even when its tag is allocated again. An entry holds a move-in request from its move-end until T.
+  // range retired at some point from its read to the cycle after S6. Such a range has nothing left to move, so it
+  // must not block, even when its tag is allocated again. Gone records a tag seen not live since the read, which
+  // also keeps the blocking entries in allocation order. An entry holds a move-in request from its move-end until
+  // T.
   reg  [REBALANCE_ENTRIES-1:0] written;
   reg  [REBALANCE_ENTRIES-1:0] blocking;
+  reg  [REBALANCE_ENTRIES-1:0] gone;
   reg  [REBALANCE_ENTRIES-1:0] movein;
   reg                          fresh_valid;
   reg  [INDEX_BITS-1:0]        fresh_index;
@@ -346,6 +354,7 @@ module tse_rebalancer #(
                                 is_live(fresh_tag, oldest_tag0, next_tag0, live_ranges0)};
   wire       fresh_live = |(pass_select & fresh_live_each);
   wire       written_s6 = (moveout_written & pass_select) != 3'd0;
+  wire       read_live = is_live(read_tag_q, link_oldest, link_next, link_live);
 
   reg  [REBALANCE_ENTRIES-1:0] answer_here;
   reg  [REBALANCE_ENTRIES-1:0] written_here;
@@ -354,6 +363,8 @@ module tse_rebalancer #(
   reg  [REBALANCE_ENTRIES-1:0] written_next;
   reg  [REBALANCE_ENTRIES-1:0] blocking_next;
   reg  [REBALANCE_ENTRIES-1:0] movein_next;
+  reg  [REBALANCE_ENTRIES-1:0] entry_live;
+  reg  [REBALANCE_ENTRIES-1:0] gone_next;
   reg                          answer_seen;
   reg                          movein_seen;
   integer                      n;
@@ -368,8 +379,11 @@ module tse_rebalancer #(
       movein_seen = movein_seen || movein[n];
       written_here[n] = written_s6 && (resolved[INDEX_BITS-1:0] == n[INDEX_BITS-1:0]);
       retired_here[n] = fresh_valid && (fresh_index == n[INDEX_BITS-1:0]) && !fresh_live;
+      entry_live[n] = is_live(entry_flat[n * 40 + 32 +: 8], link_oldest, link_next, link_live);
+      gone_next[n] = (read_wait && (filled == n[5:0])) ? !read_live : (gone[n] || !entry_live[n]);
       written_next[n] = (written[n] && !answer_here[n]) || written_here[n];
-      blocking_next[n] = (blocking[n] && !answer_here[n] && !retired_here[n]) || written_here[n];
+      blocking_next[n] = (blocking[n] && !answer_here[n] && !retired_here[n])
+                         || (written_here[n] && !gone[n] && entry_live[n]);
       movein_next[n] = (movein[n] && !(movein_taken && movein_head[n])) || (answer_here[n] && answer_moves);
     end
   end
@@ -378,11 +392,13 @@ module tse_rebalancer #(
     if (!rst_n) begin
       written <= {REBALANCE_ENTRIES{1'b0}};
       blocking <= {REBALANCE_ENTRIES{1'b0}};
+      gone <= {REBALANCE_ENTRIES{1'b0}};
       movein <= {REBALANCE_ENTRIES{1'b0}};
       fresh_valid <= 1'b0;
     end else begin
       written <= written_next;
       blocking <= blocking_next;
+      gone <= gone_next;
       movein <= movein_next;
       fresh_valid <= written_s6;
     end
@@ -446,9 +462,9 @@ module tse_rebalancer #(
   assign moveout_source = pass_link;
 
   // Retirement stop
-  // The blocking entries are live and in allocation order, since no walk passes the next free tag, so the first
-  // of them is the oldest. The pick is registered
-  // from the next state, so a move-out blocks from the cycle after its S6 cycle.
+  // The blocking entries hold ranges that stayed live since their reads, loaded in allocation order by a walk that
+  // never passes the next free tag, so the first of them is the oldest. The pick is registered from the next
+  // state, so a move-out blocks from the cycle after its S6 cycle.
   reg        stop_valid;
   reg  [7:0] stop_tag;
   reg  [7:0] stop_pick;
