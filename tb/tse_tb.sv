@@ -500,6 +500,12 @@ module tse_tb;
   int range_count [LINKS][255];
   bit range_moved [LINKS][255];
   bit moveout_open [LINKS][255];
+  bit earlier_valid [LINKS][255];
+  logic [4:0] earlier_client [LINKS][255];
+  logic [3:0] earlier_tid [LINKS][255];
+  logic [11:0] earlier_first [LINKS][255];
+  int earlier_count [LINKS][255];
+  bit earlier_moved [LINKS][255];
   bit moves_since_reset;
 
   // Statistics replica (airtime per byte and loss only)
@@ -627,6 +633,7 @@ module tse_tb;
       live_oldest[k] = 0;
       for (int t = 0; t < 255; t++) begin
         range_valid[k][t] = 1'b0;
+        earlier_valid[k][t] = 1'b0;
         moveout_open[k][t] = 1'b0;
       end
       stats_exact[k] = 1'b1;
@@ -964,6 +971,16 @@ module tse_tb;
     last_retire_cyc[k] = cyc;
   endfunction
 
+  // The range that a tag held before it was allocated again
+  function automatic void keep_earlier(int k, logic [7:0] tag);
+    earlier_valid[k][tag] = range_valid[k][tag];
+    earlier_client[k][tag] = range_client[k][tag];
+    earlier_tid[k][tag] = range_tid[k][tag];
+    earlier_first[k][tag] = range_first[k][tag];
+    earlier_count[k][tag] = range_count[k][tag];
+    earlier_moved[k][tag] = range_moved[k][tag];
+  endfunction
+
   function automatic void range_assignment(int k, logic [4:0] client, logic [3:0] tid, logic [11:0] seq, logic [7:0] tag);
     if (open_valid[k] && open_client[k] == client && open_tid[k] == tid && seq == open_last[k] + 12'd1 &&
         open_count[k] < 2048) begin
@@ -985,6 +1002,7 @@ module tse_tb;
     open_tag[k] = tag;
     open_moved[k] = 1'b0;
     if (tag != 8'd255) begin
+      keep_earlier(k, tag);
       range_valid[k][tag] = 1'b1;
       range_client[k][tag] = client;
       range_tid[k][tag] = tid;
@@ -1008,6 +1026,7 @@ module tse_tb;
     open_tag[k] = tag;
     open_moved[k] = 1'b1;
     if (tag != 8'd255) begin
+      keep_earlier(k, tag);
       range_valid[k][tag] = 1'b1;
       range_client[k][tag] = client;
       range_tid[k][tag] = tid;
@@ -1214,6 +1233,8 @@ module tse_tb;
     logic [4:0] client;
     logic [7:0] tag;
     logic [11:0] span;
+    bit current;
+    bit earlier;
     mac_entry_t taken [$];
     mac_entry_t e;
     mac_entry_t marker;
@@ -1232,20 +1253,27 @@ module tse_tb;
       fail($sformatf("move-out on link %0d names tag %0d, which holds no range", k, tag));
       return;
     end
-    if (open_valid[k] && open_tag[k] == tag) fail($sformatf("move-out on link %0d names the open range, tag %0d", k, tag));
-    if (range_client[k][tag] != client || range_tid[k][tag] != tid || range_first[k][tag] != first ||
-        int'(span) + 1 != range_count[k][tag])
+
+    // A range that retires after the pass loads it can see its tag allocated again before its move-out is written.
+    // The move-out then names the tag's earlier range, which has nothing left to move and blocks nothing.
+    current = range_client[k][tag] == client && range_tid[k][tag] == tid && range_first[k][tag] == first &&
+              int'(span) + 1 == range_count[k][tag];
+    earlier = !current && earlier_valid[k][tag] && earlier_client[k][tag] == client && earlier_tid[k][tag] == tid &&
+              earlier_first[k][tag] == first && int'(span) + 1 == earlier_count[k][tag];
+    if (!earlier && open_valid[k] && open_tag[k] == tag)
+      fail($sformatf("move-out on link %0d names the open range, tag %0d", k, tag));
+    if (!current && !earlier)
       fail($sformatf("move-out on link %0d tag %0d names client %0d tid %0d seq %0d..%0d, range is client %0d tid %0d seq %0d count %0d",
                      k, tag, client, tid, first, last, range_client[k][tag], range_tid[k][tag], range_first[k][tag],
                      range_count[k][tag]));
     n_moveouts++;
     moves_since_reset = 1'b1;
-    moveout_open[k][tag] = 1'b1;
+    if (!earlier) moveout_open[k][tag] = 1'b1;
     if (moveout_log_count[k] < 64) moveout_log[k][moveout_log_count[k]] = tag;
     moveout_log_count[k]++;
     moveouts_by_client[client]++;
     moveout_dest_by_client[client] = dest;
-    if (range_moved[k][tag]) n_moved_again++;
+    if (earlier ? earlier_moved[k][tag] : range_moved[k][tag]) n_moved_again++;
     if (trigger_cyc[k] >= 0) begin
       longint since;
       // Every move-out of a pass may be unanswered, so each can leave once the one before it has
@@ -2400,6 +2428,8 @@ module tse_tb;
       "stale_mark": test_stale_mark();
       "stale_mark_small": test_stale_mark_small();
       "retire_stop": test_retire_stop();
+      "reused_tag": test_reused_tag();
+      "refused_start": test_refused_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -1734,6 +1734,222 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Passes on a full link that meet a range write
+  // ---------------------------------------------------------------------------------------------
+
+  // Link 0 holds tag 0, whose MSDU has failed, and one-MSDU ranges of tags 1 to 254 behind it, the last one open.
+  // All 255 tags are live, the next free tag is the oldest one, and no mark is kept since no pass has run. TID 1 of
+  // client 0 stays on link 0 alone, and every MAC completes an MSDU in the cycle after it starts it.
+  task automatic failed_window(int limit);
+    logic [63:0] v;
+    bring_up();
+    cfg_write(A_LOSS_THRESHOLD, 64'd255);
+    cfg_write(A_DELAY_THRESHOLD, 64'h3FFFF);
+    cfg_write(A_REBALANCE_CTRL, 64'(limit << 8 | 1));
+    for (int c = 0; c < 32; c++) set_client_mask(c, 3'b001);
+    wait_host_empty();
+    fast_macs();
+    for (int k = 0; k < LINKS; k++) begin
+      svc_lat_lo[k] = 1;
+      svc_lat_hi[k] = 1;
+    end
+
+    // Tag 0 fails
+    svc_stop[0] = 1'b1;
+    push_descriptor(0, 0, 100);
+    wait_host_empty();
+    step(20);
+    fail_force[0] = 1;
+    svc_budget[0] = 1;
+    svc_stop[0] = 1'b0;
+    while (n_completed < 1) step(1);
+    svc_stop[0] = 1'b1;
+    svc_budget[0] = -1;
+    step(20);
+    cfg_expect(A_LIVE_RANGES, 64'd1);
+    read_now(A_LINK_LOSS, v);
+    if (v == 64'd0) fail("LINK_LOSS[0] reads 0 after a failed MSDU");
+
+    // Tags 1 to 254 held
+    for (int i = 0; i < 254; i++) begin
+      seq_next[1 + i % 31][0] = 12'(1000 + 2 * i);
+      push_descriptor(1 + i % 31, 0, 100);
+    end
+    wait_host_empty();
+    step(20);
+    cfg_expect(A_LIVE_RANGES, 64'd255);
+    if (n_tag255 != 0 || open_tag[0] != 8'd254)
+      fail($sformatf("link 0's open range has tag %0d after %0d untracked ranges, expected tag 254 and none", open_tag[0],
+                     n_tag255));
+    for (int c = 0; c < 32; c++) set_mask(c, 0, 3'b111);
+    wait_host_empty();
+    step(20);
+  endtask
+
+  // Cycle in which a handle's assignment leaves, polled every cycle
+  task automatic wait_assignment(logic [31:0] handle, output longint cycle);
+    int waited;
+    waited = 0;
+    cycle = -1;
+    while (!(desc_tab.exists(handle) && desc_tab[handle].state == ST_ASSIGNED)) begin
+      step(1);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("handle 0x%08h got no assignment", handle));
+        return;
+      end
+    end
+    cycle = cyc;
+  endtask
+
+  // Move-outs on link 0 over the next 400 cycles and the cycle in which the first leaves
+  task automatic watch_moveouts(output longint first, output string tags);
+    first = -1;
+    for (int i = 0; i < 400; i++) begin
+      step(1);
+      if (first < 0 && moveout_log_count[0] > 0) first = cyc;
+    end
+    tags = "";
+    for (int i = 0; i < moveout_log_count[0] && i < 64; i++) tags = {tags, $sformatf(" %0d", moveout_log[0][i])};
+  endtask
+
+  // The pass on link 0 becomes active in the cycle in which tag 1's completion is taken, so it starts at tag 0,
+  // which retires at the end of the pass's first load cycle. While the pass loads tags 0 to 15, a descriptor of
+  // client 0, TID 1 closes range 254 and takes tag 0 again. Tag 0's move-out then names a range that is no longer
+  // live and blocks nothing, so tag 1 is the oldest blocked range, and the MSDU of tag 16 that MAC 0 delivers
+  // before any move-out is answered must retire nothing.
+  task automatic test_reused_tag();
+    logic [63:0] v;
+    logic [31:0] handle;
+    host_packet_t p;
+    longint hosts;
+    longint write_taken;
+    longint active;
+    longint assigned;
+    longint first_moveout;
+    longint delivered;
+    string tags;
+    max_cycles = 60000;
+    failed_window(16);
+
+    // The write, three reads across the degraded edge and the descriptor, in consecutive cycles
+    hosts = n_host;
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    cfg_expect(A_LINK_STATE, 64'h001);
+    cfg_expect(A_LINK_STATE, 64'h009);
+    cfg_expect(A_LINK_STATE, 64'h101);
+    p = make_descriptor(5'd0, 4'd1, 14'd100);
+    handle = p.data[31:0];
+    host_q.push_back(p);
+    while (n_host == hosts) step(1);
+    write_taken = cyc;
+
+    // The write taken in cycle h is admitted in h + 2, so the pass becomes active at the end of h + 5, and the
+    // reads see LINK_STATE in h + 4 to h + 6. MAC 0 starts tag 1's MSDU at the end of h + 3, so that its
+    // completion is taken in h + 5.
+    active = write_taken + 5;
+    step(2);
+    svc_budget[0] = 1;
+    svc_stop[0] = 1'b0;
+    while (n_completed < 2 && cyc < active + 20) step(1);
+    if (n_completed != 2 || last_cpl_cyc != active)
+      fail($sformatf("tag 1's completion was taken in cycle %0d, expected cycle %0d", last_cpl_cyc, active));
+
+    // Taken in h + 4, the descriptor reaches S6 in h + 11, after tag 0 retired at the end of h + 6
+    wait_assignment(handle, assigned);
+    $display("reused_tag: the descriptor of client 0, TID 1 left in cycle %0d with tag %0d, the pass became active in cycle %0d",
+             assigned, open_tag[0], active);
+    if (assigned != active + 7 || open_tag[0] != 8'd0)
+      fail($sformatf("the descriptor of client 0, TID 1 left in cycle %0d with tag %0d, expected cycle %0d and tag 0",
+                     assigned, open_tag[0], active + 7));
+
+    // Reads of tags 0 to 15 from h + 6, with the one in h + 11 refused for the range write, so the last entry
+    // loads at the end of h + 23 and the first move-out enters T in h + 24
+    watch_moveouts(first_moveout, tags);
+    $display("reused_tag: move-outs of tags%s, the first leaving in cycle %0d", tags, first_moveout);
+    if (moveout_log_count[0] != 16) fail($sformatf("the pass wrote %0d move-outs, expected 16", moveout_log_count[0]));
+    for (int i = 0; i < 16 && i < moveout_log_count[0]; i++) begin
+      if (moveout_log[0][i] != 8'(i))
+        fail($sformatf("move-out %0d of the pass names tag %0d, expected tag %0d", i, moveout_log[0][i], i));
+    end
+    if (first_moveout != active + 26)
+      fail($sformatf("the first move-out left in cycle %0d, expected cycle %0d after one refused read", first_moveout,
+                     active + 26));
+
+    // MAC 0 gave up the MSDUs of tags 2 to 15 and delivers the one of tag 16, answering no move-out
+    if (give_size[0] != 14) fail($sformatf("MAC 0 gave up %0d MSDUs, expected 14 (tags 2 to 15)", give_size[0]));
+    svc_budget[0] = 1;
+    delivered = cyc;
+    while (n_completed < 3 && cyc < delivered + 100) step(1);
+    if (n_completed != 3 || cpl_data[0][25:18] != 8'd16 || cpl_data[0][63:62] != CPL_DELIVERED)
+      fail($sformatf("MAC 0's last completion has tag %0d and status %0d, expected tag 16 delivered", cpl_data[0][25:18],
+                     cpl_data[0][63:62]));
+    step(20);
+    read_now(A_LIVE_RANGES, v);
+    $display("reused_tag: LIVE_RANGES[0] %0d after the MSDU of tag 16, with tag 1's move-out unanswered", v);
+    if (v != 64'd255)
+      fail($sformatf("LIVE_RANGES[0] reads %0d after the MSDU of tag 16 while tag 1's move-out is unanswered, expected 255",
+                     v));
+
+    svc_budget[0] = -1;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // A descriptor of client 0, TID 1 reaches S6 in the first load cycle of the pass on link 0 and closes range 254,
+  // so the pass's first read, of tag 0, is refused. The refusal only delays the read, and the pass must still load
+  // tags 0 to 7 and write their move-outs in order.
+  task automatic test_refused_start();
+    logic [31:0] handle;
+    host_packet_t p;
+    longint hosts;
+    longint taken;
+    longint assigned;
+    longint first_moveout;
+    string tags;
+    max_cycles = 60000;
+    failed_window(8);
+
+    // The descriptor, the write and three reads across the degraded edge, in consecutive cycles
+    hosts = n_host;
+    p = make_descriptor(5'd0, 4'd1, 14'd100);
+    handle = p.data[31:0];
+    host_q.push_back(p);
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    cfg_expect(A_LINK_STATE, 64'h001);
+    cfg_expect(A_LINK_STATE, 64'h009);
+    cfg_expect(A_LINK_STATE, 64'h101);
+    while (n_host == hosts) step(1);
+    taken = cyc;
+
+    // The descriptor taken in cycle h reaches S6 in h + 7. The write is admitted in h + 3, so the pass becomes
+    // active at the end of h + 6 and h + 7 is its first load cycle, as the reads of LINK_STATE in h + 5 to h + 7
+    // show. All 255 tags are live, so the descriptor opens an untracked range.
+    wait_assignment(handle, assigned);
+    $display("refused_start: the descriptor of client 0, TID 1 taken in cycle %0d left in cycle %0d with tag %0d", taken,
+             assigned, open_tag[0]);
+    if (assigned != taken + 8 || open_tag[0] != 8'd255)
+      fail($sformatf("the descriptor of client 0, TID 1 left in cycle %0d with tag %0d, expected cycle %0d and tag 255",
+                     assigned, open_tag[0], taken + 8));
+
+    // Reads of tags 0 to 7 in h + 8 to h + 15, so the first move-out enters T in h + 17
+    watch_moveouts(first_moveout, tags);
+    $display("refused_start: move-outs of tags%s, the first leaving in cycle %0d", tags, first_moveout);
+    if (moveout_log_count[0] != 8) fail($sformatf("the pass wrote %0d move-outs, expected 8", moveout_log_count[0]));
+    for (int i = 0; i < 8 && i < moveout_log_count[0]; i++) begin
+      if (moveout_log[0][i] != 8'(i))
+        fail($sformatf("move-out %0d of the pass names tag %0d, expected tag %0d", i, moveout_log[0][i], i));
+    end
+    if (first_moveout != taken + 24)
+      fail($sformatf("the first move-out left in cycle %0d, expected cycle %0d after one refused read", first_moveout,
+                     taken + 24));
+
+    svc_budget[0] = -1;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // A load mark whose tag has retired and been allocated again
   // ---------------------------------------------------------------------------------------------
 
