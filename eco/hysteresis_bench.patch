@@ -1,3 +1,5 @@
+diff --git a/design.json b/design.json
+index 76a04b7..d806753 100644
 --- a/design.json
 +++ b/design.json
 @@ -61,6 +61,7 @@
@@ -22,11 +24,13 @@
 -      "+test=trace",
 +      "+test=trace +margin_zero=trace",
        "+test=creep,backlog_bursts,backlog_moves,backlog_moves_back",
-       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop"
+       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop,reused_tag,refused_start"
      ]
+diff --git a/tb/tse_tb.sv b/tb/tse_tb.sv
+index c7797e4..136978d 100644
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
-@@ -219,6 +219,45 @@
+@@ -219,6 +219,45 @@ module tse_tb;
      .scan_out(mdl_scan_out)
    );
  
@@ -72,7 +76,7 @@
    // ---------------------------------------------------------------------------------------------
    // Run state
    // ---------------------------------------------------------------------------------------------
-@@ -265,6 +304,12 @@
+@@ -265,6 +304,12 @@ module tse_tb;
    int seq_jump_pct;
    int poll_period;
    int poll_next;
@@ -85,7 +89,7 @@
    logic [15:0] poll_addr [$];
    int client_pool [$];
  
-@@ -429,6 +474,9 @@
+@@ -429,6 +474,9 @@ module tse_tb;
    logic [11:0] sh_weights;
    logic [3:0] sh_high_water;
    logic [13:0] sh_rebalance;
@@ -95,7 +99,7 @@
  
    // Counters
    longint n_host;
-@@ -613,6 +661,8 @@
+@@ -619,6 +667,8 @@ module tse_tb;
      sh_weights = 12'h444;
      sh_high_water = 4'd8;
      sh_rebalance = {6'(REBALANCE_ENTRIES), 8'h01};
@@ -104,7 +108,7 @@
      for (int k = 0; k < LINKS; k++) begin
        mac_size[k] = 0;
        give_size[k] = 0;
-@@ -671,6 +721,20 @@
+@@ -678,6 +728,20 @@ module tse_tb;
      end
    endfunction
  
@@ -125,7 +129,7 @@
    // Stream rules seen from the engine side
    function automatic void check_streams(bit in_reset);
      for (int k = 0; k < LINKS; k++) begin
-@@ -717,6 +781,12 @@
+@@ -724,6 +788,12 @@ module tse_tb;
          end
          A_HIGH_WATER: sh_high_water = data[3:0];
          A_REBALANCE_CTRL: sh_rebalance = {data[13:8], 7'd0, data[0]};
@@ -138,7 +142,7 @@
          default: ;
        endcase
      end
-@@ -730,7 +800,7 @@
+@@ -737,7 +807,7 @@ module tse_tb;
        A_LOSS_THRESHOLD: return 64'(sh_loss_thr);
        A_AVG_WEIGHTS: return 64'(sh_weights);
        A_HIGH_WATER: return 64'(sh_high_water);
@@ -147,7 +151,7 @@
        A_REBALANCE_CTRL: return 64'(sh_rebalance);
        default: ;
      endcase
-@@ -858,7 +928,10 @@
+@@ -865,7 +935,10 @@ module tse_tb;
          2: addr = A_AVG_WEIGHTS;
          3: addr = A_HIGH_WATER;
          4: begin addr = A_REBALANCE_CTRL; data[13:8] = 6'($urandom_range(32, 0)); end
@@ -159,7 +163,7 @@
        endcase
        p.data = pack_config(2'b01, addr, data);
      end else if (pick < 97) begin
-@@ -1852,6 +1925,8 @@
+@@ -1880,6 +1953,8 @@ module tse_tb;
                       read_expect.size()));
      if (in_reset && cyc >= 3) compare_on = 1'b1;
      if (compare_on) compare_outputs();
@@ -168,7 +172,7 @@
      if (compare_on) check_streams(in_reset);
  
      // Reset ends
-@@ -2169,6 +2244,11 @@
+@@ -2197,6 +2272,11 @@ module tse_tb;
               test_name, n_reads, n_changed, n_tag255, movein_worst, moveout_worst, backlog_worst);
      $display("summary %s: %0d TSF edges moved by 1 ps off a clk edge, clk period %0d ps", test_name, tsf_nudges,
               clk_period_ps);
@@ -180,7 +184,7 @@
      if (latency_checked == 0)
        $display("summary %s: latency: no descriptor met the no-contention conditions, none checked", test_name);
      else
-@@ -2182,9 +2262,23 @@
+@@ -2210,9 +2290,23 @@ module tse_tb;
                 backlog_excess);
    endfunction
  
@@ -204,7 +208,7 @@
      passed = 1'b1;
      $display("BENCH PASS");
      $finish;
-@@ -2192,6 +2286,8 @@
+@@ -2220,6 +2314,8 @@ module tse_tb;
  
    // Counters and knobs back to their start, between the tests of one run
    function automatic void restart_counters();
@@ -213,7 +217,7 @@
      n_host = 0;
      n_desc = 0;
      n_assigned = 0;
-@@ -2333,6 +2429,7 @@
+@@ -2361,6 +2457,7 @@ module tse_tb;
      ready_rise_cyc = -1;
      first_host_after_reset = -1;
      poll_next = 0;
@@ -221,7 +225,7 @@
      tsf_count = 0;
      clear_core_state();
      defaults();
-@@ -2369,6 +2466,8 @@
+@@ -2397,6 +2494,8 @@ module tse_tb;
        test_name = (comma < 0) ? tests : tests.substr(0, comma - 1);
        tests = (comma < 0) ? "" : tests.substr(comma + 1, tests.len() - 1);
        restart_counters();
@@ -230,7 +234,7 @@
        run_one();
        if (tests.len() > 0) summary();
      end
-@@ -2388,6 +2487,7 @@
+@@ -2416,6 +2515,7 @@ module tse_tb;
        "tags": test_tags();
        "trace": test_trace();
        "registers": test_registers();
@@ -238,9 +242,11 @@
        "creep": test_creep();
        "moveout_pass": test_moveout_pass();
        "backlog_bursts": test_backlog_bursts();
+diff --git a/tb/tse_tests.svh b/tb/tse_tests.svh
+index 8a4ac67..360762f 100644
 --- a/tb/tse_tests.svh
 +++ b/tb/tse_tests.svh
-@@ -1838,3 +1838,189 @@
+@@ -2054,3 +2054,189 @@
    task automatic test_stale_mark_small();
      stale_mark(2, 6, 1, 5);
    endtask
