@@ -232,6 +232,17 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 84,844, revision 84,987
      - 10,854.1, revision 10,878.0
+   * - R9
+     - 55e34b8
+     - make signoff of both revisions with the rebalancer repairs: GDS, SIGNOFF PASS in both, trace comparison
+       pass; every own check of the base passes, the revision's floorplan utilization fails (57.1%, at most 57.0%)
+     - +8.9 (sign-off), revision +1.8
+     - 0
+     - +3.5 (sign-off), revision +3.5
+     - 0
+     - 0
+     - 86,514, revision 86,657
+     - 11,020.6, revision 11,044.6
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -253,4 +264,6 @@ is the first base with spare cells, through sign-off. ``t1_repaired_rtl_trial.rs
 mended load mark, to GDS. ``r7_repaired_rtl.rst`` is the first make signoff of both
 revisions on the repaired RTL, with the two items that failed and their fixes, and ``r8_release.rst`` the make
 signoff at 9b809f9 that signed both revisions off; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
-now R8's.
+now R8's. ``r9_signoff.rst`` is the make signoff at 55e34b8 with the two rebalancer repairs, in which the
+revision failed the floorplan check's utilization; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
+now R9's.

@@ -11,32 +11,48 @@ hysteresis revision is an ECO script on the base's routed database.
 
 <img src="runs/layout.png" alt="Routed tse" width="420">
 
-*Routed layout of the base in run R8, commit 9b809f9, signal metals M2 (blue) to M7 (cyan), the 120 spare groups
-outlined in white; the fake SRAMs have no layout and show as gaps (runs/r8_release.rst).*
+*Routed layout of the base in run R9, commit 55e34b8, signal metals M2 (blue) to M7 (cyan), the 120 spare groups
+outlined in white; the fake SRAMs have no layout and show as gaps (runs/r9_signoff.rst).*
 
 ## Status
 
-**Both revisions of commit 9b809f9 are signed off (run R8).** One `make signoff SIGNOFF_FLAGS=--record
-RUN_NAME=R8` in a fresh clone of 9b809f9 with an empty build folder built both revisions (the base from RTL to
-GDS, then the hysteresis revision as an ECO on the base's routed database) and ran the sign-off command and every
-own check on each, and the trace comparison; nothing in it was run by hand (record in runs/r8_release.rst, 3 h 46
-min at eight threads):
+**The base of commit 55e34b8 is signed off (run R9). The hysteresis revision of 55e34b8 is not: it passes the
+sign-off command, but one own check fails, the floorplan utilization (57.1% of the fixed core against the flow's
+57.0%).** One `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R9` in a fresh clone of 55e34b8 with an empty build
+folder and an empty home folder built both revisions (the base from RTL to GDS, then the hysteresis revision as an
+ECO on the base's routed database) and ran the sign-off command and every own check on each, and the trace
+comparison; nothing in it was run by hand (record in runs/r9_signoff.rst, 2 h 30 min at eight threads):
 
 - Base: **SIGNOFF PASS** for `tse` (28 passed; frozen, antenna, rebuilt, levels, faults and record have nothing to
   judge in a run that writes the record), every own check passing.
 - Hysteresis revision: **SIGNOFF PASS** for `tse_hyst` (29 passed, the frozen base and the cell budget included),
-  every own check of the base passing on it, and the trace comparison of both revisions passing
-  (runs/trace_comparison.rst).
-- Then, in the same checkout and build, `signoff run signoff/tse.toml --release` ended **SIGNOFF PASS tse: 29
-  passed** (the record compared with R8's figures), and `signoff run signoff/tse_hyst.toml --release` ended
-  **SIGNOFF PASS tse_hyst: 30 passed** (the record compared as well).
+  and the trace comparison of both revisions passing (runs/trace_comparison.rst). Every own check of the base ran
+  on it and all but one passed: `check_floorplan` failed with `FAIL utilization: 57.1% of the fixed core at
+  floorplan (10572.0 um2 of cells and 2826.5 um2 of macros in 23459.8 um2), at most 57.0%`, so `make signoff`
+  ended with an error. The check places the revision's synthesized cells on the base's floorplan; the repairs
+  below took the base from 56.2% to 56.8%. The miss stands in `signoff/pending` (one attempt), and the limit was
+  not changed.
 
-**Release 1.1 is declared at commit 9b809f9.**
+No release was made from 55e34b8. Release 1.1 stays declared at commit 9b809f9 (run R8, runs/r8_release.rst),
+whose rebalancer holds both faults repaired below. What else stays open is listed under "Open items". Commits
+after 55e34b8 change only this README, runs/ and `signoff/pending`.
 
-`signoff/pending` is empty. What stays open is listed under "Open items" below; none of it is a failing sign-off
-check. Commits after 9b809f9 change only this README and runs/.
+Commit 55e34b8 carries two repairs of the rebalancer since release 1.1, found by directed tests at the ports on a
+link whose 255 tags are live (section "RTL freeze" below), with the hysteresis revision's patches carried onto
+them:
 
-Commit 9b809f9 carries these changes since release 1.0 (commit a618ff5, run R6, runs/r6_release.rst):
+- An entry whose range retires at any time after the pass reads it blocks no retirement, even when its tag is
+  allocated again before the move-out is written, so the first blocking entry is the oldest blocked range. Before,
+  such an entry kept blocking under the reused tag, which then named the newest range, and 15 ranges with
+  unanswered move-outs retired.
+- The walk's stop at the link's next free tag waits for the first granted read. Before, a refused first read in a
+  full window, where the start tag is also the next free tag, ended the pass with no entry.
+
+The repairs add a gone bit and a window compare to each of the 16 entries: 1,235 synthesized cells in the
+rebalancer (8,446 against 7,211), 86,514 placed cells against R8's 84,844, and 56.8% utilization at floorplan
+against 56.2%.
+
+Release 1.1, commit 9b809f9, carried these changes since release 1.0 (commit a618ff5, run R6, runs/r6_release.rst):
 
 - RTL repairs of four faults found at the ports (design review BR-3 to BR-6), with the changes that the review of
   those repairs asked for (CR-1 to CR-6):
@@ -79,12 +95,12 @@ the revision, electrical (`port_buffers: rst_n`, its script's gate on the port's
 
 ## Targets and results
 
-Every figure comes from run R8: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R8` at commit 9b809f9, which built
-both revisions and ran the sign-off command and every own check on each (record in runs/r8_release.rst). The
+Every figure comes from run R9: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R9` at commit 55e34b8, which built
+both revisions and ran the sign-off command and every own check on each (record in runs/r9_signoff.rst). The
 sign-off command's main figures are in `runs/signoff.csv`; the own checks' figures are from their output in the
 same run.
 
-| Target | Specification | Base: R8, 9b809f9 | Hysteresis revision: R8, 9b809f9 |
+| Target | Specification | Base: R9, 55e34b8 | Hysteresis revision: R9, 55e34b8 |
 |---|---|---|---|
 | Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | 1000 |
 | Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24); test=trace compared with the base model at every compared cycle |
@@ -92,28 +108,29 @@ same run.
 | Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20 (the survivor a reset mutant explained at the bench's resets test) | 30 of 30 and 19 of 20 (the same reset mutant) |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | 99.2% and 98.7% |
 | Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,345,744 descriptors, worst backlog 13,308 units | 4,500,000 cycles, 1,345,744 descriptors, worst backlog 13,308 units |
-| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +5.2 ps (worst of both modes and all corners) | WNS +4.4 ps |
-| Hold at SS, TT, FF, both modes | no violation | met, worst +3.2 ps at FF (SS +7.3 ps, TT +10.7 ps) | met, worst +3.2 ps at FF (SS +7.5 ps, TT +11.2 ps) |
-| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 158.5 ps | above 0 required: 28.7 ps (`make hyst_loop_slack`); setup at SS −60.1 ps before the ECO stage's sizing |
+| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +8.9 ps (worst of both modes and all corners) | WNS +1.8 ps |
+| Hold at SS, TT, FF, both modes | no violation | met, worst +3.5 ps at FF (SS +4.3 ps, TT +7.1 ps) | met, worst +3.5 ps at FF (SS +5.3 ps, TT +7.1 ps) |
+| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 173.3 ps | above 0 required: 22.8 ps (`make hyst_loop_slack`); setup at SS −76.0 ps before the ECO stage's sizing |
 | Static IR drop | at most 3% per rail | 1.56% per rail | 1.56% per rail |
 | DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers |
 | Slew, capacitance | Liberty's and the SDC's limits | met at every corner | met at every corner |
-| Clock-pin slew | at most 60 ps | 34.1 ps | 36.5 ps |
-| Clock skew, every corner and mode | 60 ps (own target) | 56.0 ps at SS, 47.7 at TT, 42.7 at FF; port skew 15.6 ps (sign-off) | 57.4 ps at SS, 48.7 at TT, 43.4 at FF; port skew 15.9 ps (sign-off) |
+| Clock-pin slew | at most 60 ps | 44.6 ps | 51.6 ps |
+| Clock skew, every corner and mode | 60 ps (own target) | 55.7 ps at SS, 48.9 at TT, 44.1 at FF; port skew 19.9 ps (sign-off) | 56.0 ps at SS, 49.1 at TT, 44.2 at FF; port skew 20.0 ps (sign-off) |
 | Outline | fixed at the first freeze, die at most 25,160 um² | 179.874 x 139.860 um, 25,157.2 um², 1.298:1 | frozen with the base's outline, pins and clock tree |
-| ECO size | at most 150 cells added, at most 2% of instances moved | - | 146 added (at most 150), 3 moved (at most 1,475); frozen ports, pins, pin order, outline and clock tree pass |
-| Placed cells | about 50,000 (statement's estimate) | 84,844 | 84,987 |
-| Utilization at floorplan | starting figure of the fixed outline | 56.2% (58.7% routed) | 56.4% with its cells on the base's floorplan |
+| ECO size | at most 150 cells added, at most 2% of instances moved | - | 146 added (at most 150), 2 moved (at most 1,475); frozen ports, pins, pin order, outline and clock tree pass |
+| Placed cells | about 50,000 (statement's estimate) | 86,514 | 86,657 |
+| Utilization at floorplan | starting figure of the fixed outline, at most 57.0% (flow setting) | 56.8% (59.5% routed) | **fails**: 57.1% with its cells on the base's floorplan |
 | Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on the 937 reserved tracks | frozen pins and outline pass; 0 wires on the reserved tracks |
 | Abstract LEF | reserved M7 tracks open | 0 obstructions or pins on a reserved track | 0 obstructions or pins on a reserved track |
-| SLVT share | at most 25% | 0.71% | 0.78% |
-| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 9,131 flops | pass, 9 chains of 9,139 flops (the 8 margin flops joined) |
+| SLVT share | at most 25% | 0.68% | 0.74% |
+| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 9,147 flops | pass, 9 chains of 9,155 flops (the 8 margin flops joined) |
 | Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | pass (Icarus, 400 cycles) |
-| Power on the workload | none stated | 73.7 mW | 73.8 mW |
+| Power on the workload | none stated | 73.7 mW | 73.9 mW |
 
-Both columns are from R8 at 9b809f9: the sign-off command's reports (`build/signoff/tse` and
+Both columns are from R9 at 55e34b8: the sign-off command's reports (`build/signoff/tse` and
 `build/signoff/tse_hyst`, main figures in `runs/signoff.csv`) and the own checks that `make signoff` ran in the
-same step; runs/r8_release.rst gives the stages.
+same step; runs/r9_signoff.rst gives the stages. Paths through the SRAMs rest on typical-only timing views, so
+those figures are estimates.
 
 The statement's 50,000 placed cells was an estimate made before synthesis. The specification's section
 "Outline and utilization" gives the measured counts by unit and by kind, and why the statistics units and the loop
@@ -121,11 +138,18 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- The clock skew at SS is 56.0 ps in the base and 57.4 ps in the revision against the own limit of 60 ps (36.5 ps
-  in R6, before the repairs' cells); the latest sink is a statistics memory's write clock, whose buffer's size the
-  tree step picks by estimated parasitics. Not worked on.
+- The hysteresis revision fails the floorplan check's utilization: 57.1% of the fixed core with its synthesized
+  cells on the base's floorplan, against the 57.0% that `flow/settings.tcl` allows (`signoff/pending`, one
+  attempt). The rebalancer repairs' per-entry gone bits and window compares cost 1,235 synthesized cells. A cheaper
+  form of the same rule has not been written or tried: the ranges that retired since their reads are always the
+  first entries in entry order, because the entries are read in allocation order and retirement goes in that
+  order, so one count of them and one window compare could stand in for the 16 compares. Until a make signoff
+  passes this check, the revision of 55e34b8 is not signed off.
+- The clock skew at SS is 55.7 ps in the base and 56.0 ps in the revision against the own limit of 60 ps (36.5 ps
+  in R6, before the repairs' cells); the latest sink is now `rebalancer.written[11]_reg/CLK` (a statistics
+  memory's write clock in R8). Not worked on.
 - No ECO script or patch became unneeded with the new layout: the hysteresis script and its patches run on it as
-  before, with the port fix above.
+  before (its RTL patch unchanged, its model and bench patches written again on the repaired files).
 - A fall of `rst_n` reaches the partners by the edge after next when it comes within its input delay, and within
   two periods otherwise, since the port budgets leave no room for the next edge. A transfer in that time is made
   into a reset, and the host and the MACs, which share `rst_n`, must discard it (integration notes, "Clocks and
@@ -142,9 +166,10 @@ came out larger than planned. Neither function nor padding was changed to move t
   at SS. The ECO stage's slew repair takes the driver of every net over a limit to be a cell, found none on a port's
   net, and stopped with a Tcl error (`STA-2204`, `flow/eco.tcl` line 316) before the revision reached sign-off. In
   R6 that net stayed under its limit. Both scripts are mended on main, but release 1.0 stays as it was built.
-- The revision's loop keeps 28.7 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
-  sizing on extracted wires (38 cells given a faster Vt or size in R8) was needed to close it (setup −60.1 ps at SS
-  after the route, on the statistics units' fence registers and the loop).
+- The revision's loop keeps 22.8 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
+  sizing on extracted wires (45 cells given a faster Vt or size in R9) was needed to close it (setup −76.0 ps at SS
+  after the route, on the statistics units' fence registers and the loop). The revision's setup margin at SS is
+  1.8 ps after that sizing.
 - Release 1.0's ECO report listed under "Cells resized" only the hold branch's changes; in R6's revision it listed
   none of the 15 cells that its log shows resized (RSZ-0051). On main the report lists both branches (H4).
 - Routing ECOs stop on DRT-1231 on pins that the change does not touch: in R6 on `queue1.entry[3].data[14]_reg/D`,
@@ -155,22 +180,23 @@ came out larger than planned. Neither function nor padding was changed to move t
   workaround from R5; it now routes only the branches that its new flops join, and on D1's base it then routed
   clean at the first attempt (runs/h4_scan_enable_branch.rst). In R8 the revision stopped three times: its script
   on `steer.link[0].stats.e_failed_reg/SE`, and its ECO stage on `hyst_128/B` and then on
-  `config_registers.cfg_hyst_margin[3]_reg/SI`; the reruns routed each clean. The cause inside the router has not
-  been found.
+  `config_registers.cfg_hyst_margin[3]_reg/SI`; the reruns routed each clean. In R9 neither revision stopped. The
+  cause inside the router has not been found.
 - Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed (D1).
   Release 1.1's second build matched R8 through the base's GDS and the revision's ECO route; the revision's timing
   ECO, final database and GDS of a second build have not been compared.
 - The ECO stage reads hold from a session with three corners. In R5 it read 3.4 ps above sign-off at SS; in R6 it
   read within 0.2 ps of sign-off at every corner; in R8 it read +3.2 ps at FF (sign-off +3.2) and +4.8 ps at SS
-  (sign-off +7.3). It repairs to a 3 ps margin in the base.
+  (sign-off +7.3); in R9 +3.5 ps at FF and +4.4 ps at SS (sign-off +3.5 and +4.3). It repairs to a 3 ps margin in
+  the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
   is never below minus the sum of the move-in's charges.
 - After the RTL repairs the draw held one new survivor, `range0.stop_tag[2]` inverted in the range unit's
   retirement stop compare; bench test retire_stop (a stop four tags after the oldest live tag) now catches it.
-  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving; R8 caught 30 of 30 and 19
-  of 20 in both revisions, `w_writer`'s reset surviving.
+  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving; R8 and R9 caught 30 of 30
+  and 19 of 20 in both revisions, `w_writer`'s reset surviving.
 - The sign-off command draws other mutants in other runs. A CI run of main drew one more survivor,
-  `rebalancer.empty_each[0]` stuck at 0 (`rtl/tse_rebalancer.v` line 152), beside `rst_n_core` below, and still
+  `rebalancer.empty_each[0]` stuck at 0 (`rtl/tse_rebalancer.v`, line 155 at 55e34b8), beside `rst_n_core` below, and still
   caught 29 of 30 and 19 of 20. The flag tells a rebalance pass that its link holds no live range, and no pass can
   start so: a link's window keeps at least one live range once the link has been used (interface document,
   "Range tracking"), and only a core reset empties it, which also clears the rebalancer. A bench test of a pass
@@ -181,8 +207,19 @@ came out larger than planned. Neither function nor padding was changed to move t
   no port can show them under the interface's reset rules. A model check of the statistics unit's flags and
   control outputs supports that for the second, and its data words are argued, not proved.
 - The rtl check's proof leaves compare points to 20,000 random cycles, the charge multipliers' first among them
-  (a note of the command): in R8 48 of 29,131 in the base and 48 of 29,155 in the revision.
+  (a note of the command): in R9 48 of 29,180 in the base and 48 of 29,204 in the revision.
 - The macros have typical timing views only, so paths through them are estimates at SS and FF.
+- A pass whose start tag retires at the end of its first load cycle, while that cycle's read is refused for a
+  range-record write, loads nothing: in the next cycle the walk finds the start tag not live and stops there, as
+  the interface document's rule of the first tag that is not live says, and the pass ends with its pending bit
+  clear, so the link's ranges stay until it degrades again. This was found by reasoning from the repair of the
+  refused first read, has no bench test, and was not changed, since the interface states that stop.
+- The bench's range replica retires tags in the cycle in which a completion is taken, one cycle before the engine,
+  and treats a move-out as blocking from the cycle in which it leaves the assignment stream until its move-end,
+  also when its range has retired since and its tag was not allocated again. Its own checks (tags allocated in
+  turn, none allocated with 255 live, no move-out of the open range) are approximate in those cycles; the directed
+  tests read LIVE_RANGES at the ports, and every run compares the engine with the reference model cycle for
+  cycle.
 
 ## RTL freeze
 
@@ -207,6 +244,15 @@ rebalancer walk and load mark), each with its directed bench test, and the hyste
 bench patches were carried onto the mended files. Bench run test=creep and the backlog tests joined to it hold every
 backlog within 5/4 of the charges of its MSDUs in flight plus 64 units, measured as the bench prices them.
 
+The freeze was reopened a third time for two repairs of the rebalancer alone, each with a directed bench test
+that fails on the RTL before the repair. An entry whose range retires at any time after the pass reads it blocks
+no retirement, even when its tag is allocated again before its move-out is written, so the blocking entries stay
+in allocation order (test reused_tag: LIVE_RANGES stays 255, where 15 unanswered ranges retired). The walk's stop
+at the next free tag waits for the first granted read, so in a full window a refused first read only delays the
+pass (test refused_start: eight move-outs, where the pass loaded nothing). The interface document states both
+rules ("Range tracking", "Rebalancer"). The hysteresis revision's RTL patch applies unchanged, and its model and
+bench patches were written again on the mended files.
+
 From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Test command
@@ -220,7 +266,7 @@ on the placed database and the floorplan check, in about 20 minutes.
 Other targets: `make signoff` (both revisions: the base's flow to GDS, then its sign-off command run and own checks
 beside the hysteresis ECO on the base's routed database with its own sign-off, own checks and the trace comparison;
 4 h 13 min on 8 threads from an empty build in R6, 2 h 30 min in R7, 3 h 46 min in R8 with three DRT-1231 reruns
-in the revision), `make signoff_base` (the base alone), `make
+in the revision, 2 h 30 min in R9 with none), `make signoff_base` (the base alone), `make
 final` (flow to GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own_checks`, `make
 views` (hand-off views), `make sustained_long` (4.5 million cycles of the sustained workload against the model,
 about three minutes with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of
