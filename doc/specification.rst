@@ -280,7 +280,8 @@ last move-out and the move-ins have gone out. Giving each pass its own entries w
 second set of entries and a link field and search in each of them, and two links rarely degrade at the same time.
 
 An entry holds the tag and range record (40 bits), the moved last sequence number and destination written by the
-move-end (14 bits) and four state bits, which is 928 flops for 16 entries. The entries replace the three four-entry
+move-end (14 bits) and three state bits, which is 912 flops for 16 entries, beside a count and a tag (14 flops) of
+the first entries, whose ranges have retired since the pass read them. The entries replace the three four-entry
 move-in buffers (35 bits an entry) and the lists of four blocked tags in range tracking, so the block loses flops
 overall. When the entries replaced them, generic Yosys synthesis of the rebalancer and the three range units gave
 1,252 flops and 8,706 cells against 1,522 and 9,631 before.

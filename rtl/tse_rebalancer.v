@@ -338,12 +338,10 @@ module tse_rebalancer #(
   // Entry states
   // An entry is written from its move-out's S6 cycle to its move-end, and blocking over the same time unless its
   // range retired at some point from its read to the cycle after S6. Such a range has nothing left to move, so it
-  // must not block, even when its tag is allocated again. Gone records a tag seen not live since the read, which
-  // also keeps the blocking entries in allocation order. An entry holds a move-in request from its move-end until
+  // must not block, even when its tag is allocated again. An entry holds a move-in request from its move-end until
   // T.
   reg  [REBALANCE_ENTRIES-1:0] written;
   reg  [REBALANCE_ENTRIES-1:0] blocking;
-  reg  [REBALANCE_ENTRIES-1:0] gone;
   reg  [REBALANCE_ENTRIES-1:0] movein;
   reg                          fresh_valid;
   reg  [INDEX_BITS-1:0]        fresh_index;
@@ -354,7 +352,37 @@ module tse_rebalancer #(
                                 is_live(fresh_tag, oldest_tag0, next_tag0, live_ranges0)};
   wire       fresh_live = |(pass_select & fresh_live_each);
   wire       written_s6 = (moveout_written & pass_select) != 3'd0;
-  wire       read_live = is_live(read_tag_q, link_oldest, link_next, link_live);
+
+  // Retired entries
+  // The entries are read in allocation order and retirement goes in that order, so the entries whose ranges
+  // retired since their reads are always the first ones. The ranges of the others are consecutive from the first
+  // of them, whose tag is start + gone_count, so one window test on that tag tells how many more retired.
+  reg  [5:0] gone_count;
+  reg  [7:0] gone_tag;
+  wire [5:0] gone_pending = reads - gone_count;
+  wire       head_live = is_live(gone_tag, link_oldest, link_next, link_live);
+  wire [7:0] head_behind = (link_oldest >= gone_tag) ? link_oldest - gone_tag : link_oldest - gone_tag - 8'd1;
+  wire       head_all = (link_live == 9'd0) || (head_behind >= {2'b00, gone_pending});
+  wire [5:0] gone_step = (head_live || gone_pending == 6'd0) ? 6'd0 : (head_all ? gone_pending : head_behind[5:0]);
+  wire [5:0] gone_count_next = gone_count + gone_step;
+  wire [8:0] gone_sum = {1'b0, gone_tag} + {3'b000, gone_step};
+  wire [7:0] gone_tag_next = (gone_sum >= 9'd255) ? gone_sum[7:0] - 8'd255 : gone_sum[7:0];
+
+  always @(posedge clk) begin
+    if (!rst_n || activate)
+      gone_count <= 6'd0;
+    else
+      gone_count <= gone_count_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      gone_tag <= 8'd0;
+    else if (load_cycle && first_load)
+      gone_tag <= cursor;
+    else
+      gone_tag <= gone_tag_next;
+  end
 
   reg  [REBALANCE_ENTRIES-1:0] answer_here;
   reg  [REBALANCE_ENTRIES-1:0] written_here;
@@ -363,8 +391,7 @@ module tse_rebalancer #(
   reg  [REBALANCE_ENTRIES-1:0] written_next;
   reg  [REBALANCE_ENTRIES-1:0] blocking_next;
   reg  [REBALANCE_ENTRIES-1:0] movein_next;
-  reg  [REBALANCE_ENTRIES-1:0] entry_live;
-  reg  [REBALANCE_ENTRIES-1:0] gone_next;
+  reg  [REBALANCE_ENTRIES-1:0] gone_now;
   reg                          answer_seen;
   reg                          movein_seen;
   integer                      n;
@@ -379,11 +406,9 @@ module tse_rebalancer #(
       movein_seen = movein_seen || movein[n];
       written_here[n] = written_s6 && (resolved[INDEX_BITS-1:0] == n[INDEX_BITS-1:0]);
       retired_here[n] = fresh_valid && (fresh_index == n[INDEX_BITS-1:0]) && !fresh_live;
-      entry_live[n] = is_live(entry_flat[n * 40 + 32 +: 8], link_oldest, link_next, link_live);
-      gone_next[n] = (read_wait && (filled == n[5:0])) ? !read_live : (gone[n] || !entry_live[n]);
+      gone_now[n] = n < gone_count_next;
       written_next[n] = (written[n] && !answer_here[n]) || written_here[n];
-      blocking_next[n] = (blocking[n] && !answer_here[n] && !retired_here[n])
-                         || (written_here[n] && !gone[n] && entry_live[n]);
+      blocking_next[n] = (blocking[n] && !answer_here[n] && !retired_here[n]) || (written_here[n] && !gone_now[n]);
       movein_next[n] = (movein[n] && !(movein_taken && movein_head[n])) || (answer_here[n] && answer_moves);
     end
   end
@@ -392,13 +417,11 @@ module tse_rebalancer #(
     if (!rst_n) begin
       written <= {REBALANCE_ENTRIES{1'b0}};
       blocking <= {REBALANCE_ENTRIES{1'b0}};
-      gone <= {REBALANCE_ENTRIES{1'b0}};
       movein <= {REBALANCE_ENTRIES{1'b0}};
       fresh_valid <= 1'b0;
     end else begin
       written <= written_next;
       blocking <= blocking_next;
-      gone <= gone_next;
       movein <= movein_next;
       fresh_valid <= written_s6;
     end
