@@ -132,9 +132,20 @@ revision's 64 um2 of hysteresis logic took it to 57.1%, 26 um2 of cells over. Th
 base's database with 0 markers and passes the sign-off command; the check's limit was not changed. The miss stands
 in ``signoff/pending`` with its figure.
 
-A cheaper form of the same rule is open: the ranges that retired since their reads are always the first entries
-in entry order, since the entries are read in allocation order and retirement goes in that order, so one count of
-them and one window compare on the first entry that is still live could replace the 16 compares.
+The fix that followed, commit baa09e0, keeps the rule and its cost down: the ranges that retired since their
+reads are always the first entries in entry order, since the entries are read in allocation order and retirement
+goes in that order, so one count of them, with one window test on the first entry that is still live, replaces
+the 16 compares. Its RTL passed the twelve bench runs, mutants and coverage; generic Yosys gives 6,434 cells for
+the rebalancer against 7,357, and the flow's synthesis puts the base and the revision at 56.4% of the fixed core.
+It has not been laid out.
+
+==================  ==================  =====================  ==========================
+Rebalancer          Generic cells       Base at floorplan      Revision at floorplan
+==================  ==================  =====================  ==========================
+before the repairs  6,082               56.2% (R8)             56.4% (R8)
+55e34b8 (R9)        7,357               56.8%                  57.1%, fails (at most 57.0)
+baa09e0             6,434               56.4% (synthesis)      56.4% (synthesis)
+==================  ==================  =====================  ==========================
 
 Not run or not judged
 ---------------------

@@ -34,8 +34,14 @@ comparison; nothing in it was run by hand (record in runs/r9_signoff.rst, 2 h 30
   not changed.
 
 No release was made from 55e34b8. Release 1.1 stays declared at commit 9b809f9 (run R8, runs/r8_release.rst),
-whose rebalancer holds both faults repaired below. What else stays open is listed under "Open items". Commits
-after 55e34b8 change only this README, runs/ and `signoff/pending`.
+whose rebalancer holds both faults repaired below. What else stays open is listed under "Open items".
+
+**Commit baa09e0, after R9, changes the RTL and has not been laid out.** It keeps the rules of 55e34b8 and
+replaces the rebalancer's window test in every entry by one count of the retired first entries (see "Open items"),
+so that the revision's cells fit the floorplan check again: the flow's synthesis puts the base and the revision at
+56.4% of the fixed core at floorplan. Its RTL passes the twelve bench runs, mutants and coverage, and the revision's
+bench. Until a make signoff of it passes, the signed-off base is 55e34b8's, and the figures below are R9's. The
+other commits after 55e34b8 change only this README, runs/ and `signoff/pending`.
 
 Commit 55e34b8 carries two repairs of the rebalancer since release 1.1, found by directed tests at the ports on a
 link whose 255 tags are live (section "RTL freeze" below), with the hysteresis revision's patches carried onto
@@ -138,13 +144,15 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- The hysteresis revision fails the floorplan check's utilization: 57.1% of the fixed core with its synthesized
-  cells on the base's floorplan, against the 57.0% that `flow/settings.tcl` allows (`signoff/pending`, one
-  attempt). The rebalancer repairs' per-entry gone bits and window compares cost 1,235 synthesized cells. A cheaper
-  form of the same rule has not been written or tried: the ranges that retired since their reads are always the
+- In R9 the hysteresis revision failed the floorplan check's utilization: 57.1% of the fixed core with its
+  synthesized cells on the base's floorplan, against the 57.0% that `flow/settings.tcl` allows (`signoff/pending`,
+  one attempt). The rebalancer repairs' per-entry gone bits and window compares cost 1,235 synthesized cells.
+  Commit baa09e0 holds the same rule in a cheaper form: the ranges that retired since their reads are always the
   first entries in entry order, because the entries are read in allocation order and retirement goes in that
-  order, so one count of them and one window compare could stand in for the 16 compares. Until a make signoff
-  passes this check, the revision of 55e34b8 is not signed off.
+  order, so one count of them, with one window test on the first entry still live, stands in for the 16 compares.
+  Generic Yosys gives 6,434 cells for the rebalancer against 7,357 (6,082 before the repairs), and the flow's
+  synthesis 56.4% for both revisions. It has not been laid out, so the check has not passed in a make signoff, and
+  the revision is not signed off.
 - The clock skew at SS is 55.7 ps in the base and 56.0 ps in the revision against the own limit of 60 ps (36.5 ps
   in R6, before the repairs' cells); the latest sink is now `rebalancer.written[11]_reg/CLK` (a statistics
   memory's write clock in R8). Not worked on.
@@ -251,7 +259,9 @@ in allocation order (test reused_tag: LIVE_RANGES stays 255, where 15 unanswered
 at the next free tag waits for the first granted read, so in a full window a refused first read only delays the
 pass (test refused_start: eight move-outs, where the pass loaded nothing). The interface document states both
 rules ("Range tracking", "Rebalancer"). The hysteresis revision's RTL patch applies unchanged, and its model and
-bench patches were written again on the mended files.
+bench patches were written again on the mended files. Commit baa09e0 then holds the blocking rule in a cheaper form
+(one count of the retired first entries in place of a window test in every entry), because the revision's cells
+missed the floorplan check in R9; the reason and figures are in runs/r9_signoff.rst.
 
 From here an RTL change needs a reason from a report, a review or a failing test.
 
