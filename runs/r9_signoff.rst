@@ -137,7 +137,11 @@ reads are always the first entries in entry order, since the entries are read in
 goes in that order, so one count of them, with one window test on the first entry that is still live, replaces
 the 16 compares. Its RTL passed the twelve bench runs, mutants and coverage; generic Yosys gives 6,434 cells for
 the rebalancer against 7,357, and the flow's synthesis puts the base and the revision at 56.4% of the fixed core.
-It has not been laid out.
+Trial T2 took baa09e0's base through global route in another clone at eight threads: 84,669 placed cells and
+10,728.8 um2 at placement (R9 85,323 and 10,805.8), WNS +2.4 ps at SS and hold +19.1 ps at FF there, 85,370 cells
+and 667 clock buffers after the clock tree, and at global route no overflow, WNS −1.8 ps (TNS −5.7 ps) at SS and
+hold +5.8 ps at FF, all on estimated parasitics (R9 at global route: WNS 0.0 ps, hold +5.9 ps). Its detailed
+route, ECO, sign-off and the revision were not run.
 
 ==================  ==================  =====================  ==========================
 Rebalancer          Generic cells       Base at floorplan      Revision at floorplan

@@ -243,6 +243,16 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 86,514, revision 86,657
      - 11,020.6, revision 11,044.6
+   * - T2
+     - baa09e0
+     - base to global route (trial of the cheaper retired-entry count)
+     - −1.8 (estimate)
+     - −5.7 (estimate)
+     - +5.8 (estimate)
+     - 0
+     - not run
+     - 85,370 after the clock tree
+     - 10,728.8 at placement
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -266,4 +276,4 @@ revisions on the repaired RTL, with the two items that failed and their fixes, a
 signoff at 9b809f9 that signed both revisions off; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
 now R8's. ``r9_signoff.rst`` is the make signoff at 55e34b8 with the two rebalancer repairs, in which the
 revision failed the floorplan check's utilization; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
-now R9's.
+now R9's. Trial T2 took baa09e0 through global route (figures in ``r9_signoff.rst``).
