@@ -41,8 +41,9 @@ replaces the rebalancer's window test in every entry by one count of the retired
 so that the revision's cells fit the floorplan check again: the flow's synthesis puts the base and the revision at
 56.4% of the fixed core at floorplan. Its RTL passes the twelve bench runs, mutants and coverage, and the revision's
 bench, and trial T2 took its base through global route with no overflow and WNS −1.8 ps at SS on estimated
-parasitics (runs/r9_signoff.rst). Until a make signoff of it passes, the signed-off base is 55e34b8's, and the figures below are R9's. The
-other commits after 55e34b8 change only this README, runs/ and `signoff/pending`.
+parasitics (runs/r9_signoff.rst). Until a make signoff of it passes, the signed-off base is 55e34b8's, and the
+figures below are R9's. Besides the RTL, baa09e0 changes only the specification's count of the entries' flops, and
+the other commits after 55e34b8 change only this README, runs/ and `signoff/pending`.
 
 Commit 55e34b8 carries two repairs of the rebalancer since release 1.1, found by directed tests at the ports on a
 link whose 255 tags are live (section "RTL freeze" below), with the hysteresis revision's patches carried onto
