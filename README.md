@@ -153,8 +153,10 @@ came out larger than planned. Neither function nor padding was changed to move t
   first entries in entry order, because the entries are read in allocation order and retirement goes in that
   order, so one count of them, with one window test on the first entry still live, stands in for the 16 compares.
   Generic Yosys gives 6,434 cells for the rebalancer against 7,357 (6,082 before the repairs), and the flow's
-  synthesis 56.4% for both revisions. It has not been laid out, so the check has not passed in a make signoff, and
-  the revision is not signed off.
+  synthesis 56.4% for both revisions. That the count gives the per-entry rule exactly is argued from the order of
+  reads and retirement and checked by the bench against the reference model, which keeps the per-entry form; it
+  is not proved. It has not been laid out, so the check has not passed in a make signoff, and the revision is not
+  signed off.
 - The clock skew at SS is 55.7 ps in the base and 56.0 ps in the revision against the own limit of 60 ps (36.5 ps
   in R6, before the repairs' cells); the latest sink is now `rebalancer.written[11]_reg/CLK` (a statistics
   memory's write clock in R8). Not worked on.
