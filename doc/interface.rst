@@ -497,22 +497,23 @@ A pass on link s first loads ranges into its flop entries. A link's load mark is
 that a pass of the link loaded. It is held until that tag retires, and a pass starts there only while it is held.
 Exactly, when a pass stops loading after at least one read, the mark is set to the tag at which it stopped. If that
 tag is the link's next free tag, the mark is ahead, since every live range has then been loaded, and it is held from
-the cycle after a range is allocated the tag. If the tag is live, the mark is held. Otherwise retirement overtook the
-walk, no live range has been loaded, and no mark is kept. A held mark is let go at the end of the first cycle in
+the cycle after a range is allocated the tag. If the tag is live, the mark is held. Otherwise retirement overtook
+the walk, no live range has been loaded, and no mark is kept. A held mark is let go at the end of the first cycle in
 which its tag is not live though it was live in the cycle before. No mark is kept after reset. The start tag is
-chosen from the tags live during the pass's first load cycle, the cycle after it becomes active. The pass starts at
-the load mark when the mark is held and its tag is live in that cycle, loads nothing when the mark is ahead, and
-otherwise starts at the oldest live tag.
+chosen from the tags live during the pass's first load cycle, the cycle after it becomes active, and again in each
+load cycle until a read is granted. The pass starts at the load mark when the mark is held and its tag is live in
+that cycle, loads nothing when the mark is ahead, and otherwise starts at the oldest live tag.
 
 The pass takes tags in order from there and stops before the open range's tag, at the first tag that is not live,
 before the link's next free tag when the walk reaches it from the tag before (which is the oldest live tag when all
 255 are live, so a pass never walks past the newest tag into the oldest), or when it holds as many entries as the
 moves-per-pass limit. In each cycle of this phase it reads the next tag's record unless S6 writes a range record
 into that memory in the same cycle, and the record loads an entry at the end of the next cycle. A refused read is
-made again in the next cycle at the same tag, so in a full window a refused first read only delays the pass. Every fourth refused read in a row requests one bubble slot, which reaches S6 with no write, and
-restarts the count of refusals. A request made while a requested bubble still waits for T is absorbed, and one made
-in the cycle in which the waiting bubble takes T stands. The count also restarts when a read is granted. A pass
-that loads no entry ends at the end of the cycle in which loading stops.
+made again in the next cycle, at the same tag once a read has been granted, so a refused first read only delays the
+pass. Every fourth refused read in a row requests one bubble slot, which reaches S6 with no write, and restarts the
+count of refusals. A request made while a requested bubble still waits for T is absorbed, and one made in the cycle
+in which the waiting bubble takes T stands. The count also restarts when a read is granted. A pass that loads no
+entry ends at the end of the cycle in which loading stops.
 
 In the cycle after the last entry loads (or at once when none loaded), the pass requests a move-out slot for the
 first entry. It requests one slot a cycle, for each entry in order, whenever no slot of higher priority takes T,

@@ -277,7 +277,6 @@ module tse_model #(
   int          pass_phase;
   logic [1:0]  pass_link;
   logic [2:0]  pass_pending;
-  logic        pass_first;
   int          pass_cursor;
   int          pass_loaded;
   int          pass_next;
@@ -536,7 +535,6 @@ module tse_model #(
     pass_phase = PASS_IDLE;
     pass_link = 2'd0;
     pass_pending = 3'd0;
-    pass_first = 1'b0;
     pass_cursor = 0;
     pass_loaded = 0;
     pass_next = 0;
@@ -995,12 +993,11 @@ module tse_model #(
     for (int k = 0; k < 3; k++) mark_live[k] = live_tag(k, load_mark[k]);
     if (phase_start == PASS_LOAD) begin
       link = int'(pass_link);
-      starting = pass_first;
-      if (pass_first) begin
+      // Until a read is granted, each load cycle chooses the start tag from the window as it stands then.
+      starting = pass_loaded == 0;
+      if (starting)
         pass_cursor = mark_state[link] == MARK_HELD && live_tag(link, load_mark[link]) ? load_mark[link]
                                                                                        : oldest_start[link];
-        pass_first = 1'b0;
-      end
 
       // A mark ahead of every live range has nothing behind it to load. The walk stops when it comes round to the
       // next free tag from the tag before, the oldest one in a full window, so it never passes the newest tag, and
@@ -1061,7 +1058,6 @@ module tse_model #(
       pass_pending[link] = rise[link];
       pass_phase = PASS_LOAD;
       pass_link = 2'(link);
-      pass_first = 1'b1;
       pass_loaded = 0;
       pass_next = 0;
       pass_resolved = 0;

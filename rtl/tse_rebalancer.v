@@ -181,15 +181,16 @@ module tse_rebalancer #(
                                | ({32{pass_select[2]}} & range_read_data2);
 
   // Load phase
-  // The first load cycle picks the start tag from the window as it stands then: the mark while it is held and
-  // live, nothing while it is ahead, else the oldest tag. The start tag is live whenever the window is not empty,
-  // so its stop test needs no second window compare. The walk also stops when it comes round to the next free
-  // tag from the tag before, so it never passes the newest tag. That test waits for the first granted read,
-  // since in a full window the start tag is the next free tag too, and a refused first read must only delay it.
+  // Each load cycle up to the first granted read picks the start tag from the window as it stands then: the mark
+  // while it is held and live, nothing while it is ahead, else the oldest tag. So a refused first read only delays
+  // the pass, also when its start tag retires meanwhile. The start tag is live whenever the window is not empty,
+  // so its stop test needs no second window compare. Once a read is granted, the walk also stops when it comes
+  // round to the next free tag from the tag before, so it never passes the newest tag; in a full window the start
+  // tag is the next free tag too.
   wire [5:0]  limit = (cfg_rebalance_limit > ENTRIES) ? ENTRIES : cfg_rebalance_limit;
   wire        limit_reached = (reads >= limit);
   wire        first_stop = mark_ahead_link || (mark_live ? open_mark : (link_empty || open_oldest));
-  wire        later_stop = open_scan || !scan_live || (scan_next && (reads != 6'd0));
+  wire        later_stop = open_scan || !scan_live || scan_next;
   wire        load_stop = limit_reached || (first_load ? first_stop : later_stop);
   wire [7:0]  cursor = first_load ? (mark_live ? link_mark : link_oldest) : scan_tag;
   wire        load_cycle = pass_active && loading;
@@ -245,7 +246,7 @@ module tse_rebalancer #(
       // reads and refusals
       // The fourth refusal in a row requests a bubble and starts the count again. A request that is still
       // waiting for T absorbs a new one.
-      if (load_cycle)
+      if (granted)
         first_load <= 1'b0;
       if (load_cycle)
         scan_tag <= cursor;
