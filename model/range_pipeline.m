@@ -319,6 +319,14 @@ ruleset host: 0..2; action: 0..2; arrive: 0..MOVEIN_SIZE; start: 0..1; other: 0.
 
     -- rebalancer loads, on the state at the start of the cycle
     if pass = LOADING then
+      -- until a read is granted, the start tag is chosen again from the window of each cycle
+      if loaded = 0 & !read_pending then
+        if in_window(mark) then
+          next_tag := mark;
+        else
+          next_tag := oldest;
+        end;
+      end;
       held := loaded;
       if read_pending then
         held := held + 1;
