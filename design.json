@@ -81,7 +81,7 @@
       "+test=tsf",
       "+test=trace",
       "+test=creep,backlog_bursts,backlog_moves,backlog_moves_back",
-      "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop,reused_tag,refused_start"
+      "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop,reused_tag,refused_start,retired_start"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 76a04b7..d806753 100644
+index 988b16e..f8ea6c4 100644
 --- a/design.json
 +++ b/design.json
 @@ -61,6 +61,7 @@
@@ -24,10 +24,10 @@ index 76a04b7..d806753 100644
 -      "+test=trace",
 +      "+test=trace +margin_zero=trace",
        "+test=creep,backlog_bursts,backlog_moves,backlog_moves_back",
-       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop,reused_tag,refused_start"
+       "+test=moveout_pass,wrapped_pass,mark_wrap,mark_ahead,stale_mark,stale_mark_small,retire_stop,reused_tag,refused_start,retired_start"
      ]
 diff --git a/tb/tse_tb.sv b/tb/tse_tb.sv
-index c7797e4..136978d 100644
+index 6d7f158..99cca2c 100644
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
 @@ -219,6 +219,45 @@ module tse_tb;
@@ -243,10 +243,10 @@ index c7797e4..136978d 100644
        "moveout_pass": test_moveout_pass();
        "backlog_bursts": test_backlog_bursts();
 diff --git a/tb/tse_tests.svh b/tb/tse_tests.svh
-index 8a4ac67..360762f 100644
+index 21721d7..c34ecc6 100644
 --- a/tb/tse_tests.svh
 +++ b/tb/tse_tests.svh
-@@ -2054,3 +2054,189 @@
+@@ -2133,3 +2133,189 @@
    task automatic test_stale_mark_small();
      stale_mark(2, 6, 1, 5);
    endtask

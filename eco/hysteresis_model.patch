@@ -1,5 +1,5 @@
 diff --git a/model/tse_model.sv b/model/tse_model.sv
-index e5a68e0..0785039 100644
+index b7c8999..2997c60 100644
 --- a/model/tse_model.sv
 +++ b/model/tse_model.sv
 @@ -237,6 +237,7 @@ module tse_model #(
@@ -10,7 +10,7 @@ index e5a68e0..0785039 100644
    logic        rebalance_enable;
    logic [5:0]  rebalance_limit;
    logic [15:0] dropped;
-@@ -362,6 +363,7 @@ module tse_model #(
+@@ -361,6 +362,7 @@ module tse_model #(
      else if (address == 16'h0101) value = {56'd0, loss_threshold};
      else if (address == 16'h0102) value = {52'd0, avg_weights};
      else if (address == 16'h0103) value = {60'd0, high_water};
@@ -18,7 +18,7 @@ index e5a68e0..0785039 100644
      else if (address == 16'h0105) value = {50'd0, rebalance_limit, 7'd0, rebalance_enable};
      else if (address >= 16'h0200 && address <= 16'h0202) begin
        k = int'(address) - 'h200;
-@@ -505,6 +507,7 @@ module tse_model #(
+@@ -504,6 +506,7 @@ module tse_model #(
      avg_weights = 12'h444;
      fold_weights = 12'h444;
      high_water = 4'd8;
@@ -26,7 +26,7 @@ index e5a68e0..0785039 100644
      rebalance_enable = 1'b1;
      rebalance_limit = 6'(REBALANCE_ENTRIES);
      dropped = 16'd0;
-@@ -593,6 +596,7 @@ module tse_model #(
+@@ -591,6 +594,7 @@ module tse_model #(
      int           best;
      int           best_value;
      int           value;
@@ -34,7 +34,7 @@ index e5a68e0..0785039 100644
      int           link;
      int           limit;
      int           next_tag;
-@@ -729,17 +733,20 @@ module tse_model #(
+@@ -727,17 +731,20 @@ module tse_model #(
        predicts = slot.predict;
        best = -1;
        best_value = 0;
@@ -57,7 +57,7 @@ index e5a68e0..0785039 100644
        slot.choice = 2'(best);
        charge_now[best] = int'(charges[best * 18 +: 18]);
        slot.stamp = now_cycle + 18'(base[best]) + 18'(charge_now[best]);
-@@ -1126,6 +1133,7 @@ module tse_model #(
+@@ -1122,6 +1129,7 @@ module tse_model #(
          16'h0101: loss_threshold = write_data[7:0];
          16'h0102: avg_weights = write_data[11:0];
          16'h0103: high_water = write_data[3:0];

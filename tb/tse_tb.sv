@@ -2430,6 +2430,7 @@ module tse_tb;
       "retire_stop": test_retire_stop();
       "reused_tag": test_reused_tag();
       "refused_start": test_refused_start();
+      "retired_start": test_retired_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -1737,10 +1737,11 @@
   // Passes on a full link that meet a range write
   // ---------------------------------------------------------------------------------------------
 
-  // Link 0 holds tag 0, whose MSDU has failed, and one-MSDU ranges of tags 1 to 254 behind it, the last one open.
-  // All 255 tags are live, the next free tag is the oldest one, and no mark is kept since no pass has run. TID 1 of
-  // client 0 stays on link 0 alone, and every MAC completes an MSDU in the cycle after it starts it.
-  task automatic failed_window(int limit);
+  // Link 0 holds tag 0, whose MSDU has failed, and a one-MSDU range in each of the next tags, the last one open.
+  // With the default 254 ranges all 255 tags are live and the next free tag is the oldest one. No mark is kept since
+  // no pass has run. TID 1 of client 0 stays on link 0 alone, and every MAC completes an MSDU in the cycle after it
+  // starts it.
+  task automatic failed_window(int limit, int ranges = 254);
     logic [63:0] v;
     bring_up();
     cfg_write(A_LOSS_THRESHOLD, 64'd255);
@@ -1770,17 +1771,17 @@
     read_now(A_LINK_LOSS, v);
     if (v == 64'd0) fail("LINK_LOSS[0] reads 0 after a failed MSDU");
 
-    // Tags 1 to 254 held
-    for (int i = 0; i < 254; i++) begin
+    // One range a tag from tag 1
+    for (int i = 0; i < ranges; i++) begin
       seq_next[1 + i % 31][0] = 12'(1000 + 2 * i);
       push_descriptor(1 + i % 31, 0, 100);
     end
     wait_host_empty();
     step(20);
-    cfg_expect(A_LIVE_RANGES, 64'd255);
-    if (n_tag255 != 0 || open_tag[0] != 8'd254)
-      fail($sformatf("link 0's open range has tag %0d after %0d untracked ranges, expected tag 254 and none", open_tag[0],
-                     n_tag255));
+    cfg_expect(A_LIVE_RANGES, 64'(ranges + 1));
+    if (n_tag255 != 0 || open_tag[0] != 8'(ranges))
+      fail($sformatf("link 0's open range has tag %0d after %0d untracked ranges, expected tag %0d and none",
+                     open_tag[0], n_tag255, ranges));
     for (int c = 0; c < 32; c++) set_mask(c, 0, 3'b111);
     wait_host_empty();
     step(20);
@@ -1943,6 +1944,84 @@
     if (first_moveout != taken + 24)
       fail($sformatf("the first move-out left in cycle %0d, expected cycle %0d after one refused read", first_moveout,
                      taken + 24));
+
+    svc_budget[0] = -1;
+    drain(64);
+    check_quiet();
+  endtask
+
+  // Link 0 holds tags 0 to 39, the last open. Tag 1's completion is taken as the pass on link 0 becomes active and
+  // retires tag 0 at the end of the pass's first load cycle, in which a descriptor of client 0, TID 1 closes range
+  // 39 at S6, so the first read, of tag 0, is refused. A completion retires only the tags older than its own, so
+  // tag 1 stays live as the oldest. The refusal must only delay the pass, which then loads tags 1 to 8 and writes
+  // their move-outs in order.
+  task automatic test_retired_start();
+    logic [63:0] v;
+    logic [31:0] handle;
+    host_packet_t p;
+    longint hosts;
+    longint taken;
+    longint active;
+    longint assigned;
+    longint first_moveout;
+    string tags;
+    max_cycles = 60000;
+    failed_window(8, 39);
+
+    // The descriptor, the write and three reads across the degraded edge, in consecutive cycles
+    hosts = n_host;
+    p = make_descriptor(5'd0, 4'd1, 14'd100);
+    handle = p.data[31:0];
+    host_q.push_back(p);
+    cfg_write(A_LOSS_THRESHOLD, 64'd0);
+    cfg_expect(A_LINK_STATE, 64'h001);
+    cfg_expect(A_LINK_STATE, 64'h009);
+    cfg_expect(A_LINK_STATE, 64'h101);
+    while (n_host == hosts) step(1);
+    taken = cyc;
+    step(1);
+    if (n_host != hosts + 2) fail($sformatf("the write of LOSS_THRESHOLD was not taken in cycle %0d", taken + 1));
+
+    // The descriptor taken in cycle h reaches S6 in h + 7. The write taken in h + 1 is admitted in h + 3, so the
+    // pass becomes active at the end of h + 6, as the reads of LINK_STATE in h + 5 to h + 7 show. MAC 0 starts tag
+    // 1's MSDU at the end of h + 4, so that its completion is taken in h + 6.
+    active = taken + 6;
+    step(2);
+    svc_budget[0] = 1;
+    svc_stop[0] = 1'b0;
+    while (n_completed < 2 && cyc < active + 20) step(1);
+    $display("retired_start: tag 1's completion taken in cycle %0d, the pass active at the end of cycle %0d",
+             last_cpl_cyc, active);
+    if (n_completed != 2 || last_cpl_cyc != active)
+      fail($sformatf("tag 1's completion was taken in cycle %0d, expected cycle %0d", last_cpl_cyc, active));
+
+    // The descriptor closes range 39 and opens range 40
+    wait_assignment(handle, assigned);
+    $display("retired_start: the descriptor of client 0, TID 1 taken in cycle %0d left in cycle %0d with tag %0d",
+             taken, assigned, open_tag[0]);
+    if (assigned != active + 2 || open_tag[0] != 8'd40)
+      fail($sformatf("the descriptor of client 0, TID 1 left in cycle %0d with tag %0d, expected cycle %0d and tag 40",
+                     assigned, open_tag[0], active + 2));
+
+    // The read of tag 0 in h + 7 is refused, and reads of tags 1 to 8 follow in h + 8 to h + 15, so the first
+    // move-out enters T in h + 17
+    watch_moveouts(first_moveout, tags);
+    $display("retired_start: move-outs of tags%s, the first leaving in cycle %0d", tags, first_moveout);
+    if (moveout_log_count[0] != 8) fail($sformatf("the pass wrote %0d move-outs, expected 8", moveout_log_count[0]));
+    for (int i = 0; i < 8 && i < moveout_log_count[0]; i++) begin
+      if (moveout_log[0][i] != 8'(1 + i))
+        fail($sformatf("move-out %0d of the pass names tag %0d, expected tag %0d", i, moveout_log[0][i], 1 + i));
+    end
+    if (first_moveout != active + 18)
+      fail($sformatf("the first move-out left in cycle %0d, expected cycle %0d after one refused read", first_moveout,
+                     active + 18));
+
+    // Tag 1's MSDU was delivered, so MAC 0 gave up those of tags 2 to 8 alone
+    if (give_size[0] != 7) fail($sformatf("MAC 0 gave up %0d MSDUs, expected 7 (tags 2 to 8)", give_size[0]));
+    read_now(A_LIVE_RANGES, v);
+    $display("retired_start: LIVE_RANGES[0] %0d with the move-outs unanswered", v);
+    if (v != 64'd40)
+      fail($sformatf("LIVE_RANGES[0] reads %0d with the move-outs unanswered, expected 40 (tags 1 to 40)", v));
 
     svc_budget[0] = -1;
     drain(64);
