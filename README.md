@@ -36,7 +36,9 @@ comparison; nothing in it was run by hand (record in runs/r9_signoff.rst, 2 h 30
 No release was made from 55e34b8. Release 1.1 stays declared at commit 9b809f9 (run R8, runs/r8_release.rst),
 whose rebalancer holds both faults repaired below. What else stays open is listed under "Open items".
 
-**Commit baa09e0, after R9, changes the RTL and has not been laid out.** It keeps the rules of 55e34b8 and
+**Commits baa09e0 and 5421ed8, after R9, change the RTL and have not been laid out yet.** Commit 5421ed8 chooses a
+pass's start tag again in each load cycle until a read is granted (section "RTL freeze"), with bench test
+retired_start in 9cd21c2. It keeps the rules of 55e34b8 and
 replaces the rebalancer's window test in every entry by one count of the retired first entries (see "Open items"),
 so that the revision's cells fit the floorplan check again: the flow's synthesis puts the base and the revision at
 56.4% of the fixed core at floorplan. Its RTL passes the twelve bench runs, mutants and coverage, and the revision's
@@ -221,11 +223,6 @@ came out larger than planned. Neither function nor padding was changed to move t
 - The rtl check's proof leaves compare points to 20,000 random cycles, the charge multipliers' first among them
   (a note of the command): in R9 48 of 29,180 in the base and 48 of 29,204 in the revision.
 - The macros have typical timing views only, so paths through them are estimates at SS and FF.
-- A pass whose start tag retires at the end of its first load cycle, while that cycle's read is refused for a
-  range-record write, loads nothing: in the next cycle the walk finds the start tag not live and stops there, as
-  the interface document's rule of the first tag that is not live says, and the pass ends with its pending bit
-  clear, so the link's ranges stay until it degrades again. This was found by reasoning from the repair of the
-  refused first read, has no bench test, and was not changed, since the interface states that stop.
 - The bench's range replica retires tags in the cycle in which a completion is taken, one cycle before the engine,
   and treats a move-out as blocking from the cycle in which it leaves the assignment stream until its move-end,
   also when its range has retired since and its tag was not allocated again. Its own checks (tags allocated in
@@ -266,6 +263,13 @@ rules ("Range tracking", "Rebalancer"). The hysteresis revision's RTL patch appl
 bench patches were written again on the mended files. Commit baa09e0 then holds the blocking rule in a cheaper form
 (one count of the retired first entries in place of a window test in every entry), because the revision's cells
 missed the floorplan check in R9; the reason and figures are in runs/r9_signoff.rst.
+
+The freeze was reopened a fourth time for one more repair of the rebalancer's walk, with its directed bench test
+that fails on the RTL before it. Each load cycle up to the first granted read chooses the start tag again from the
+window as it stands, so a refused first read only delays the pass also when its start tag retires at the end of the
+refused cycle (test retired_start: move-outs of tags 1 to 8, where the pass loaded nothing). The interface
+document states the rule ("Rebalancer"), and the reference model and the range-pipeline model follow it. The
+hysteresis revision's RTL patch applies unchanged, and its model and bench patches were written again.
 
 From here an RTL change needs a reason from a report, a review or a failing test.
 
