@@ -81,7 +81,7 @@ $(HASH)/6_route: $(FLOW_BUILD)/6_groute.odb FORCE
 
 $(HASH)/6_eco: $(FLOW_BUILD)/6_route.odb FORCE
 	@{ sha256sum $(HASH)/6_route flow/eco.tcl flow/kit.tcl $(shell tclsh flow/settings_dump.tcl --sdc); \
-	  echo "ECO_HOLD_MARGIN=$$ECO_HOLD_MARGIN"; $(call settings_of,flow floorplan pdn place cts groute); } > $@.new
+	  echo "ECO_HOLD_MARGIN=$$ECO_HOLD_MARGIN ECO_CLOCK_SINKS=$$ECO_CLOCK_SINKS"; $(call settings_of,flow floorplan pdn place cts groute); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 $(HASH)/6_final: $(FLOW_BUILD)/6_eco.odb FORCE

@@ -84,9 +84,10 @@ hyst_route: hyst_patch
 	@cat $(HYST_FLOW)/reports/hysteresis.rpt
 
 # The base's timing ECO and fill on the revision's routed database. It repairs real misses only (hold margin 0):
-# the base's run of it left its hold margin, and every cell added here counts against the revision's budget.
+# the base's run of it left its hold margin, and every cell added here counts against the revision's budget. The
+# clock tree is frozen, so no register clock pin is buffered here.
 hyst_eco:
-	@mkdir -p $(HYST_FLOW)/logs; $(call eco_attempts,$(HYST_FLOW),ECO_HOLD_MARGIN=0)
+	@mkdir -p $(HYST_FLOW)/logs; $(call eco_attempts,$(HYST_FLOW),ECO_HOLD_MARGIN=0 ECO_CLOCK_SINKS=0)
 
 hyst_final:
 	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/final.tcl > $(HYST_FLOW)/logs/6_final.log 2>&1 \

@@ -216,6 +216,44 @@ proc scan_enable_slews {} {
   }
   return [lsort -real -decreasing -index 2 $found]
 }
+# Register clock pins on trunk nets
+# The tree builder can leave a register on a net that also drives tree buffers. Its clock then comes a level or
+# more before every other register's, and one such flop set the block's skew at SS (288 ps against at least 308 ps
+# for the rest). Each such pin gets a tree buffer of its own beside it below. A revision's run sets
+# ECO_CLOCK_SINKS to 0, since its clock tree is frozen.
+set clock_sink_repair [expr {[info exists ::env(ECO_CLOCK_SINKS)] ? $::env(ECO_CLOCK_SINKS) : 1}]
+set clock_sink_cell BUFx4_ASAP7_75t_L
+proc trunk_sinks {} {
+  global block
+  set registers [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      if {[dict exists $registers $name]} {
+        lappend sinks $name
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers && [llength $sinks]} {
+      foreach sink $sinks {
+        lappend found [list $sink [$net getName]]
+      }
+    }
+  }
+  return [lsort -index 0 $found]
+}
+set trunk_pins [expr {$clock_sink_repair ? [trunk_sinks] : {}}]
+
 set scan_enable_before [scan_enable_slews]
 set slacks_before [slacks]
 set failed [failures $hold_margin]
@@ -249,7 +287,17 @@ dict for {check ends} $failed {
 }
 flush $report
 
-if {![dict size $hold_pins] && ![llength $setup_pins] && ![llength $limit_pins]} {
+puts $report ""
+puts $report "Register clock pins on trunk nets"
+foreach entry $trunk_pins {
+  puts $report [format "  %-50s on %s" {*}$entry]
+}
+if {![llength $trunk_pins]} {
+  puts $report "  none"
+}
+flush $report
+
+if {![dict size $hold_pins] && ![llength $setup_pins] && ![llength $limit_pins] && ![llength $trunk_pins]} {
   puts $report "  none"
   puts $report ""
   puts $report "Nothing fails, so nothing is changed and 6_eco.odb is a copy of 6_route.odb."
@@ -440,6 +488,35 @@ set kept [dict create]
 set index 0
 set units [$block getDbUnitsPerMicron]
 set grouped [dict create]
+
+# Clock buffers for the trunk sinks
+# The register's data and scan inputs are clocked later now, so their hold is judged again with the rest.
+set trunk_nets {}
+foreach entry $trunk_pins {
+  lassign $entry pin_name net_name
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $clock_sink_cell -load_pins [list $pin] -buffer_name eco_clock_$index \
+    -net_name eco_clock_net_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  incr index
+  set net [$iterm getNet]
+  $net setSigType CLOCK
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+  dict set added $name [list $clock_sink_cell [list $pin_name]]
+  lappend trunk_nets $net_name
+  puts "eco: $name before $pin_name, which was on $net_name"
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    if {[get_full_name $input] eq $pin_name} continue
+    set slack [worst_hold $input]
+    if {$slack ne "" && $slack < $hold_margin} {
+      dict set hold_pins [get_full_name $input] $slack
+      puts [format "eco: %s hold %.1f ps with its clock buffered" [get_full_name $input] $slack]
+    }
+  }
+}
+
 dict for {pin_name slack} $hold_pins {
   if {[dict exists $grouped $pin_name]} {
     continue
@@ -715,13 +792,15 @@ if {!$left} {
 
 set changed_clocks {}
 dict for {name checksum} $clocks_before {
+  if {$name in $trunk_nets} continue
   if {![dict exists $clocks_after $name] || [dict get $clocks_after $name] ne $checksum} {
     lappend changed_clocks $name
   }
 }
 puts $report ""
 puts $report [format "Clock nets: %d compared by the checksum of their wires, %d changed %s" \
-  [dict size $clocks_before] [llength $changed_clocks] $changed_clocks]
+  [expr {[dict size $clocks_before] - [llength $trunk_nets]}] [llength $changed_clocks] $changed_clocks]
+puts $report "Trunk nets routed again for their buffered sinks: [llength $trunk_nets] $trunk_nets"
 puts $report [format "Cells outside the touched set that moved: %d %s" [llength $strays] $strays]
 if {$markers} {
   lappend errors "$markers router markers"
