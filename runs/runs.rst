@@ -253,6 +253,16 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - not run
      - 85,370 after the clock tree
      - 10,728.8 at placement
+   * - R10
+     - 5421ed8 (flow), 1fdce75 (sign-off)
+     - both revisions signed by the command; own clock skew fails (68.0 ps at SS)
+     - +17.5 (sign-off), revision +5.0
+     - 0
+     - +3.6 (sign-off), revision +3.4
+     - 0
+     - 0
+     - 86,244, revision 86,387
+     - 10,976.3, revision 11,000.2
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -276,4 +286,6 @@ revisions on the repaired RTL, with the two items that failed and their fixes, a
 signoff at 9b809f9 that signed both revisions off; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
 now R8's. ``r9_signoff.rst`` is the make signoff at 55e34b8 with the two rebalancer repairs, in which the
 revision failed the floorplan check's utilization; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
-now R9's. Trial T2 took baa09e0 through global route (figures in ``r9_signoff.rst``).
+now R9's. Trial T2 took baa09e0 through global route (figures in ``r9_signoff.rst``). ``r10_signoff.rst`` is the
+make signoff with the cheaper retired-entry count and the start-tag repair, in which both revisions missed the own
+clock skew target at SS by one register on a trunk net of the tree.
