@@ -89,9 +89,11 @@ hyst_route: hyst_patch
 hyst_eco:
 	@mkdir -p $(HYST_FLOW)/logs; $(call eco_attempts,$(HYST_FLOW),ECO_HOLD_MARGIN=0 ECO_CLOCK_SINKS=0)
 
+# The GDS is always written again: with the database marked old for make, an earlier build's GDS was kept
 hyst_final:
 	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/final.tcl > $(HYST_FLOW)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(HYST_FLOW)/logs/6_final.log; exit 1; }
+	rm -f $(HYST_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory FLOW_BUILD=$(HYST_FLOW) $(HYST_FLOW)/6_final.gds -o $(HYST_FLOW)/6_final.odb
 
 # Scan shift through the revision's chains
