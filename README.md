@@ -16,6 +16,18 @@ outlined in white; the fake SRAMs have no layout and show as gaps (runs/r9_signo
 
 ## Status
 
+**Latest runs (after the figures below).** Run R10 (runs/r10_signoff.rst) laid out the RTL with the cheaper
+retired-entry count and the start-tag repair: both revisions ended SIGNOFF PASS and passed the floorplan check at
+56.4%, but both missed the own clock skew target at SS (68.0 ps against 60 ps), set by one register that the tree
+builder left on a trunk net. Commit d2e9b94 buffers such a pin in the base's ECO stage. Run R11 (make signoff of
+d2e9b94 in a clone that began with R10's build folder) gave the base **SIGNOFF PASS** for `tse` (28 passed, the
+lock included) with every own check passing (clock skew 48.3 ps at SS). The revision ended SIGNOFF FAIL on drc
+and lvs only, because its GDS was R10's left in the build folder while its database was R11's (4,301 wires and 16
+cells differ); every other item and own check of the revision passed, clock skew 48.7 ps. Commit 9c1184e makes the
+revision's final stage write its GDS on every run. The revision's drc and lvs on a GDS written again, and a make
+signoff from an empty build folder, have not been run, so the hysteresis revision is not signed off on the current
+RTL. R11's record file, its `runs/signoff.csv` and its layout picture were not written; the figures below stay R9's.
+
 **The base of commit 55e34b8 is signed off (run R9). The hysteresis revision of 55e34b8 is not: it passes the
 sign-off command, but one own check fails, the floorplan utilization (57.1% of the fixed core against the flow's
 57.0%).** One `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R9` in a fresh clone of 55e34b8 with an empty build
