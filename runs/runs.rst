@@ -263,6 +263,28 @@ extracted parasitics with the clocks propagated. Cell counts leave out tap cells
      - 0
      - 86,244, revision 86,387
      - 10,976.3, revision 11,000.2
+   * - R11
+     - d2e9b94 (in a build folder copied from R10)
+     - base signed off (SIGNOFF PASS, lock compared, every own check passing, clock skew 48.3 ps at SS); revision
+       SIGNOFF FAIL on drc and lvs, which read R10's GDS
+     - +17.5 (sign-off)
+     - 0
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+   * - R12
+     - cf33506
+     - make signoff of both revisions from an empty build folder: GDS, SIGNOFF PASS in both (lock compared), every
+       own check passing in both, trace comparison pass
+     - +17.5 (sign-off), revision +4.4
+     - 0
+     - +3.6 (sign-off), revision +3.4
+     - 0
+     - 0
+     - 86,245, revision 86,388
+     - 10,976.4, revision 11,000.3
 
 Records: ``p1_first_placement.rst`` (first synthesis and placement, rebalancer size), ``p2_scan_placement.rst``
 (scan flops in, density and congestion for DR-8, loop slack for DR-9), ``p3_loop_margin.rst`` (loop repaired to
@@ -284,8 +306,11 @@ is the first base with spare cells, through sign-off. ``t1_repaired_rtl_trial.rs
 mended load mark, to GDS. ``r7_repaired_rtl.rst`` is the first make signoff of both
 revisions on the repaired RTL, with the two items that failed and their fixes, and ``r8_release.rst`` the make
 signoff at 9b809f9 that signed both revisions off; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
-now R8's. ``r9_signoff.rst`` is the make signoff at 55e34b8 with the two rebalancer repairs, in which the
+then R8's. ``r9_signoff.rst`` is the make signoff at 55e34b8 with the two rebalancer repairs, in which the
 revision failed the floorplan check's utilization; ``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are
-now R9's. Trial T2 took baa09e0 through global route (figures in ``r9_signoff.rst``). ``r10_signoff.rst`` is the
+then R9's. Trial T2 took baa09e0 through global route (figures in ``r9_signoff.rst``). ``r10_signoff.rst`` is the
 make signoff with the cheaper retired-entry count and the start-tag repair, in which both revisions missed the own
-clock skew target at SS by one register on a trunk net of the tree.
+clock skew target at SS by one register on a trunk net of the tree. ``r11_signoff.rst`` is the make signoff of the clock-sink repair in a
+build folder copied from R10's, in which the base passed and the revision's drc and lvs read R10's GDS, and
+``r12_signoff.rst`` the make signoff at cf33506 from an empty build folder that signed both revisions off;
+``signoff.csv``, ``trace_comparison.rst`` and ``layout.png`` are now R12's.
