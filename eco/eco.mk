@@ -89,7 +89,8 @@ hyst_route: hyst_patch
 hyst_eco:
 	@mkdir -p $(HYST_FLOW)/logs; $(call eco_attempts,$(HYST_FLOW),ECO_HOLD_MARGIN=0 ECO_CLOCK_SINKS=0)
 
-# The GDS is always written again: with the database marked old for make, an earlier build's GDS was kept
+# The GDS is removed and written again on every run: the database is marked old for make (-o), which would
+# otherwise take a GDS already in the folder as up to date
 hyst_final:
 	FLOW_BUILD=$(HYST_FLOW) $(OPENROAD) -no_init -exit flow/final.tcl > $(HYST_FLOW)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(HYST_FLOW)/logs/6_final.log; exit 1; }
