@@ -11,68 +11,30 @@ hysteresis revision is an ECO script on the base's routed database.
 
 <img src="runs/layout.png" alt="Routed tse" width="420">
 
-*Routed layout of the base in run R9, commit 55e34b8, signal metals M2 (blue) to M7 (cyan), the 120 spare groups
-outlined in white; the fake SRAMs have no layout and show as gaps (runs/r9_signoff.rst).*
+*Routed layout of the base in run R12, commit cf33506, signal metals M2 (blue) to M7 (cyan), the 120 spare groups
+outlined in white; the fake SRAMs have no layout and show as gaps (runs/r12_signoff.rst).*
 
 ## Status
 
-**Latest runs (after the figures below).** Run R10 (runs/r10_signoff.rst) laid out the RTL with the cheaper
-retired-entry count and the start-tag repair: both revisions ended SIGNOFF PASS and passed the floorplan check at
-56.4%, but both missed the own clock skew target at SS (68.0 ps against 60 ps), set by one register that the tree
-builder left on a trunk net. Commit d2e9b94 buffers such a pin in the base's ECO stage. Run R11 (make signoff of
-d2e9b94 in a clone that began with R10's build folder) gave the base **SIGNOFF PASS** for `tse` (28 passed, the
-lock included) with every own check passing (clock skew 48.3 ps at SS). The revision ended SIGNOFF FAIL on drc
-and lvs only, because its GDS was R10's left in the build folder while its database was R11's (4,301 wires and 16
-cells differ); every other item and own check of the revision passed, clock skew 48.7 ps. Commit 9c1184e makes the
-revision's final stage write its GDS on every run. The revision's drc and lvs on a GDS written again, and a make
-signoff from an empty build folder, have not been run, so the hysteresis revision is not signed off on the current
-RTL. R11's record file, its `runs/signoff.csv` and its layout picture were not written; the figures below stay R9's.
+**Both revisions of commit cf33506 are signed off, by run R12.** One `make signoff SIGNOFF_FLAGS=--record
+RUN_NAME=R12` in a fresh clone of cf33506 with an empty build folder and an empty home folder built the base from
+RTL to GDS and the hysteresis revision as an ECO on the base's routed database, ran the sign-off command on each at
+the locked limits, every own check on each and the trace comparison, and ended without an error; nothing in it was
+run by hand (record in runs/r12_signoff.rst, 2 h 22 min at eight threads):
 
-**The base of commit 55e34b8 is signed off (run R9). The hysteresis revision of 55e34b8 is not: it passes the
-sign-off command, but one own check fails, the floorplan utilization (57.1% of the fixed core against the flow's
-57.0%).** One `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R9` in a fresh clone of 55e34b8 with an empty build
-folder and an empty home folder built both revisions (the base from RTL to GDS, then the hysteresis revision as an
-ECO on the base's routed database) and ran the sign-off command and every own check on each, and the trace
-comparison; nothing in it was run by hand (record in runs/r9_signoff.rst, 2 h 30 min at eight threads):
+- Base: **SIGNOFF PASS** for `tse` (28 passed, the lock included; frozen, antenna, rebuilt, levels, faults and
+  record have nothing to judge in a run that writes the record), every own check passing, among them the clock
+  skew (48.3 ps at SS against 60 ps) and the floorplan utilization (56.4% against 57.0%).
+- Hysteresis revision: **SIGNOFF PASS** for `tse_hyst` (29 passed, the lock, the frozen base and the cell budget
+  included), every own check passing (clock skew 48.7 ps at SS, floorplan utilization 56.4%), and the trace
+  comparison of both revisions passing (runs/trace_comparison.rst).
 
-- Base: **SIGNOFF PASS** for `tse` (28 passed; frozen, antenna, rebuilt, levels, faults and record have nothing to
-  judge in a run that writes the record), every own check passing.
-- Hysteresis revision: **SIGNOFF PASS** for `tse_hyst` (29 passed, the frozen base and the cell budget included),
-  and the trace comparison of both revisions passing (runs/trace_comparison.rst). Every own check of the base ran
-  on it and all but one passed: `check_floorplan` failed with `FAIL utilization: 57.1% of the fixed core at
-  floorplan (10572.0 um2 of cells and 2826.5 um2 of macros in 23459.8 um2), at most 57.0%`, so `make signoff`
-  ended with an error. The check places the revision's synthesized cells on the base's floorplan; the repairs
-  below took the base from 56.2% to 56.8%. The miss stands in `signoff/pending` (one attempt), and the limit was
-  not changed.
+`signoff/pending` is empty. The commits after cf33506 change only this README, runs/, `signoff/pending` and a
+comment in `eco/eco.mk`. No release run (`--release`) was made of cf33506: release 1.1 stays declared at commit
+9b809f9 (run R8, runs/r8_release.rst), and the rebalancer of that release holds the faults that the RTL at
+cf33506 repairs (section "RTL freeze"). What stays open is listed under "Open items".
 
-No release was made from 55e34b8. Release 1.1 stays declared at commit 9b809f9 (run R8, runs/r8_release.rst),
-whose rebalancer holds both faults repaired below. What else stays open is listed under "Open items".
-
-**Commits baa09e0 and 5421ed8, after R9, change the RTL and have not been laid out yet.** Commit 5421ed8 chooses a
-pass's start tag again in each load cycle until a read is granted (section "RTL freeze"), with bench test
-retired_start in 9cd21c2. It keeps the rules of 55e34b8 and
-replaces the rebalancer's window test in every entry by one count of the retired first entries (see "Open items"),
-so that the revision's cells fit the floorplan check again: the flow's synthesis puts the base and the revision at
-56.4% of the fixed core at floorplan. Its RTL passes the twelve bench runs, mutants and coverage, and the revision's
-bench, and trial T2 took its base through global route with no overflow and WNS −1.8 ps at SS on estimated
-parasitics (runs/r9_signoff.rst). Until a make signoff of it passes, the signed-off base is 55e34b8's, and the
-figures below are R9's. Besides the RTL, baa09e0 changes only the specification's count of the entries' flops, and
-the other commits after 55e34b8 change only this README, runs/ and `signoff/pending`.
-
-Commit 55e34b8 carries two repairs of the rebalancer since release 1.1, found by directed tests at the ports on a
-link whose 255 tags are live (section "RTL freeze" below), with the hysteresis revision's patches carried onto
-them:
-
-- An entry whose range retires at any time after the pass reads it blocks no retirement, even when its tag is
-  allocated again before the move-out is written, so the first blocking entry is the oldest blocked range. Before,
-  such an entry kept blocking under the reused tag, which then named the newest range, and 15 ranges with
-  unanswered move-outs retired.
-- The walk's stop at the link's next free tag waits for the first granted read. Before, a refused first read in a
-  full window, where the start tag is also the next free tag, ended the pass with no entry.
-
-The repairs add a gone bit and a window compare to each of the 16 entries: 1,235 synthesized cells in the
-rebalancer (8,446 against 7,211), 86,514 placed cells against R8's 84,844, and 56.8% utilization at floorplan
-against 56.2%.
+### Release 1.1
 
 Release 1.1, commit 9b809f9, carried these changes since release 1.0 (commit a618ff5, run R6, runs/r6_release.rst):
 
@@ -109,50 +71,44 @@ Release 1.1, commit 9b809f9, carried these changes since release 1.0 (commit a61
   `make check_handoff_sdc` times every port from the views alone and from `constraints/` and requires them to agree
   within 0.5 ps (0.00 ps in R8), and `make check_demo_handoff_sdc` must fail on a changed budget.
 
-Runs before R8 on the way there, each recorded in runs/: trial S1 (the first base with spare cells, signed off at
-four threads), trial T1 (the repaired RTL to GDS), and run R7 at f4412a8, in which each revision failed one item
-of the sign-off command: constrained (`port_hold: rst_n`, a hold cut on the clock-timed reset gate paths) and, in
-the revision, electrical (`port_buffers: rst_n`, its script's gate on the port's own net). Commits 8167f8d and
-7c6b51f mended them, and R8 is the first make signoff after them.
-
 ## Targets and results
 
-Every figure comes from run R9: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R9` at commit 55e34b8, which built
-both revisions and ran the sign-off command and every own check on each (record in runs/r9_signoff.rst). The
+Every figure comes from run R12: `make signoff SIGNOFF_FLAGS=--record RUN_NAME=R12` at commit cf33506, which built
+both revisions and ran the sign-off command and every own check on each (record in runs/r12_signoff.rst). The
 sign-off command's main figures are in `runs/signoff.csv`; the own checks' figures are from their output in the
 same run.
 
-| Target | Specification | Base: R9, 55e34b8 | Hysteresis revision: R9, 55e34b8 |
+| Target | Specification | Base: R12, cf33506 | Hysteresis revision: R12, cf33506 |
 |---|---|---|---|
 | Throughput | at least 1000 MSDU per 1000 cycles | 1000 (`FIGURE msdu_per_kcycle`) | 1000 |
 | Bench runs against the reference model | all pass, every output cycle for cycle | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24) | 12 of 12 on the RTL and on both netlists (gatesim 24 of 24); test=trace compared with the base model at every compared cycle |
 | Uncontended latency | at most 8 cycles | bench assertion on every uncontended descriptor, passing | as base, bench assertion passing |
 | Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20 (the survivor a reset mutant explained at the bench's resets test) | 30 of 30 and 19 of 20 (the same reset mutant) |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | 99.2% and 98.7% |
+| Coverage | 90% of lines and branches | 99.2% and 98.5% | 99.2% and 98.8% |
 | Sustained run over 5 ms (own target) | passes against the model, backlogs bounded | 4,500,000 cycles, 1,345,744 descriptors, worst backlog 13,308 units | 4,500,000 cycles, 1,345,744 descriptors, worst backlog 13,308 units |
-| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +8.9 ps (worst of both modes and all corners) | WNS +1.8 ps |
-| Hold at SS, TT, FF, both modes | no violation | met, worst +3.5 ps at FF (SS +4.3 ps, TT +7.1 ps) | met, worst +3.5 ps at FF (SS +5.3 ps, TT +7.1 ps) |
-| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 173.3 ps | above 0 required: 22.8 ps (`make hyst_loop_slack`); setup at SS −76.0 ps before the ECO stage's sizing |
+| Core clock at SS, func | 1.111 ns, OCV and uncertainty | WNS +17.5 ps (worst of both modes and all corners) | WNS +4.4 ps |
+| Hold at SS, TT, FF, both modes | no violation | met, worst +3.6 ps at FF (SS +10.2 ps, TT +9.9 ps) | met, worst +3.4 ps at FF (SS +10.6 ps, TT +9.9 ps) |
+| Loop setup slack at SS (DR-9) | at least 150 ps in the base, kept for the hysteresis change | 163.3 ps | above 0 required: 27.6 ps (`make hyst_loop_slack`); setup at SS −52.1 ps before the ECO stage's sizing |
 | Static IR drop | at most 3% per rail | 1.56% per rail | 1.56% per rail |
 | DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers | 0 DRC violations beyond a stock block's, LVS 7 of 7, 0 router markers |
 | Slew, capacitance | Liberty's and the SDC's limits | met at every corner | met at every corner |
-| Clock-pin slew | at most 60 ps | 44.6 ps | 51.6 ps |
-| Clock skew, every corner and mode | 60 ps (own target) | 55.7 ps at SS, 48.9 at TT, 44.1 at FF; port skew 19.9 ps (sign-off) | 56.0 ps at SS, 49.1 at TT, 44.2 at FF; port skew 20.0 ps (sign-off) |
+| Clock-pin slew | at most 60 ps | 57.3 ps | 57.6 ps |
+| Clock skew, every corner and mode | 60 ps (own target) | 48.3 ps at SS, 40.6 at TT, 36.8 at FF; port skew 28.1 ps (sign-off) | 48.7 ps at SS, 40.6 at TT, 36.9 at FF; port skew 28.0 ps (sign-off) |
 | Outline | fixed at the first freeze, die at most 25,160 um² | 179.874 x 139.860 um, 25,157.2 um², 1.298:1 | frozen with the base's outline, pins and clock tree |
 | ECO size | at most 150 cells added, at most 2% of instances moved | - | 146 added (at most 150), 2 moved (at most 1,475); frozen ports, pins, pin order, outline and clock tree pass |
-| Placed cells | about 50,000 (statement's estimate) | 86,514 | 86,657 |
-| Utilization at floorplan | starting figure of the fixed outline, at most 57.0% (flow setting) | 56.8% (59.5% routed) | **fails**: 57.1% with its cells on the base's floorplan |
+| Placed cells | about 50,000 (statement's estimate) | 86,245 | 86,388 |
+| Utilization at floorplan | starting figure of the fixed outline, at most 57.0% (flow setting) | 56.4% | 56.4% with its cells on the base's floorplan |
 | Pins, layers, M7 reservation | plan's edges, M1 to M7, one M7 track in three | pass, 0 wires on the 937 reserved tracks | frozen pins and outline pass; 0 wires on the reserved tracks |
 | Abstract LEF | reserved M7 tracks open | 0 obstructions or pins on a reserved track | 0 obstructions or pins on a reserved track |
-| SLVT share | at most 25% | 0.68% | 0.74% |
-| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 9,147 flops | pass, 9 chains of 9,155 flops (the 8 margin flops joined) |
+| SLVT share | at most 25% | 1.11% | 1.14% |
+| Scan | 8 chains on clk, 1 on tsf_clk, shift through each | pass, 9 chains of 9,145 flops | pass, 9 chains of 9,153 flops (the 8 margin flops joined) |
 | Control outputs after reset | never unknown | pass (Icarus, 400 cycles) | pass (Icarus, 400 cycles) |
-| Power on the workload | none stated | 73.7 mW | 73.9 mW |
+| Power on the workload | none stated | 73.7 mW | 73.8 mW |
 
-Both columns are from R9 at 55e34b8: the sign-off command's reports (`build/signoff/tse` and
+Both columns are from R12 at cf33506: the sign-off command's reports (`build/signoff/tse` and
 `build/signoff/tse_hyst`, main figures in `runs/signoff.csv`) and the own checks that `make signoff` ran in the
-same step; runs/r9_signoff.rst gives the stages. Paths through the SRAMs rest on typical-only timing views, so
-those figures are estimates.
+same step; runs/r12_signoff.rst gives the stages. Placed cells are the Vt check's standard cells (taps, fill and
+decap left out). Paths through the SRAMs rest on typical-only timing views, so those figures are estimates.
 
 The statement's 50,000 placed cells was an estimate made before synthesis. The specification's section
 "Outline and utilization" gives the measured counts by unit and by kind, and why the statistics units and the loop
@@ -160,22 +116,19 @@ came out larger than planned. Neither function nor padding was changed to move t
 
 ## Open items
 
-- In R9 the hysteresis revision failed the floorplan check's utilization: 57.1% of the fixed core with its
-  synthesized cells on the base's floorplan, against the 57.0% that `flow/settings.tcl` allows (`signoff/pending`,
-  one attempt). The rebalancer repairs' per-entry gone bits and window compares cost 1,235 synthesized cells.
-  Commit baa09e0 holds the same rule in a cheaper form: the ranges that retired since their reads are always the
-  first entries in entry order, because the entries are read in allocation order and retirement goes in that
-  order, so one count of them, with one window test on the first entry still live, stands in for the 16 compares.
-  Generic Yosys gives 6,434 cells for the rebalancer against 7,357 (6,082 before the repairs), and the flow's
-  synthesis 56.4% for both revisions. That the count gives the per-entry rule exactly is argued from the order of
-  reads and retirement and checked by the bench against the reference model, which keeps the per-entry form; it
-  is not proved. It has not been laid out, so the check has not passed in a make signoff, and the revision is not
-  signed off.
-- The clock skew at SS is 55.7 ps in the base and 56.0 ps in the revision against the own limit of 60 ps (36.5 ps
-  in R6, before the repairs' cells); the latest sink is now `rebalancer.written[11]_reg/CLK` (a statistics
-  memory's write clock in R8). Not worked on.
-- No ECO script or patch became unneeded with the new layout: the hysteresis script and its patches run on it as
-  before (its RTL patch unchanged, its model and bench patches written again on the repaired files).
+- The rebalancer holds its blocking rule (an entry whose range retired at any time after the pass read it blocks no
+  retirement) as one count of the retired first entries with one window test on the first entry still live, not as
+  a test in every entry. That the count gives the per-entry rule exactly is argued from the order of reads and
+  retirement (the entries are read in allocation order and retirement goes in that order) and checked by the bench
+  against the reference model, which keeps the per-entry form, cycle for cycle; it is not proved.
+- The clock skew at SS is 48.3 ps in the base and 48.7 ps in the revision against the own limit of 60 ps; the
+  latest sink is a statistics memory's write clock (`steer.link[0].stats.copy_b.memory/wclk`). The tree builder
+  can leave a register clock pin on a trunk net of the tree, ahead of every other sink; the base's ECO stage gives
+  each such pin a buffer of its own (one in R12), and the revision's ECO stage, whose clock tree is frozen, buffers
+  none.
+- No ECO script or patch became unneeded with the layout of R12: the hysteresis script and its three patches run
+  on it in `make signoff` (its RTL patch unchanged since release 1.1, its model and bench patches written again on
+  the repaired files).
 - A fall of `rst_n` reaches the partners by the edge after next when it comes within its input delay, and within
   two periods otherwise, since the port budgets leave no room for the next edge. A transfer in that time is made
   into a reset, and the host and the MACs, which share `rst_n`, must discard it (integration notes, "Clocks and
@@ -192,10 +145,10 @@ came out larger than planned. Neither function nor padding was changed to move t
   at SS. The ECO stage's slew repair takes the driver of every net over a limit to be a cell, found none on a port's
   net, and stopped with a Tcl error (`STA-2204`, `flow/eco.tcl` line 316) before the revision reached sign-off. In
   R6 that net stayed under its limit. Both scripts are mended on main, but release 1.0 stays as it was built.
-- The revision's loop keeps 22.8 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
-  sizing on extracted wires (45 cells given a faster Vt or size in R9) was needed to close it (setup −76.0 ps at SS
+- The revision's loop keeps 27.6 ps at SS: the change uses the 150 ps that the base keeps, and the ECO stage's
+  sizing on extracted wires (22 cells given a faster Vt or size in R12) is needed to close it (setup −52.1 ps at SS
   after the route, on the statistics units' fence registers and the loop). The revision's setup margin at SS is
-  1.8 ps after that sizing.
+  4.4 ps after that sizing.
 - Release 1.0's ECO report listed under "Cells resized" only the hold branch's changes; in R6's revision it listed
   none of the 15 cells that its log shows resized (RSZ-0051). On main the report lists both branches (H4).
 - Routing ECOs stop on DRT-1231 on pins that the change does not touch: in R6 on `queue1.entry[3].data[14]_reg/D`,
@@ -206,21 +159,22 @@ came out larger than planned. Neither function nor padding was changed to move t
   workaround from R5; it now routes only the branches that its new flops join, and on D1's base it then routed
   clean at the first attempt (runs/h4_scan_enable_branch.rst). In R8 the revision stopped three times: its script
   on `steer.link[0].stats.e_failed_reg/SE`, and its ECO stage on `hyst_128/B` and then on
-  `config_registers.cfg_hyst_margin[3]_reg/SI`; the reruns routed each clean. In R9 neither revision stopped. The
+  `config_registers.cfg_hyst_margin[3]_reg/SI`; the reruns routed each clean. In R9 and R12 neither revision stopped. The
   cause inside the router has not been found.
 - Release 1.0's placement was not repeatable (R4, R5 and R6 differ from one netlist); the causes are fixed (D1).
   Release 1.1's second build matched R8 through the base's GDS and the revision's ECO route; the revision's timing
   ECO, final database and GDS of a second build have not been compared.
 - The ECO stage reads hold from a session with three corners. In R5 it read 3.4 ps above sign-off at SS; in R6 it
   read within 0.2 ps of sign-off at every corner; in R8 it read +3.2 ps at FF (sign-off +3.2) and +4.8 ps at SS
-  (sign-off +7.3); in R9 +3.5 ps at FF and +4.4 ps at SS (sign-off +3.5 and +4.3). It repairs to a 3 ps margin in
+  (sign-off +7.3); in R9 +3.5 ps at FF and +4.4 ps at SS (sign-off +3.5 and +4.3); in R12 +3.6 ps at FF and
+  +10.3 ps at SS (sign-off +3.6 and +10.2). It repairs to a 3 ps margin in
   the base.
 - SP-8 (move-in stamp bias) stays open as listed in the design review. The bench bounds it: a moved MSDU's sample
   is never below minus the sum of the move-in's charges.
 - After the RTL repairs the draw held one new survivor, `range0.stop_tag[2]` inverted in the range unit's
   retirement stop compare; bench test retire_stop (a stop four tags after the oldest live tag) now catches it.
-  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving; R8 and R9 caught 30 of 30
-  and 19 of 20 in both revisions, `w_writer`'s reset surviving.
+  CI's runs of main then caught 29 of 30 and 19 of 20, the reset mutants below surviving; R8, R9 and R12 caught 30 of
+  30 and 19 of 20 in both revisions, `w_writer`'s reset surviving.
 - The sign-off command draws other mutants in other runs. A CI run of main drew one more survivor,
   `rebalancer.empty_each[0]` stuck at 0 (`rtl/tse_rebalancer.v`, line 155 at 55e34b8), beside `rst_n_core` below, and still
   caught 29 of 30 and 19 of 20. The flag tells a rebalance pass that its link holds no live range, and no pass can
@@ -233,7 +187,7 @@ came out larger than planned. Neither function nor padding was changed to move t
   no port can show them under the interface's reset rules. A model check of the statistics unit's flags and
   control outputs supports that for the second, and its data words are argued, not proved.
 - The rtl check's proof leaves compare points to 20,000 random cycles, the charge multipliers' first among them
-  (a note of the command): in R9 48 of 29,180 in the base and 48 of 29,204 in the revision.
+  (a note of the command): in R12 48 of 29,174 in the base and 48 of 29,198 in the revision.
 - The macros have typical timing views only, so paths through them are estimates at SS and FF.
 - The bench's range replica retires tags in the cycle in which a completion is taken, one cycle before the engine,
   and treats a move-out as blocking from the cycle in which it leaves the assignment stream until its move-end,
@@ -265,23 +219,22 @@ rebalancer walk and load mark), each with its directed bench test, and the hyste
 bench patches were carried onto the mended files. Bench run test=creep and the backlog tests joined to it hold every
 backlog within 5/4 of the charges of its MSDUs in flight plus 64 units, measured as the bench prices them.
 
-The freeze was reopened a third time for two repairs of the rebalancer alone, each with a directed bench test
-that fails on the RTL before the repair. An entry whose range retires at any time after the pass reads it blocks
-no retirement, even when its tag is allocated again before its move-out is written, so the blocking entries stay
-in allocation order (test reused_tag: LIVE_RANGES stays 255, where 15 unanswered ranges retired). The walk's stop
-at the next free tag waits for the first granted read, so in a full window a refused first read only delays the
-pass (test refused_start: eight move-outs, where the pass loaded nothing). The interface document states both
-rules ("Range tracking", "Rebalancer"). The hysteresis revision's RTL patch applies unchanged, and its model and
-bench patches were written again on the mended files. Commit baa09e0 then holds the blocking rule in a cheaper form
-(one count of the retired first entries in place of a window test in every entry), because the revision's cells
-missed the floorplan check in R9; the reason and figures are in runs/r9_signoff.rst.
+The freeze was reopened a third time for three repairs of the rebalancer alone, each with a directed bench test
+that fails on the RTL before it (records in runs/r9_signoff.rst and runs/r10_signoff.rst):
 
-The freeze was reopened a fourth time for one more repair of the rebalancer's walk, with its directed bench test
-that fails on the RTL before it. Each load cycle up to the first granted read chooses the start tag again from the
-window as it stands, so a refused first read only delays the pass also when its start tag retires at the end of the
-refused cycle (test retired_start: move-outs of tags 1 to 8, where the pass loaded nothing). The interface
-document states the rule ("Rebalancer"), and the reference model and the range-pipeline model follow it. The
-hysteresis revision's RTL patch applies unchanged, and its model and bench patches were written again.
+- An entry whose range retires at any time after the pass reads it blocks no retirement, even when its tag is
+  allocated again before its move-out is written, so the first blocking entry is the oldest blocked range (test
+  reused_tag: LIVE_RANGES stays 255 with a move-out unanswered). The RTL holds this as one count of the retired
+  first entries (see "Open items").
+- The walk's stop at the link's next free tag waits for the first granted read, so in a full window a refused
+  first read only delays the pass (test refused_start: eight move-outs).
+- Each load cycle up to the first granted read chooses the start tag again from the window as it stands, so a
+  refused first read only delays the pass also when its start tag retires at the end of the refused cycle (test
+  retired_start: move-outs of tags 1 to 8).
+
+The interface document states these rules ("Range tracking", "Rebalancer"), and the reference model and the
+range-pipeline model follow them. The hysteresis revision's RTL patch applies unchanged, and its model and bench
+patches were written again on the repaired files.
 
 From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -296,7 +249,7 @@ on the placed database and the floorplan check, in about 20 minutes.
 Other targets: `make signoff` (both revisions: the base's flow to GDS, then its sign-off command run and own checks
 beside the hysteresis ECO on the base's routed database with its own sign-off, own checks and the trace comparison;
 4 h 13 min on 8 threads from an empty build in R6, 2 h 30 min in R7, 3 h 46 min in R8 with three DRT-1231 reruns
-in the revision, 2 h 30 min in R9 with none), `make signoff_base` (the base alone), `make
+in the revision, 2 h 30 min in R9 and 2 h 22 min in R12 with none), `make signoff_base` (the base alone), `make
 final` (flow to GDS), `make eco` (the routed-database ECO stage, run by `make final`), `make own_checks`, `make
 views` (hand-off views), `make sustained_long` (4.5 million cycles of the sustained workload against the model,
 about three minutes with its build), `make cell_report` (placed cells by kind), `make model` (Murphi model checks of
