@@ -126,6 +126,9 @@ came out larger than planned. Neither function nor padding was changed to move t
   can leave a register clock pin on a trunk net of the tree, ahead of every other sink; the base's ECO stage gives
   each such pin a buffer of its own (one in R12), and the revision's ECO stage, whose clock tree is frozen, buffers
   none.
+- The clock-pin slew at TT is 57.3 ps in the base and 57.6 ps in the revision against the 60 ps limit, at
+  `steer.loop.lane[1].drain_q[9]_reg/CLK` (R9: 44.6 and 51.6 ps). It passes with 2.4 ps to spare; its cause
+  was not looked into.
 - No ECO script or patch became unneeded with the layout of R12: the hysteresis script and its three patches run
   on it in `make signoff` (its RTL patch unchanged since release 1.1, its model and bench patches written again on
   the repaired files).
